@@ -103,12 +103,19 @@ positions, leg k to n+kS. With legs x0 to x3 (complex, integer):
 - y1 = x0 - j x1 - x2 + j x3
 - y2 = x0 - x1 + x2 - x3
 - y3 = x0 + j x1 - x2 - j x3
-- z_k = (y_k + 2) >>> 2 on each component, then saturated to 16 bits
+- z_k = y_k / 4 on each component, rounded to the nearest with ties to even,
+  then saturated to 16 bits
 - out_k = z_k times W^e with e = m k 512/L (mod 512), rounded as below
 
 Forward pass 5 is radix-2 on the points 2w and 2w+1 of each word:
-z0 = (x0 + x1 + 1) >>> 1 and z1 = (x0 - x1 + 1) >>> 1, saturated. It has no
-twiddle.
+z0 = (x0 + x1) / 2 and z1 = (x0 - x1) / 2, rounded with ties to even and
+saturated. It has no twiddle.
+
+Ties go to even because rounding them up biases every bin the same way, and
+the inverse then adds that bias up over all 512 bins into the first sample of
+each block (about 350 output LSB on average). In integers, with arithmetic
+shifts, y / 4 rounds as (y + 1 + ((y >>> 2) & 1)) >>> 2 and y / 2 as
+(y + ((y >>> 1) & 1)) >>> 1.
 
 The forward transform is decimation in frequency with natural order in. It
 scales by 1/512 in all, so position p of the result holds bin
@@ -185,7 +192,11 @@ dwells. A bank also has a pass-all flag. The flag is set by reset and by
 ``CTRL.ENABLE`` rising, and is cleared by the mask pass that fills the bank.
 While it is set, every bin passes.
 
-The output sample is the inverse result times 2, saturated to 16 bits.
+The output sample is the inverse result times 2, saturated to 16 bits. With
+every bin passing, each output sample lies within 384 LSB (of the 16-bit
+output, per component) of the input times 16. That bound was measured on the
+model over random noise, full-scale tones at random frequencies and a clipped
+tone. On noise the error is 21 LSB rms.
 
 Dwells and the hop set
 ----------------------

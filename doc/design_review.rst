@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+reviewers who had no part in it. They worked concrete cases through the plan
+and reported only faults they could show. A second reading of the plan and the
+requirements raised six more cases. Every fix below is in the specification.
+The last column names the bench run (``+test=NAME``), model test or flow check
+that covers the case.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Both transforms scaled every pass, so a DC input came out divided by
+       512, 54 dB down, even with every bin passing.
+     - high
+     - The forward transform scales by 1/512, the inverse has unity gain and
+       saturates. With every bin passing the output is the input times 16,
+       2,048 samples later.
+     - ``passthrough``; model test ``test_passthrough``
+   * - R2
+     - The APB bridge's handshake was reset one side at a time, so a core
+       reset alone replayed the last write and an APB reset alone lost a
+       write during a slow table read.
+     - high
+     - Both sides of the bridge and of the sample FIFO are cleared by either
+       reset. Core-side accesses end with PSLVERR from either reset's
+       assertion until both are released.
+     - ``reset_core``, ``reset_apb``, ``reset_adc``
+   * - R3
+     - A tree of buffers every 200 um from the northwest pin reached about
+       4.3 ns of insertion delay at the far corner, against 3.0 ns.
+     - high
+     - A hand-placed spine of ``sg13g2_buf_16`` about every 1 mm on wide
+       upper metal, fixed before the tree builder works below the column
+       taps.
+     - insertion-delay script on the final database at both corners (not yet
+       built)
+   * - R4
+     - The dwell started at the block boundary after the strobe, while the
+       radio had already hopped, so up to 511 samples of the new channel were
+       excised with the old mask.
+     - medium
+     - ``dwell_strobe`` requests a hop, and ``hop_sync`` announces it
+       HOP_LEAD samples ahead of the boundary, so each block belongs to one
+       dwell.
+     - ``strobes``; model test ``test_strobe_positions``
+   * - R5
+     - The SRAM input hold (about 1.06 ns on A_DIN at the slow corner) made
+       1,029 pins fail hold with early feed registers, at 42% of the hold
+       buffer budget.
+     - medium
+     - Only the SRAM clock pins are scheduled early (-0.80 ns); the feed
+       registers stay unscheduled. One delay cell per SRAM data and address
+       pin is budgeted at the tolerance.
+     - sign-off hold at both corners, skew schedule report, hold-buffer
+       share script (not yet built)
+   * - R6
+     - A disabled lane's frozen survey scored its channel clean, and its
+       gated ``dm_valid`` could freeze high.
+     - medium
+     - Lane enables change only while disabled. A disabled lane holds
+       ``dm_valid`` low and takes no part in the quality update. Port
+       registers and flags stay on the ungated clock.
+     - ``lane_disable``
+   * - R7
+     - A truncating score update left a channel with 7 masked bins tied with
+       a clean one.
+     - low
+     - The score keeps 8 fraction bits and the update rounds.
+     - ``quality``; model test ``test_seven_against_zero``
+   * - R8
+     - After enable went 1, 0, 1 without a reset, the old dwell's masks still
+       notched new blocks.
+     - low
+     - Each bank has a pass-all flag on the ungated clock, set by reset and
+       by enable rising, cleared by the mask pass that fills it.
+     - ``reenable`` checks a clean restart. The flags cannot change an output
+       under the specified schedule, because a dwell's bank is filled in
+       period D+2 and its first block is excised in period D+3, so no run
+       can show a missing flag.
+   * - R9
+     - A 3.60 x 2.57 mm die gave 63.9% utilization for 5.6 mm\ :sup:`2`, not
+       62%.
+     - low
+     - The start is 3.65 x 2.61 mm (core 9.03 mm\ :sup:`2`); the outline is
+       fixed at RTL freeze from the measured area.
+     - floorplan check in CI
+   * - R10
+     - Capturing the ADC bus on the falling edge left about -8.5 ns of setup
+       in shift mode and needed an inverted clock branch.
+     - low
+     - Capture on the rising edge, with the capture flops beside the
+       ``clk_adc`` pin and that tree at most 1.5 ns.
+     - sign-off slack on ``adc_*`` in both modes (not yet run)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - ``rst_adc_n`` alone, taken asynchronously into the FIFO's read side,
+       cleared the sample-valid flop at an arbitrary point of a core cycle,
+       so one lane could register a sample tick that another missed.
+     - high
+     - A foreign reset is caught by a flag, passed through two synchronizer
+       stages and applied as a synchronous clear. Pointers and toggles from
+       a domain that can be reset alone pass four stages, so the clear acts
+       first.
+     - ``reset_adc`` (all lanes fed the same samples stay in lockstep)
+   * - S2
+     - A clipped tone at bin 1, entered times 16, overflowed 16 bits after
+       the first twiddle (46,318 for a limit of 32,767).
+     - high
+     - Samples enter times 8, and the output stage doubles the inverse
+       result with saturation.
+     - ``passthrough`` (clipped tone on lane 0); model test
+       ``test_clipped_tone``
+   * - S3
+     - A quality update that had read a record could write back the old
+       allow bit over an APB write, and a software read-modify-write could
+       erase a newer score.
+     - medium
+     - An APB write changes only the allow bit, as a read-modify-write in
+       the table's pipeline, and waits while an update or scan runs.
+     - ``apb``, ``quality``
+   * - S4
+     - A strobe between ``hop_sync`` and its boundary gave a one-block
+       dwell, with no valid two-block survey.
+     - medium
+     - The two-block minimum counts from the dwell that the last
+       ``hop_sync`` announced, even before its boundary.
+     - ``strobes``; model test ``test_strobe_after_sync``
+   * - S5
+     - The hardware clear after reset erased a quality-table write accepted
+       just after the reset.
+     - medium
+     - Quality-table accesses wait until the clear has finished.
+     - ``reset_core``
+   * - S6
+     - With equal scores the selector offered channels 0 to 3 for ever, so
+       the links stopped hopping.
+     - medium
+     - Each scan starts after the channel last offered in the final slot and
+       wraps, and ties go to the channel met first in the scan.
+     - ``quality``; model test ``test_rotation``
