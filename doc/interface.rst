@@ -177,7 +177,8 @@ APB
 ~~~
 
 The slave follows APB3. Every register is in the core domain behind a toggle
-handshake, so an access has wait states (typically 3 to 5 ``pclk`` cycles).
+handshake, so an access has wait states: 6 ``pclk`` cycles for a register, about
+8 for a table entry, and more for QTABLE while a quality job or the clear runs.
 An access ends with ``apb_pslverr`` high, and changes nothing, where the
 table below says so, at an unmapped address, and from the assertion of either
 ``presetn`` or ``rst_core_n`` until both are released. While ``presetn`` or
@@ -224,7 +225,7 @@ Registers
      - STATUS
      - RO
      - 0x0000_0002
-     - 0 RUNNING; 1 CLEARING (quality table clear in progress); 2 NOSET
+     - 0 RUNNING (reads CTRL.ENABLE); 1 CLEARING (quality table clear in progress); 2 NOSET
        (last scan found fewer than LANES allowed channels); 3 HOP_VALID
    * - 0x018
      - DWELLS

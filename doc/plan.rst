@@ -27,11 +27,11 @@ Units
      - instance
      - function
    * - sample intake
-     - ``u_intake`` and ``u_lane[k].u_intake``
+     - ``u_intake`` and ``u_lane[k].u_lane.u_intake``
      - ADC capture, asynchronous FIFO, delay buffer control, Hann window on
        the survey read
    * - transform engine
-     - ``u_lane[k].u_fft``
+     - ``u_lane[k].u_lane.u_fft``
      - radix-4 ping-pong engine on the two transform stores, forward and
        inverse
    * - survey averaging and median normalizer
@@ -39,7 +39,7 @@ Units
      - bin power, two-block average in the power store, log-power histogram
        per lane, median, mask generation
    * - mask and output formatting
-     - ``u_lane[k].u_mask``
+     - ``u_lane[k].u_lane.u_mask``
      - two 512-bit mask banks, mask application, output rounding, ``dm_*``
    * - quality table and hop selector
      - ``u_quality``
@@ -174,10 +174,13 @@ taken from the decoded average v. It is 0 for v = 0, and otherwise
 8 msb + (((v << 3) >> msb) & 7), where msb = floor(log2 v). Log-power runs from
 0 to 255 in eighth-octave steps.
 
-Each average increments that lane's histogram at its log-power (256 counters,
-each saturating at 511). After the second block the median M is the smallest
-log-power at which the running sum of counts from 0 reaches 256. A mask pass
-then reads the 512 averages once more. A bin is masked when its log-power is
+The median M of a lane is the smallest log-power at which the running count of
+bins, from log-power 0 up, reaches 256. It is found in two steps, so a lane
+needs 32 counters rather than 256. During the second block each average
+increments a coarse histogram at log-power bits 7:3. The bucket in which the
+running count reaches 256 holds the median. A refining pass then reads the 512
+averages again and counts the eight levels inside that bucket, which gives M
+exactly. A mask pass then reads the 512 averages once more. A bin is masked when its log-power is
 above M + THRESH (THRESH from the register of that name, compared without
 overflow), and the number of masked bins is that lane's count m (0 to 512).
 
@@ -344,8 +347,8 @@ BIST inputs tied off and A_DLY tied to 1.
      - word
    * - ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (784 x 191 um)
      - 13
-     - ``u_lane[k].u_delay``, ``u_lane[k].u_tstore0``,
-       ``u_lane[k].u_tstore1``, ``u_survey.u_power``
+     - ``u_lane[k].u_lane.u_delay``, ``u_lane[k].u_lane.u_tstore0``,
+       ``u_lane[k].u_lane.u_tstore1``, ``u_survey.u_power``
      - two samples, two points, or four lanes' bin power
    * - ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (417 x 119 um)
      - 2
@@ -390,7 +393,9 @@ writes the delay buffer and ``T[q]`` low at one access per sample tick. Jobs
 in one period run in this order: the survey of block p-1 if it is one of its
 dwell's first two blocks, then the excision. After a dwell's second survey
 block the median search, mask pass, quality update and selector run beside
-the excision, on their own memories.
+the excision, on their own memories. The workload run of the testbench
+measures 4,116 cycles from the ADC edge of the last survey sample to
+``hop_valid``.
 
 .. list-table::
    :header-rows: 1
@@ -422,8 +427,8 @@ the excision, on their own memories.
      - 30
    * - survey of the second block, with stream slots
      - 2,700
-   * - median search
-     - 256
+   * - median search (bucket scan and refining pass)
+     - 560
    * - mask pass
      - 600
    * - quality updates
@@ -431,7 +436,7 @@ the excision, on their own memories.
    * - selector scan
      - 270
    * - total, against the limit of 8,192
-     - about 3,900
+     - about 4,200
 
 The mask of a dwell starting at block D is in its bank by the end of period
 D+2, and the excision of block D starts in period D+3.
