@@ -71,6 +71,7 @@
       "+test=workload",
       "+test=passthrough",
       "+test=strobes",
+      "+test=strobes_lead0",
       "+test=quality",
       "+test=lane_disable",
       "+test=reenable",
@@ -79,7 +80,8 @@
       "+test=reset_apb",
       "+test=apb",
       "+test=handshake"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/hakea_model.py",

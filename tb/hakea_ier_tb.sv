@@ -265,7 +265,6 @@ module hakea_ier_tb;
   endfunction
 
   // ADC stream
-
   always @(posedge clk_adc) begin
     if (stream_on && stream_next < stream_stop) begin
       adc_valid <= 1'b1;
@@ -281,7 +280,7 @@ module hakea_ier_tb;
       if (ready_policy == 1 && stream_next == ready_at) ready_due = cycle + STROBE_DELAY;
       stream_next++;
     end else begin
-      // Idle data is a pattern that never passes for a sample
+      // Idle cycles carry a fixed pattern, so a sample taken without adc_valid would show
       adc_valid <= 1'b0;
       adc_i <= {LANES{12'hA5A}};
       adc_q <= {LANES{12'h5A5}};
@@ -335,6 +334,7 @@ module hakea_ier_tb;
   bit hopsync_check = 1'b0;
   bit hop_quiet = 1'b0;
   int hopsync_count = 0;
+  int hopsync_expected = 0;
   logic hop_sync_before = 1'b0;
 
   bit hopset_values = 1'b0;
@@ -365,6 +365,7 @@ module hakea_ier_tb;
     hopsync_check = 1'b1;
     hop_quiet = 1'b0;
     hopsync_count = 0;
+    hopsync_expected = n_hopsyncs;
     hopset_values = 1'b1;
     hopset_timing = 1'b1;
     hopset_count = 0;
@@ -471,8 +472,8 @@ module hakea_ier_tb;
         if (hop_sync_before === 1'b1) fail("hop_sync is high for more than one cycle");
         if (hop_quiet) fail("hop_sync while the core is disabled");
         if (hopsync_check) begin
-          if (hopsync_count >= n_hopsyncs) begin
-            fail($sformatf("hop_sync %0d is beyond the %0d expected", hopsync_count, n_hopsyncs));
+          if (hopsync_count >= hopsync_expected) begin
+            fail($sformatf("hop_sync %0d is beyond the %0d expected", hopsync_count, hopsync_expected));
           end else begin
             hopsync_sample = case_hopsyncs[hopsync_count];
             if (hopsync_sample >= stream_next) begin
@@ -493,8 +494,6 @@ module hakea_ier_tb;
 
   // Hop set handshake
   bit new_offer;
-  int offer_block;
-  longint offer_edge;
 
   function automatic void check_offer(longint offered);
     int first;
@@ -508,8 +507,7 @@ module hakea_ier_tb;
     end
 
     if (hopset_timing && hopset_count < n_dwells) begin
-      offer_block = dwell_block[hopset_count] + 2;
-      first = BLOCK * offer_block;
+      first = BLOCK * (dwell_block[hopset_count] + 2);
       last = first + 384;
       if (first >= stream_next) begin
         fail($sformatf("hop set %0d offered before sample %0d was presented", hopset_count, first));
@@ -687,8 +685,8 @@ module hakea_ier_tb;
     for (int lane = 0; lane < LANES; lane++)
       if (lane_mask[lane] && dm_count[lane] != dm_expected)
         fail($sformatf("lane %0d gave %0d outputs, expected %0d", lane, dm_count[lane], dm_expected));
-    if (hopsync_check && hopsync_count != n_hopsyncs)
-      fail($sformatf("%0d hop_sync pulses, expected %0d", hopsync_count, n_hopsyncs));
+    if (hopsync_check && hopsync_count != hopsync_expected)
+      fail($sformatf("%0d hop_sync pulses, expected %0d", hopsync_count, hopsync_expected));
     if (hopset_values && hopset_count != n_hopsets)
       fail($sformatf("%0d hop sets offered, expected %0d", hopset_count, n_hopsets));
     if (dm_timing && out_delay_max >= 0 && out_delay_max - out_delay_min > COUNT_LAST - COUNT_FIRST)
@@ -806,12 +804,12 @@ module hakea_ier_tb;
     program_case();
 
     arm_checks(n_pre - DELAY);
+    hopsync_expected = 0;
     hopset_values = 1'b0;
     enable_core();
     stream_samples(0, n_pre, 1'b0);
     wait_outputs();
     check_counts();
-    if (hopsync_count != 0) fail($sformatf("%0d hop_sync pulses in a phase without strobes", hopsync_count));
     if (BLOCK * 2 + 384 < n_pre && hopset_count != 1)
       fail($sformatf("%0d hop sets in the first phase, expected 1", hopset_count));
     wait_core(2048);
