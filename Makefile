@@ -1,0 +1,90 @@
+# Hakea-IER implementation
+
+include tools/tools.mk
+
+TOP := hakea_ier
+THREADS ?= 6
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+RTL_PACKAGES := $(sort $(wildcard rtl/*_pkg.sv))
+RTL_FILES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+SDC_FUNC := constraints/hakea_ier_func.sdc
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+LAYOUT_DIR := $(BUILD)/layout
+STAMPS := $(BUILD)/stamps
+
+export TOP THREADS FLOW_HOME RTL_FILES SDC_FUNC SYNTH_DIR NETLIST
+
+.PHONY: synth floorplan place check-floorplan check-floorplan-bad early clean FORCE
+
+synth: $(NETLIST)
+floorplan: $(LAYOUT_DIR)/3_pdn.odb
+place: $(LAYOUT_DIR)/4_place.odb
+
+# Stage inputs
+layout_common := $(SDC_FILES) flow/kit.tcl flow/settings.tcl flow/load.tcl tools/tools.mk
+synth_inputs := $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) flow/kit.tcl tools/tools.mk
+floorplan_inputs := $(NETLIST) $(layout_common) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl
+scan_inputs := $(LAYOUT_DIR)/1_floorplan.odb $(layout_common) flow/scan.tcl
+pdn_inputs := $(LAYOUT_DIR)/2_scan.odb $(layout_common) flow/pdn.tcl
+place_inputs := $(LAYOUT_DIR)/3_pdn.odb $(layout_common) flow/place.tcl
+
+# Content stamps
+# A stamp lists the hashes of a stage's inputs and is rewritten only when they change,
+# so a stage reruns when the content of an input changes, not its time.
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $($*_inputs) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/floorplan.sha256: | $(NETLIST)
+$(STAMPS)/scan.sha256: | $(LAYOUT_DIR)/1_floorplan.odb
+$(STAMPS)/pdn.sha256: | $(LAYOUT_DIR)/2_scan.odb
+$(STAMPS)/place.sha256: | $(LAYOUT_DIR)/3_pdn.odb
+
+# Synthesis
+$(NETLIST): $(STAMPS)/synth.sha256
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "^cells\|^registers\|^area\|slack" $(SYNTH_DIR)/results.rpt
+
+# Layout stages
+# Each stage reads the database of the one before and leaves its own database and DEF.
+layout_stage = mkdir -p $(LAYOUT_DIR) && STAGE_DIR=$(LAYOUT_DIR) $(2) \
+	$(PNR_RUN) $(LAYOUT_DIR)/$(1).log flow/$(1).tcl > /dev/null || { tail -20 $(LAYOUT_DIR)/$(1).log; exit 1; }
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sha256
+	$(call layout_stage,floorplan,)
+
+$(LAYOUT_DIR)/2_scan.odb: $(STAMPS)/scan.sha256
+	$(call layout_stage,scan,STAGE_INPUT=$(LAYOUT_DIR)/1_floorplan.odb)
+
+$(LAYOUT_DIR)/3_pdn.odb: $(STAMPS)/pdn.sha256
+	$(call layout_stage,pdn,STAGE_INPUT=$(LAYOUT_DIR)/2_scan.odb)
+
+$(LAYOUT_DIR)/4_place.odb: $(STAMPS)/place.sha256
+	$(call layout_stage,place,STAGE_INPUT=$(LAYOUT_DIR)/3_pdn.odb)
+
+# Floorplan check
+check-floorplan: $(LAYOUT_DIR)/4_place.odb
+	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/4_place.def
+
+# The check must reject the bad case for exactly the faults planted in it.
+bad_case := tests/cases/floorplan_bad
+check-floorplan-bad:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/check_floorplan.py $(bad_case)/placed.def > $(BUILD)/floorplan_bad.log; then \
+		cat $(BUILD)/floorplan_bad.log; echo "check_floorplan.py passed a bad floorplan"; exit 1; fi
+	@sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' $(BUILD)/floorplan_bad.log | sort -u | diff - $(bad_case)/expected.txt \
+		|| { cat $(BUILD)/floorplan_bad.log; echo "check_floorplan.py missed or added a fault"; exit 1; }
+	@echo "check_floorplan.py rejects the bad floorplan for its five faults"
+
+# Constraints and taps against the limits, on the placed design
+early: $(LAYOUT_DIR)/4_place.odb
+	signoff run signoff/$(TOP).toml --early $(LAYOUT_DIR)/4_place.def --out $(BUILD)/signoff_early -j $(THREADS)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMPS) $(BUILD)/signoff_early $(BUILD)/floorplan_bad.log
