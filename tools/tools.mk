@@ -8,3 +8,14 @@ PNR_FLAGS = -exit -no_splash -threads $(THREADS)
 
 SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 PNR_RUN = $(PNR) $(PNR_FLAGS) -log
+
+# Simulation and sign-off
+SIM := poppy
+SIGNOFF := signoff
+KIT_SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,\
+	RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+KIT_CELL_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,\
+	sg13g2_stdcell.v sg13g2_udp.v)
+# Four-state simulation of a bench top ($(1)) over the given sources ($(2))
+FOURSTATE_RUN = $(SIM) sim +define+FUNCTIONAL $(2) $(KIT_SRAM_MODELS) $(KIT_CELL_MODELS) --top $(1)
