@@ -88,3 +88,6 @@ early: $(LAYOUT_DIR)/4_place.odb
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMPS) $(BUILD)/signoff_early $(BUILD)/floorplan_bad.log
+
+# Verification and further stages
+include $(sort $(wildcard mk/*.mk))

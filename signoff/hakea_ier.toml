@@ -24,7 +24,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # Scan is added in the layout
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after placement, and functional mode holds scan_en at 0"
+reason = "scan flops are swapped in and stitched after placement, and functional mode holds scan_en and test_mode at 0"

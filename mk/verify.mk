@@ -1,0 +1,37 @@
+# Verification targets: model, four-state reset check, sign-off groups, CI
+
+PYTHON ?= python3
+DESIGN_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+.PHONY: model-test xcheck xcheck-fault function early-check ci
+
+model-test:
+	OMP_NUM_THREADS=1 $(PYTHON) -m pytest -q model
+
+# No control output may be unknown after any reset, in four-state simulation
+xcheck:
+	@mkdir -p $(BUILD)/xcheck
+	$(call FOURSTATE_RUN,hakea_ier_xcheck_tb,$(DESIGN_FILES) tb/hakea_ier_xcheck_tb.sv) \
+		> $(BUILD)/xcheck/xcheck.log 2>&1 || { grep -v warning $(BUILD)/xcheck/xcheck.log | tail -20; exit 1; }
+	@grep -q "^XCHECK PASS" $(BUILD)/xcheck/xcheck.log
+	@echo "four-state reset check passed"
+
+# The reset check must fail on a copy of the RTL whose hop_valid has lost its reset
+xcheck-fault:
+	@rm -rf $(BUILD)/xcheck_fault && mkdir -p $(BUILD)/xcheck_fault
+	@cp -r rtl $(BUILD)/xcheck_fault/
+	@patch -s -d $(BUILD)/xcheck_fault -p1 < tests/faults/xcheck_hop_valid_reset.patch
+	@if $(call FOURSTATE_RUN,hakea_ier_xcheck_tb,$(addprefix $(BUILD)/xcheck_fault/,$(DESIGN_FILES)) tb/hakea_ier_xcheck_tb.sv) \
+		> $(BUILD)/xcheck_fault/xcheck.log 2>&1; then \
+		echo "the reset check passed a design with an unknown hop_valid"; exit 1; fi
+	@grep -q "XCHECK FAIL" $(BUILD)/xcheck_fault/xcheck.log
+	@echo "four-state reset check rejects the planted fault"
+
+# Bench, coverage and mutants on the RTL
+function:
+	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
+
+ci_targets ?= model-test xcheck xcheck-fault function synth place check-floorplan check-floorplan-bad early
+
+ci:
+	scripts/run_checks.sh $(ci_targets)
