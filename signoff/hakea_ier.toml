@@ -28,3 +28,103 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement, and functional mode holds scan_en and test_mode at 0"
+
+# Port budgets in scan shift
+# The specification gives none for shift, so the shift SDC sets its own: the
+# functional budgets for functional ports (the ADC bus from the mean clk_adc
+# arrival, since only the locked file may time against the pin), and 10 ns on
+# the scan ports, a quarter of the 40 ns shift clock.
+[[timing.port]]
+name = ["adc_*"]
+modes = ["shift"]
+input_ns = [3.0, 28.0]
+
+[[timing.port]]
+name = ["dm_*"]
+modes = ["shift"]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["hop_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = ["dwell_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.1]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Scan ports in functional mode: idle, with a quarter of the core period
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 1.95]
+output_ns = [0.0, 1.95]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_rst_core.stage"]
+reason = "core reset port, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_adc_n"]
+to = ["u_rst_adc.stage"]
+reason = "ADC reset port, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_rst_apb.stage"]
+reason = "APB reset port, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_core.stage[1]", "u_rst_adc.stage[1]", "u_rst_apb.stage[1]"]
+reason = "each domain's reset is caught by a flag in the other domain of the FIFO or the bridge and cleared there synchronously after two more stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_intake.write_gray", "u_intake.write_clearing"]
+reason = "FIFO write pointer in Gray code, and the write side's clearing flag, into clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.req_toggle", "u_regs.apb_clearing", "u_regs.ack_toggle"]
+reason = "APB bridge request toggle and clearing flag into clk_core, and its acknowledge toggle into pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_intake.entry"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_addr", "u_regs.held_wdata", "u_regs.held_write"]
+reason = "APB request held on the pclk side until the acknowledge, taken in clk_core after the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_held", "u_regs.error_held"]
+reason = "response held on the core side, taken in pclk after the synchronized acknowledge toggle"
+
+# Ports that the function leaves unread
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are whole words, and the slave starts an access in the setup phase on PSEL and holds PREADY low until it completes"
