@@ -19,3 +19,7 @@ KIT_CELL_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/ver
 	sg13g2_stdcell.v sg13g2_udp.v)
 # Four-state simulation of a bench top ($(1)) over the given sources ($(2))
 FOURSTATE_RUN = $(SIM) sim +define+FUNCTIONAL $(2) $(KIT_SRAM_MODELS) $(KIT_CELL_MODELS) --top $(1)
+
+# Scan shift simulation of a layout netlist ($(1)), with the chain view from folder $(2)
+SCAN_SIM_RUN = $(SIM) sim +define+FUNCTIONAL -nospecify +incdir+$(2) $(1) tb/scan_shift_tb.sv \
+	$(KIT_SRAM_MODELS) $(KIT_CELL_MODELS) --top scan_shift_tb --timescale 1ns/10ps --threads $(THREADS)
