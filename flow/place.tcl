@@ -17,6 +17,9 @@ foreach port {test_mode scan_en} {
 
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Scan chains by location
+source flow/stitch.tcl
+
 # Design repair and legalization
 estimate_parasitics -placement
 repair_design -case_ports
