@@ -1,0 +1,56 @@
+# Clock tree, hold buffer and utilization measurements
+
+MEASURE_DEF ?= $(BUILD)/final/$(TOP).def
+START_DEF := $(LAYOUT_DIR)/3_pdn.def
+CLOCK_DIR := $(BUILD)/clock
+
+# Extracted parasitics, from the SPEF beside the DEF where there is one
+# The placement estimate prices every clock wire at the platform's clock RC, which read
+# a routed tree's insertion delay and skew nearly twice too long.
+MEASURE_SPEF ?= $(wildcard $(basename $(MEASURE_DEF)).spef)
+CLOCK_SPEF_SLOW ?= $(MEASURE_SPEF)
+CLOCK_SPEF_FAST ?= $(MEASURE_SPEF)
+AREA_BAD := tests/cases/area_bad/placed.def
+
+clock_report = CLOCK_DEF=$(MEASURE_DEF) CLOCK_SPEF_SLOW=$(CLOCK_SPEF_SLOW) CLOCK_SPEF_FAST=$(CLOCK_SPEF_FAST) \
+	CLOCK_THREADS=$(THREADS) $(PNR) $(PNR_FLAGS) scripts/clock_report.tcl
+
+.PHONY: clock-report clock-report-fault hold-share hold-share-fault utilization utilization-fault
+
+# Insertion delay, skew and the skew schedule at both corners
+clock-report:
+	@mkdir -p $(CLOCK_DIR)
+	CLOCK_OUT=$(CLOCK_DIR) $(clock_report)
+
+# The SRAM clocks planned at +0.50 ns instead of -0.80 ns must fail the offset target.
+clock-report-fault:
+	@mkdir -p $(CLOCK_DIR)_fault
+	@if CLOCK_OUT=$(CLOCK_DIR)_fault SKEW_PLAN="sram_clk 0.50" $(clock_report) > $(CLOCK_DIR)_fault/report.log 2>&1; then \
+		tail -40 $(CLOCK_DIR)_fault/report.log; echo "clock_report.tcl passed a plan that is 1.3 ns off"; exit 1; fi
+	@grep -q "^FAIL offset_sram_clk_slow_ns" $(CLOCK_DIR)_fault/report.log \
+		|| { tail -40 $(CLOCK_DIR)_fault/report.log; echo "clock_report.tcl failed, but not on the offset"; exit 1; }
+	@echo "clock_report.tcl rejects the shifted plan"
+
+# Hold buffers against their share of the standard-cell area
+hold-share:
+	$(PYTHON) scripts/hold_share.py $(MEASURE_DEF)
+
+hold-share-fault:
+	@mkdir -p $(BUILD)
+	@if $(PYTHON) scripts/hold_share.py $(AREA_BAD) > $(BUILD)/hold_share_bad.log; then \
+		cat $(BUILD)/hold_share_bad.log; echo "hold_share.py passed 7% of hold cells"; exit 1; fi
+	@grep -q "^FAIL hold_buffer_share_pct" $(BUILD)/hold_share_bad.log \
+		|| { cat $(BUILD)/hold_share_bad.log; echo "hold_share.py failed, but not on the share"; exit 1; }
+	@echo "hold_share.py rejects the planted hold cells"
+
+# Utilization at the start of placement, from the placer's input
+utilization: $(LAYOUT_DIR)/3_pdn.odb
+	$(PYTHON) scripts/utilization.py $(START_DEF)
+
+utilization-fault:
+	@mkdir -p $(BUILD)
+	@if $(PYTHON) scripts/utilization.py $(AREA_BAD) > $(BUILD)/utilization_bad.log; then \
+		cat $(BUILD)/utilization_bad.log; echo "utilization.py passed a core at 77%"; exit 1; fi
+	@grep -q "^FAIL utilization_pct" $(BUILD)/utilization_bad.log \
+		|| { cat $(BUILD)/utilization_bad.log; echo "utilization.py failed, but not on the utilization"; exit 1; }
+	@echo "utilization.py rejects the crowded core"

@@ -1,0 +1,385 @@
+# Clock insertion delay, skew and skew schedule of hakea_ier at the slow and fast corners
+#
+# Run from the repository root in the layout tool or openroad. Each corner is timed in a
+# session of its own, because a session with both corners loaded reports the worst
+# arrival over the two.
+
+set script [file normalize [info script]]
+if {![info exists ::env(CLOCK_DEF)] || ![file readable $::env(CLOCK_DEF)]} {
+    puts "FAIL database: CLOCK_DEF names no readable DEF"
+    exit 1
+}
+set def_file $::env(CLOCK_DEF)
+set out_dir [expr {[info exists ::env(CLOCK_OUT)] ? $::env(CLOCK_OUT) : "build/clock"}]
+set sdc_file [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : "constraints/hakea_ier_func.sdc"}]
+set threads [expr {[info exists ::env(CLOCK_THREADS)] ? $::env(CLOCK_THREADS) : 2}]
+set corners {slow fast}
+
+# Targets
+set insertion_limit 3.0
+set adc_insertion_limit 1.5
+set skew_limit 0.6
+set offset_tolerance 0.15
+
+# Skew schedule
+# One row a group: its clock, a filter on the cells whose clock pins it holds, and the
+# planned offset at the slow corner from the mean arrival at unscheduled flops. The
+# plan values are the clock tree's own settings.
+source flow/settings.tcl
+if {![info exists sram_offset_plan]} {
+    puts "FAIL plan: flow/settings.tcl sets no sram_offset_plan"
+    exit 1
+}
+set schedule [list \
+    sram_clk clk_core {ref_name =~ RM_IHPSG13_1P_*} $sram_offset_plan \
+]
+
+# Corner session
+# Writes one line for every register and macro clock pin, with the arrival under the
+# SDC's 5% derates and the nominal one, and the worst setup and hold path through every
+# scheduled sink. Insertion delay is judged on the derated arrival, skew and offsets on
+# the nominal one.
+if {[info exists ::env(CLOCK_CORNER)]} {
+    source flow/kit.tcl
+    set corner $::env(CLOCK_CORNER)
+    set lib_corner [lindex [dict keys $corner_libs ${corner}_*] 0]
+
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef $sram_lefs {
+        read_lef $lef
+    }
+    foreach lib [dict get $corner_libs $lib_corner] {
+        read_liberty $lib
+    }
+    read_def $def_file
+
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    source [file join $platform_dir setRC.tcl]
+
+    set spef_variable CLOCK_SPEF_[string toupper $corner]
+    if {[info exists ::env($spef_variable)] && $::env($spef_variable) ne ""} {
+        read_spef $::env($spef_variable)
+        set parasitics "read from $::env($spef_variable)"
+        sta::with_output_to_variable annotation {
+            report_parasitic_annotation
+        }
+        if {![regexp {Found 0 unannotated drivers} $annotation]
+            || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
+            puts "ERROR the SPEF leaves nets without parasitics:\n$annotation"
+            exit 1
+        }
+    } else {
+        estimate_parasitics -placement
+        set parasitics "estimated from placement with the platform's layer RC"
+    }
+
+    proc arrival {pin} {
+        set value [get_property $pin arrival_max_rise]
+        if {![string is double -strict $value] || abs($value) > 1000.0} {
+            puts "ERROR no clock arrival at [get_full_name $pin]"
+            exit 1
+        }
+        return $value
+    }
+
+    proc sink_of {pin} {
+        if {[get_property $pin is_port]} {
+            return [get_full_name $pin]
+        }
+        set clock_pins [get_pins -of_objects [get_cells -of_objects $pin] -filter {is_register_clock == 1}]
+        if {[llength $clock_pins] != 1} {
+            return [get_full_name $pin]
+        }
+        return [get_full_name $clock_pins]
+    }
+
+    set group_of [dict create]
+    foreach {group clock filter offset} $schedule {
+        foreach cell [get_cells -filter $filter] {
+            dict set group_of [get_full_name $cell] $group
+        }
+    }
+
+    # Registers and macros of every clock
+    set sinks {}
+    foreach clock [all_clocks] {
+        set clock_pins [all_registers -clock $clock -clock_pins]
+        if {[llength $clock_pins] == 0} {
+            puts "ERROR no register clock pins on [get_name $clock]"
+            exit 1
+        }
+        foreach pin $clock_pins {
+            set cell [get_cells -of_objects $pin]
+            set cell_name [get_full_name $cell]
+            set kind [expr {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] ? "macro" : "flop"}]
+            set group [expr {[dict exists $group_of $cell_name] ? [dict get $group_of $cell_name] : "-"}]
+            lappend sinks [list $pin [get_name $clock] $kind $group $cell]
+        }
+    }
+    # Worst paths through scheduled sinks
+    set path_lines {}
+    foreach sink $sinks {
+        lassign $sink pin clock kind group cell
+        if {$group eq "-"} {
+            continue
+        }
+        foreach {check delay} {setup max hold min} {
+            set worst {}
+            foreach direction {-from -to} {
+                foreach path_end [find_timing_paths $direction $cell -path_delay $delay -group_path_count 1] {
+                    set slack [get_property $path_end slack]
+                    if {$worst eq {} || $slack < [lindex $worst 0]} {
+                        set endpoint [get_property $path_end endpoint]
+                        set capture [expr {[get_property $endpoint is_port] ? [get_full_name $endpoint]
+                                           : [get_full_name [get_property $path_end endpoint_clock_pin]]}]
+                        set worst [list $slack [sink_of [get_property $path_end startpoint]] $capture]
+                    }
+                }
+            }
+            if {$worst eq {}} {
+                puts "ERROR no $check path through [get_full_name $pin]"
+                exit 1
+            }
+            lappend path_lines "path $check [get_full_name $pin] [join $worst { }]"
+        }
+    }
+
+    set late [lmap sink $sinks {arrival [lindex $sink 0]}]
+    unset_timing_derate
+    set nominal [lmap sink $sinks {arrival [lindex $sink 0]}]
+
+    set data [open [file join $out_dir $corner.dat] w]
+    puts $data "corner $lib_corner"
+    puts $data "parasitics $parasitics"
+    foreach sink $sinks late_arrival $late nominal_arrival $nominal {
+        lassign $sink pin clock kind group
+        puts $data "sink $clock $kind $group $late_arrival $nominal_arrival [get_full_name $pin]"
+    }
+    foreach line $path_lines {
+        puts $data $line
+    }
+    close $data
+    exit 0
+}
+
+# Plan values given in SKEW_PLAN (group and offset pairs) replace those above.
+set plan [dict create]
+foreach {group clock filter offset} $schedule {
+    dict set plan $group $offset
+}
+set failures 0
+proc fail {text} {
+    puts "FAIL $text"
+    incr ::failures
+}
+if {[info exists ::env(SKEW_PLAN)]} {
+    foreach {group offset} $::env(SKEW_PLAN) {
+        if {![dict exists $plan $group] || ![string is double -strict $offset]} {
+            fail "plan: SKEW_PLAN gives '$group $offset', which is no group and offset of the schedule"
+        } else {
+            dict set plan $group $offset
+        }
+    }
+}
+
+# Corner sessions
+file mkdir $out_dir
+foreach corner $corners {
+    set log [file join $out_dir $corner.log]
+    file delete [file join $out_dir $corner.dat]
+    set ::env(CLOCK_CORNER) $corner
+    if {[catch {exec [info nameofexecutable] -exit -no_splash -threads $threads $script >& $log}]} {
+        fail "session: the $corner corner stopped, the end of $log follows"
+        set lines [split [string trimright [read [set channel [open $log]]]] "\n"]
+        close $channel
+        puts [join [lrange $lines end-9 end] "\n"]
+    }
+    unset ::env(CLOCK_CORNER)
+}
+
+# Results of the sessions
+# arrivals: {corner clock} -> list of {pin kind group late nominal}
+# paths: corner -> check -> pin -> {slack launch capture}
+set arrivals [dict create]
+set paths [dict create]
+set setting [dict create]
+foreach corner $corners {
+    set data_file [file join $out_dir $corner.dat]
+    if {![file exists $data_file]} {
+        fail "session: no results from the $corner corner"
+        continue
+    }
+    set channel [open $data_file]
+    set number 0
+    while {[gets $channel line] >= 0} {
+        incr number
+        if {[regexp {^sink (\S+) (flop|macro) (\S+) (\S+) (\S+) (\S+)$} $line -> clock kind group late nominal pin]
+            && [string is double -strict $late] && [string is double -strict $nominal]} {
+            dict lappend arrivals [list $corner $clock] [list $pin $kind $group $late $nominal]
+        } elseif {[regexp {^path (setup|hold) (\S+) (\S+) (\S+) (\S+)$} $line -> check pin slack launch capture]
+                  && [string is double -strict $slack]} {
+            dict set paths $corner $check $pin [list $slack $launch $capture]
+        } elseif {[regexp {^(corner|parasitics) (.+)$} $line -> key value]} {
+            dict set setting $corner $key $value
+        } else {
+            fail "parse: line $number of $data_file reads '$line'"
+        }
+    }
+    close $channel
+}
+
+puts "database $def_file"
+foreach corner $corners {
+    if {[dict exists $setting $corner]} {
+        puts "$corner corner [dict get $setting $corner corner], parasitics [dict get $setting $corner parasitics]"
+    }
+}
+
+proc figure {name value} {
+    puts [format "FIGURE %s %.3f" $name $value]
+}
+
+# Insertion delay and skew
+# means: corner -> clock -> mean arrival at unscheduled flops
+# offsets: corner -> group -> pin -> offset
+set means [dict create]
+set offsets [dict create]
+foreach corner $corners {
+    set clocks [lsort -unique [lmap key [dict keys $arrivals [list $corner *]] {lindex $key 1}]]
+    if {$clocks eq {}} {
+        continue
+    }
+    set worst_insertion {}
+    foreach clock $clocks {
+        set sinks [dict get $arrivals [list $corner $clock]]
+        set slowest [lindex [lsort -real -index 3 $sinks] end]
+        set insertion [lindex $slowest 3]
+        figure insertion_delay_${clock}_${corner}_ns $insertion
+        puts "  at [lindex $slowest 0]"
+        if {$worst_insertion eq {} || $insertion > [lindex $worst_insertion 0]} {
+            set worst_insertion [list $insertion [lindex $slowest 0] $clock]
+        }
+        if {$clock eq "clk_adc" && $corner eq "slow" && $insertion > $adc_insertion_limit} {
+            fail [format "insertion_delay_clk_adc_slow_ns: %.3f ns at %s, over %.1f ns" \
+                      $insertion [lindex $slowest 0] $adc_insertion_limit]
+        }
+
+        set flops [lsearch -all -inline -exact -index 2 [lsearch -all -inline -exact -index 1 $sinks flop] -]
+        if {$flops eq {}} {
+            fail "skew: $clock has no unscheduled flops at the $corner corner"
+            continue
+        }
+        set flops [lsort -real -index 4 $flops]
+        set early [lindex $flops 0]
+        set late [lindex $flops end]
+        set skew [expr {[lindex $late 4] - [lindex $early 4]}]
+        figure skew_${clock}_${corner}_ns $skew
+        puts "  from [lindex $early 0] to [lindex $late 0]"
+        if {$skew > $skew_limit} {
+            fail [format "skew_%s_%s_ns: %.3f ns among %d unscheduled flops, over %.1f ns" \
+                      $clock $corner $skew [llength $flops] $skew_limit]
+        }
+
+        set mean [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 4}]] / [llength $flops]}]
+        figure mean_arrival_${clock}_${corner}_ns $mean
+        dict set means $corner $clock $mean
+        foreach {group group_clock filter planned} $schedule {
+            if {$group_clock eq $clock} {
+                foreach sink [lsearch -all -inline -exact -index 2 $sinks $group] {
+                    dict set offsets $corner $group [lindex $sink 0] [expr {[lindex $sink 4] - $mean}]
+                }
+            }
+        }
+    }
+    figure insertion_delay_${corner}_ns [lindex $worst_insertion 0]
+    puts "  at [lindex $worst_insertion 1] ([lindex $worst_insertion 2])"
+    if {$corner eq "slow" && [lindex $worst_insertion 0] > $insertion_limit} {
+        fail [format "insertion_delay_slow_ns: %.3f ns at %s, over %.1f ns" \
+                  {*}[lrange $worst_insertion 0 1] $insertion_limit]
+    }
+}
+
+# Scheduled offsets
+# Every sink must land within the tolerance of plan at the slow corner. The fast corner
+# is reported only, since the plan gives no value there.
+foreach corner $corners {
+    dict for {group planned} $plan {
+        if {![dict exists $offsets $corner $group]} {
+            fail "offset: group $group has no sinks at the $corner corner"
+            continue
+        }
+        set values [dict get $offsets $corner $group]
+        set mean [expr {[tcl::mathop::+ {*}[dict values $values]] / [dict size $values]}]
+        set farthest {}
+        dict for {pin offset} $values {
+            if {$farthest eq {} || abs($offset - $planned) > abs([lindex $farthest 1] - $planned)} {
+                set farthest [list $pin $offset]
+            }
+            if {$corner eq "slow" && abs($offset - $planned) > $offset_tolerance} {
+                fail [format "offset_%s_slow_ns: %.3f ns at %s, plan %.2f ns, more than %.2f ns off" \
+                          $group $offset $pin $planned $offset_tolerance]
+            }
+        }
+        figure offset_${group}_mean_${corner}_ns $mean
+        figure offset_${group}_worst_${corner}_ns [lindex $farthest 1]
+        puts "  at [lindex $farthest 0], plan $planned ns"
+    }
+}
+
+# Skew schedule report
+set report_file [file join $out_dir skew_schedule.rpt]
+set report [open $report_file w]
+puts $report "Skew schedule of hakea_ier, written by scripts/clock_report.tcl"
+puts $report "database $def_file"
+foreach corner $corners {
+    if {[dict exists $setting $corner]} {
+        puts $report "$corner corner [dict get $setting $corner corner], parasitics [dict get $setting $corner parasitics]"
+    }
+}
+puts $report "Offsets are nominal clock arrivals less the mean arrival at the unscheduled flops of the same clock."
+foreach {group clock filter offset} $schedule {
+    foreach corner $corners {
+        if {[dict exists $means $corner $clock]} {
+            puts $report [format "Mean arrival at unscheduled %s flops, %s corner: %.3f ns" \
+                              $clock $corner [dict get $means $corner $clock]]
+        }
+    }
+}
+puts $report "The worst setup and hold paths through each sink are timed at each corner with the SDC's derates."
+puts $report ""
+puts $report [format "%-10s %-46s %6s %7s %7s  %-11s %7s  %s" group sink plan slow fast check slack "launch -> capture"]
+dict for {group planned} $plan {
+    if {![dict exists $offsets slow $group]} {
+        continue
+    }
+    foreach pin [lsort [dict keys [dict get $offsets slow $group]]] {
+        set slow_text [format %.3f [dict get $offsets slow $group $pin]]
+        set fast_text -
+        if {[dict exists $offsets fast $group $pin]} {
+            set fast_text [format %.3f [dict get $offsets fast $group $pin]]
+        }
+        set columns [list $group $pin [format %.2f $planned] $slow_text $fast_text]
+        foreach {check corner} {setup slow hold slow setup fast hold fast} {
+            if {[dict exists $paths $corner $check $pin]} {
+                lassign [dict get $paths $corner $check $pin] slack launch capture
+                set path_text [format "%7.3f  %s -> %s" $slack $launch $capture]
+            } else {
+                set path_text [format "%7s  %s" - "not timed"]
+                fail "schedule: no $check path through $pin at the $corner corner"
+            }
+            puts $report [format "%-10s %-46s %6s %7s %7s  %-11s %s" {*}$columns "$check $corner" $path_text]
+            set columns {"" "" "" "" ""}
+        }
+    }
+}
+close $report
+puts "skew schedule in $report_file"
+
+if {$failures > 0} {
+    puts "clock_report: $failures targets missed or not measured"
+    exit 1
+}
+puts "clock_report: every clock target is met"
+exit 0
