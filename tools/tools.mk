@@ -23,3 +23,12 @@ FOURSTATE_RUN = $(SIM) sim +define+FUNCTIONAL $(2) $(KIT_SRAM_MODELS) $(KIT_CELL
 # Scan shift simulation of a layout netlist ($(1)), with the chain view from folder $(2)
 SCAN_SIM_RUN = $(SIM) sim +define+FUNCTIONAL -nospecify +incdir+$(2) $(1) tb/scan_shift_tb.sv \
 	$(KIT_SRAM_MODELS) $(KIT_CELL_MODELS) --top scan_shift_tb --timescale 1ns/10ps --threads $(THREADS)
+
+# Equivalence check. EQUIV_REFERENCE writes the RTL ($(1)) as the reference ($(2)) without
+# the ports $(3), and EQUIV_RUN runs job $(2) in folder $(1). eqcheck refuses a path through
+# a symbolic link, and build is one, so it runs in the real folder.
+EQCHECK := eqcheck
+EQUIV_REFERENCE = $(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --remove-port ,$(3)) \
+	--findings $(2).findings -o $(2) $(1)
+EQUIV_JOB = python3 tools/equiv_job.py
+EQUIV_RUN = cd $(realpath $(1)) && $(EQCHECK) --config $(2)
