@@ -44,8 +44,7 @@ First review
      - A hand-placed spine of ``sg13g2_buf_16`` about every 1 mm on wide
        upper metal, fixed before the tree builder works below the column
        taps.
-     - insertion-delay script on the final database at both corners (not yet
-       built)
+     - ``make clock-report`` on the final database at both corners
    * - R4
      - The dwell started at the block boundary after the strobe, while the
        radio had already hopped, so up to 511 samples of the new channel were
@@ -63,8 +62,8 @@ First review
      - Only the SRAM clock pins are scheduled early (-0.80 ns); the feed
        registers stay unscheduled. One delay cell per SRAM data and address
        pin is budgeted at the tolerance.
-     - sign-off hold at both corners, skew schedule report, hold-buffer
-       share script (not yet built)
+     - sign-off hold at both corners, the skew schedule of
+       ``make clock-report``, ``make hold-share``
    * - R6
      - A disabled lane's frozen survey scored its channel clean, and its
        gated ``dm_valid`` could freeze high.
@@ -95,14 +94,15 @@ First review
      - low
      - The start is 3.65 x 2.61 mm (core 9.03 mm\ :sup:`2`); the outline is
        fixed at RTL freeze from the measured area.
-     - floorplan check in CI
+     - ``make utilization`` and the floorplan check in CI
    * - R10
      - Capturing the ADC bus on the falling edge left about -8.5 ns of setup
        in shift mode and needed an inverted clock branch.
      - low
      - Capture on the rising edge, with the capture flops beside the
        ``clk_adc`` pin and that tree at most 1.5 ns.
-     - sign-off slack on ``adc_*`` in both modes (not yet run)
+     - sign-off slack on ``adc_*`` in both modes, and the ``clk_adc``
+       insertion delay of ``make clock-report``
 
 Second review
 -------------

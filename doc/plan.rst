@@ -263,8 +263,16 @@ channels no set is offered and ``STATUS.NOSET`` is set. The set is held on
 replaces one that was not taken.
 
 Timing of the hop set: for a dwell that starts at block D the set is offered
-after sample 512(D+2) is counted and before sample 512(D+2) + 384 is counted
-(6,144 cycles, against the limit of 8,192 after the last survey sample).
+after sample 512(D+2) is counted, and within 4,200 core cycles of the
+``clk_adc`` edge that presents the dwell's last survey sample (sample
+512(D+2) - 1), against the limit of 8,192. At the nominal rate that is before
+sample 512(D+2) + 263 is counted, so a ``hop_sync`` after sample
+512(D+2) + 384 always follows the offer.
+
+When ``CTRL.ENABLE`` falls, the median search, mask pass, quality update and
+selector scan that have started still complete, and the quality table keeps
+their update. Their set is offered only if ``CTRL.ENABLE`` is 1 again when the
+scan ends.
 
 Clocks, resets and modes
 ------------------------

@@ -14,6 +14,9 @@ module hakea_ier_tb;
   // Output against input x16 with every bin passing, per component
   localparam int PASSTHROUGH_BOUND = 384;
 
+  // Hop set after the clk_adc edge of a dwell's last survey sample, from the period schedule
+  localparam longint HOP_LATENCY_BUDGET = 4200;
+
   // Core edges after the clk_adc edge that presents a sample
   localparam longint COUNT_FIRST = 17;
   localparam longint COUNT_LAST = 27;
@@ -179,6 +182,8 @@ module hakea_ier_tb;
   int n_qcheck = 0;
   int n_pre = 0;
   int ready_at = 0;
+  int n_allowed = 0;
+  bit noset_expected = 1'b0;
 
   // First block of dwell i; dwell 0 starts at block 0
   int dwell_block [MAX_EVENTS + 1];
@@ -220,6 +225,8 @@ module hakea_ier_tb;
     n_qcheck = case_config[11];
     n_pre = case_config[12];
     ready_at = case_config[13];
+    n_allowed = case_config[14];
+    noset_expected = case_config[15][0];
     ready_mode = ready_policy;
     ready_due = -1;
 
@@ -231,6 +238,8 @@ module hakea_ier_tb;
       fail($sformatf("case %s: N_QCHECK is %0d", name, n_qcheck));
     if (ready_policy != 0 && ready_policy != 1)
       fail($sformatf("case %s: HOP_READY policy %0d", name, ready_policy));
+    if (n_allowed > 256)
+      fail($sformatf("case %s: %0d allowed channels", name, n_allowed));
     if (errors != 0) return;
 
     if (need_file("twiddle.hex")) $readmemh(case_path("twiddle.hex"), case_twiddle);
@@ -513,6 +522,9 @@ module hakea_ier_tb;
         fail($sformatf("hop set %0d offered before sample %0d was presented", hopset_count, first));
       end else begin
         if (offered - edge_cycle[first - 1] > hop_latency_max) hop_latency_max = offered - edge_cycle[first - 1];
+        if (offered - edge_cycle[first - 1] > HOP_LATENCY_BUDGET)
+          fail($sformatf("hop set %0d offered %0d cycles after the edge of the last survey sample, over the budget of %0d",
+                         hopset_count, offered - edge_cycle[first - 1], HOP_LATENCY_BUDGET));
         if (offered - edge_cycle[first] < COUNT_FIRST + 1)
           fail($sformatf("hop set %0d offered %0d cycles after the edge of sample %0d, before it can be counted",
                          hopset_count, offered - edge_cycle[first], first));
@@ -544,6 +556,22 @@ module hakea_ier_tb;
     hop_valid_before = hop_valid;
     hop_ready_before = hop_ready;
     hop_ch_before = hop_ch;
+  end
+
+  // dm_i and dm_q change only with a dm_valid pulse
+  logic [16*LANES-1:0] dm_i_before;
+  logic [16*LANES-1:0] dm_q_before;
+
+  always @(posedge clk_core) begin
+    if (monitor_on && rst_core_n === 1'b1) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (dm_valid[lane] !== 1'b1 && (dm_i[16*lane +: 16] !== dm_i_before[16*lane +: 16] ||
+                                        dm_q[16*lane +: 16] !== dm_q_before[16*lane +: 16]))
+          fail($sformatf("lane %0d: dm_i or dm_q changed without dm_valid", lane));
+      end
+    end
+    dm_i_before = dm_i;
+    dm_q_before = dm_q;
   end
 
   // Ports held low in reset
@@ -645,6 +673,8 @@ module hakea_ier_tb;
 
   task automatic program_case();
     for (int t = 0; t < 256; t++) apb_write(ADDR_TWIDDLE + 12'(4 * t), case_twiddle[t]);
+    if (n_allowed != 0)
+      for (int c = n_allowed; c < 256; c++) apb_write(ADDR_QTABLE + 12'(4 * c), 32'h0000_0000);
     apb_write(ADDR_THRESH, thresh);
     apb_write(ADDR_QUALITY, shift);
     apb_write(ADDR_HOP, hop_lead);
@@ -723,6 +753,8 @@ module hakea_ier_tb;
     apb_read(ADDR_STATUS, status_word, status);
     if (status != APB_OK) begin
       fail($sformatf("STATUS read ended %s", status_text(status)));
+    end else if (status_word[STATUS_NOSET] !== noset_expected) begin
+      fail($sformatf("STATUS.NOSET is %b, expected %b", status_word[STATUS_NOSET], noset_expected));
     end else if (status_word[STATUS_NOSET]) begin
       note("STATUS.NOSET is set, so SCAN is not checked");
     end else if (hopset_count > 0) begin
@@ -902,6 +934,7 @@ module hakea_ier_tb;
     int released_at;
     int released_count;
     int after;
+    int resumed;
 
     load_case("workload");
     if (errors != 0) return;
@@ -958,6 +991,30 @@ module hakea_ier_tb;
       fail($sformatf("%0d outputs for %0d samples presented", dm_count[copy_lane], stream_stop));
     note($sformatf("reset at sample %0d, released at %0d, %0d outputs after, exact up to output %0d",
                    presented, released_at, dm_count[copy_lane] - released_count, dm_exact_limit));
+
+    // Release with the stream paused. The release passes two synchronizer stages, and the
+    // catch of the core reset, cleared with them, holds the FIFO write side for two more
+    // edges, so the samples captured on the first four clk_adc edges after the release are
+    // ignored. Each sample counted from then on gives one output.
+    released_count = dm_count[copy_lane];
+    resumed = 32;
+    rst_adc_n = 1'b0;
+    repeat (4) @(posedge clk_adc);
+    @(negedge clk_adc);
+    stream_next = stream_stop;
+    stream_stop = stream_stop + resumed;
+    strobes_on = 1'b0;
+    stream_on = 1'b1;
+    @(posedge clk_adc);
+    #20.0;
+    rst_adc_n = 1'b1;
+    wait (stream_next >= stream_stop);
+    @(posedge clk_adc);
+    stream_on = 1'b0;
+    wait_core(256);
+    if (dm_count[copy_lane] - released_count != resumed - 4)
+      fail($sformatf("%0d samples counted of %0d presented from the clk_adc edge before the release, expected %0d",
+                     dm_count[copy_lane] - released_count, resumed, resumed - 4));
   endtask
 
   // presetn alone, with a write in flight
