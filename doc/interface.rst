@@ -322,7 +322,9 @@ its own domain. The effect of each reset alone is in the specification
   APB accesses end with PSLVERR. After release, registers hold their reset
   values, and QTABLE accesses wait until the clear ends (256 core cycles).
 - ``rst_adc_n`` low: samples are ignored and the core counts none, so
-  ``dm_valid`` stays low until samples are counted again.
+  ``dm_valid`` stays low until samples are counted again. After it rises,
+  samples presented on the first four rising ``clk_adc`` edges are ignored
+  too, while the release passes the synchronizer and the FIFO's clear ends.
 - ``presetn`` low: ``apb_pready`` and ``apb_pslverr`` are low.
 
 An access that starts in the first ``pclk`` cycle after a reset ends either

@@ -31,7 +31,7 @@ xcheck-fault:
 function:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 
-ci_targets ?= model-test xcheck xcheck-fault function synth place check-floorplan check-floorplan-bad scan-shift scan-shift-fault early
+ci_targets ?= model-test xcheck xcheck-fault function synth place check-floorplan check-floorplan-bad scan-shift scan-shift-fault early equiv equiv-fault
 
 ci:
 	scripts/run_checks.sh $(ci_targets)
