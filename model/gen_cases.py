@@ -124,6 +124,8 @@ def check_bench_rules(result, samples_in, hop_ready_from):
             raise CaseError(f"hop_sync at {sync} too close to hop_ready rising")
     expected = [d.hop_set for d in result.dwells
                 if d.hop_set is not None and BLOCK * (d.start + 2) + hm.HOP_ACCEPT_LAG < samples_in]
+    if result.carried_set is not None:
+        expected.insert(0, result.carried_set)
     if expected != result.hop_sets:
         raise CaseError("a hop set is offered too close to the end")
 
@@ -151,9 +153,10 @@ def emit(name, samples, strobes, config, table, result, output, pre_samples=0, a
     # first-phase samples of a re-enable, and the sample at which hop_ready rises
     words[12] = pre_samples
     words[13] = config.hop_ready_from
-    # channels that keep ALLOW (0: all), and STATUS.NOSET expected at the end
+    # channels that keep ALLOW (0: all), STATUS.NOSET expected at the end (bit 0), and a first set
+    # carried over from the first phase (bit 1)
     words[14] = allowed
-    words[15] = int(expects_noset(result))
+    words[15] = int(expects_noset(result)) | (int(result.carried_set is not None) << 1)
     write_hex(folder / "config.hex", words, 8)
 
     write_hex(folder / "twiddle.hex", hm.twiddle_words(table), 8)
@@ -178,9 +181,9 @@ def run_case(samples, strobes, config, table, pre_samples=0, allowed=0):
     if allowed:
         for channel in range(allowed, hm.CHANNELS):
             receiver.quality[channel] &= ~RECORD_ALLOW
+    # The first phase of a re-enable ends while dwell 0's median search runs.
     if pre_samples:
-        first = receiver.run(samples[:pre_samples], (), config)
-        check_bench_rules(first, pre_samples, 0)
+        receiver.run(samples[:pre_samples], (), config, stop_in_search=True)
     result = receiver.run(samples, strobes, config)
     check_bench_rules(result, samples.shape[0], config.hop_ready_from)
     return result
@@ -278,10 +281,15 @@ def case_lane_disable(rng, table):
 
 def case_reenable(rng, table):
     samples_in = 2048 + 6 * BLOCK
-    strobes = [3 * BLOCK + 100, 6 * BLOCK + 100]
+    # The first strobe's hop_sync comes before dwell 0's set, so dwell 1 takes the set carried over
+    # from the first phase.
+    strobes = [100, 5 * BLOCK + 100]
     config = hm.Config(lane_en=0xF, thresh=12, shift=5, hop_lead=64, chan=0x06060100)
     starts = dwell_starts(strobes, config.hop_lead, samples_in)
-    lanes = [dwell_signal(rng, samples_in, starts, 120, (2, 3)) for _ in range(4)]
+    # Bin 511 is the last one whose power the survey computes. A strong tone there makes a stray
+    # power write after the re-enable change the carried mask count.
+    lanes = [quantize(dwell_signal(rng, samples_in, starts, 120, (2, 3)) + tone(samples_in, -1, 900, k))
+             for k in range(4)]
     return np.stack(lanes, axis=1), strobes, config
 
 
@@ -326,12 +334,18 @@ def check_lane_disable(result):
         raise CaseError("the disabled lane has output")
 
 
-def check_reenable(samples, strobes, config, table, result, pre_samples):
-    first = hm.Receiver(table).run(samples[:pre_samples], (), config)
-    if not any(d.counts and max(d.counts) for d in first.dwells):
+def check_reenable(samples, config, table, result, pre_samples):
+    first = hm.Receiver(table).run(samples[:pre_samples], (), config, stop_in_search=True)
+    if first.hop_sets or first.dm.size:
+        raise CaseError("the first phase offers a set or gives output")
+    if not max(first.dwells[0].counts):
         raise CaseError("the first phase masks nothing")
-    if not np.array_equal(first.dm, result.dm[:first.dm.shape[0]]):
-        raise CaseError("the first phase output differs from the case output")
+    home = tuple((config.chan >> (8 * k)) & 0xFF for k in range(4))
+    carried = result.carried_set
+    if carried is None or carried == home or carried == result.dwells[0].hop_set:
+        raise CaseError(f"the carried set {carried} cannot be told from CHAN or dwell 0's set")
+    if result.dwells[1].channels != carried:
+        raise CaseError("dwell 1 does not take the carried set")
 
 
 def check_handshake(result, config):
@@ -380,7 +394,7 @@ def main(argv=None):
             continue
         rng = np.random.default_rng(1000 + seed)
         samples, strobes, config = builders[name](rng, table)
-        pre_samples = 2560 if name == "reenable" else 0
+        pre_samples = 2 * BLOCK + 128 if name == "reenable" else 0
         result = run_case(samples, strobes, config, table, pre_samples, allowed.get(name, 0))
 
         if name == "passthrough":
@@ -391,7 +405,7 @@ def main(argv=None):
         elif name == "lane_disable":
             check_lane_disable(result)
         elif name == "reenable":
-            check_reenable(samples, strobes, config, table, result, pre_samples)
+            check_reenable(samples, config, table, result, pre_samples)
         elif name == "handshake":
             check_handshake(result, config)
 

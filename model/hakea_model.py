@@ -14,6 +14,7 @@ RECORD_RESET = 0x0008_0000
 HIST_MAX = 511
 SURVEYS_MAX = 4095
 HOP_ACCEPT_LAG = 384
+OFFER_LAG = 263
 
 
 class TimingConflict(ValueError):
@@ -334,6 +335,14 @@ class Result:
     merged: int
     quality: list
     scan_start: int
+    carried_set: tuple | None = None
+
+
+@dataclass
+class Carried:
+    dwell: Dwell
+    index: int
+    offered: bool
 
 
 @dataclass
@@ -357,6 +366,7 @@ class Receiver:
         self.scan_start = 0
         self.banks = [[np.zeros(POINTS, dtype=bool)] * 2 for _ in range(self.lanes)]
         self.pass_all = [[True, True] for _ in range(self.lanes)]
+        self.carried = None
 
     @staticmethod
     def schedule(strobes, hop_lead, samples_in):
@@ -417,7 +427,11 @@ class Receiver:
                 channels = chosen
         return channels
 
-    def run(self, samples, strobes=(), config=None, strict=True):
+    def run(self, samples, strobes=(), config=None, strict=True, stop_in_search=False, back_before_scan=True):
+        # With stop_in_search, ENABLE falls while the median search of the last surveyed dwell runs.
+        # The search, mask pass, quality update and scan still complete and the table keeps the
+        # update. The set is offered at the start of the next run if back_before_scan says that
+        # ENABLE is 1 again when the scan ends.
         config = Config() if config is None else config
         samples = np.asarray(samples)
         if samples.ndim != 2 or samples.shape[1] != self.lanes:
@@ -434,11 +448,31 @@ class Receiver:
         home = tuple((config.chan >> (8 * k)) & 0xFF for k in range(self.lanes))
         dwell_list, merged = self.schedule(strobes, config.hop_lead, samples_in)
         starts = [start for start, _ in dwell_list]
+        cut = None
+        if stop_in_search:
+            cut = len(dwell_list) - 1
+            last = dwell_list[cut][0]
+            if not BLOCK * (last + 2) < samples_in < BLOCK * (last + 2) + OFFER_LAG:
+                raise TimingConflict(f"a run of {samples_in} samples does not stop in the median search "
+                                     f"of the dwell at block {last}")
+
+        # jobs carried over from the previous session
+        hop_sets = []
+        offers = []
+        carried, self.carried = self.carried, None
+        carried_set = None
+        if carried is not None:
+            for k in range(self.lanes):
+                self.banks[k][carried.index % 2] = carried.dwell.masks[k]
+                self.pass_all[k][carried.index % 2] = False
+            if carried.offered:
+                carried_set = carried.dwell.hop_set
+                hop_sets.append(carried_set)
+                offers.append((0, carried_set))
+                self.check_offer(0, config.hop_ready_from, strict)
 
         # surveys, quality updates and hop sets in dwell order
         dwells = []
-        hop_sets = []
-        offers = []
         for index, (start, sync) in enumerate(dwell_list):
             channels = home
             if sync is not None:
@@ -466,8 +500,16 @@ class Receiver:
                 if lane_on[k]:
                     channel = dwell.channels[k]
                     self.quality[channel] = quality_update(self.quality[channel], counts[k], config.shift)
-            chosen, self.scan_start = select(self.quality, self.scan_start, self.lanes)
+            chosen, scan_start = select(self.quality, self.scan_start, self.lanes)
             dwell.hop_set = chosen
+            if index == cut:
+                # The scan moves its start only when it offers a set.
+                offered = chosen is not None and back_before_scan
+                if offered:
+                    self.scan_start = scan_start
+                self.carried = Carried(dwell, index, offered)
+                continue
+            self.scan_start = scan_start
             if chosen is not None:
                 hop_sets.append(chosen)
                 offers.append((BLOCK * (start + 2), chosen))
@@ -481,7 +523,7 @@ class Receiver:
         dm = np.zeros((samples_out, self.lanes), dtype=np.complex128)
         for period in range(-(-samples_in // BLOCK)):
             for index, dwell in enumerate(dwells):
-                if dwell.surveyed and dwell.start + 2 == period:
+                if dwell.surveyed and dwell.start + 2 == period and index != cut:
                     for k in range(self.lanes):
                         self.banks[k][index % 2] = dwell.masks[k]
                         self.pass_all[k][index % 2] = False
@@ -509,4 +551,5 @@ class Receiver:
             merged=merged,
             quality=list(self.quality),
             scan_start=self.scan_start,
+            carried_set=carried_set,
         )

@@ -445,6 +445,46 @@ def test_reenable_starts_afresh():
     assert again.hop_sets != fresh.hop_sets
 
 
+def test_search_completes_across_a_reenable():
+    rng = np.random.default_rng(13)
+    samples = lanes_of(*(gen_cases.dwell_signal(rng, 4096, [0], 100, (2, 3)) for _ in range(4)))
+    config = hm.Config(hop_lead=64)
+    whole = hm.Receiver(TABLE).run(samples[:1536], [], config)
+
+    receiver = hm.Receiver(TABLE)
+    first = receiver.run(samples[:1152], [], config, stop_in_search=True)
+    assert first.hop_sets == [] and first.dwells[0].surveyed
+    assert first.quality == whole.quality
+    assert first.scan_start == whole.scan_start
+
+    # the carried set is taken before dwell 1's hop_sync at 960
+    again = receiver.run(samples, [100], config)
+    assert again.carried_set == whole.hop_sets[0] != (0, 1, 2, 3)
+    assert again.hop_sets[0] == again.carried_set
+    assert again.dwells[1].channels == again.carried_set
+    assert all(hm.record_fields(again.quality[c])[2] == 2 for c in range(4))
+
+
+def test_set_of_a_search_is_dropped_while_disabled():
+    rng = np.random.default_rng(14)
+    samples = lanes_of(*(gen_cases.dwell_signal(rng, 4096, [0], 100, (2, 3)) for _ in range(4)))
+    receiver = hm.Receiver(TABLE)
+    first = receiver.run(samples[:1152], [], hm.Config(), stop_in_search=True, back_before_scan=False)
+    assert first.scan_start == 0
+    assert hm.record_fields(first.quality[0])[2] == 1
+    again = receiver.run(samples, [], hm.Config())
+    assert again.carried_set is None
+    assert again.hop_sets[0] == first.dwells[0].hop_set
+
+
+@pytest.mark.parametrize("length", [1024, 1024 + hm.OFFER_LAG, 2048])
+def test_stop_in_search_needs_a_search_under_way(length):
+    rng = np.random.default_rng(15)
+    samples = lanes_of(*(noise_signal(rng, length, 100) for _ in range(4)))
+    with pytest.raises(hm.TimingConflict):
+        hm.Receiver(TABLE).run(samples, [], hm.Config(), stop_in_search=True)
+
+
 # Generated cases
 
 def test_cases_are_up_to_date(tmp_path):

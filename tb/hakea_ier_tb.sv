@@ -22,6 +22,10 @@ module hakea_ier_tb;
   localparam longint COUNT_LAST = 27;
   localparam longint STROBE_DELAY = 14;
 
+  // Core cycles from the clk_adc edge of dwell 0's last survey sample to ENABLE falling. The survey
+  // ends after about 2,770, and the re-enable must come before the mask pass starts at about 3,320.
+  localparam longint SEARCH_DISABLE = 2950;
+
   // Clocks
   real period_ns = 7.8125;
   logic clk_core = 1'b0;
@@ -184,6 +188,7 @@ module hakea_ier_tb;
   int ready_at = 0;
   int n_allowed = 0;
   bit noset_expected = 1'b0;
+  bit carried_expected = 1'b0;
 
   // First block of dwell i; dwell 0 starts at block 0
   int dwell_block [MAX_EVENTS + 1];
@@ -227,6 +232,7 @@ module hakea_ier_tb;
     ready_at = case_config[13];
     n_allowed = case_config[14];
     noset_expected = case_config[15][0];
+    carried_expected = case_config[15][1];
     ready_mode = ready_policy;
     ready_due = -1;
 
@@ -350,6 +356,8 @@ module hakea_ier_tb;
   bit hopset_timing = 1'b0;
   bit withdraw_allowed = 1'b0;
   int hopset_count = 0;
+  int carried_sets = 0;
+  longint carried_due = 0;
   int replaced_count = 0;
   int taken_count = 0;
   longint hop_latency_max = -1;
@@ -378,6 +386,7 @@ module hakea_ier_tb;
     hopset_values = 1'b1;
     hopset_timing = 1'b1;
     hopset_count = 0;
+    carried_sets = 0;
     replaced_count = 0;
     taken_count = 0;
     hop_latency_max = -1;
@@ -505,6 +514,7 @@ module hakea_ier_tb;
   bit new_offer;
 
   function automatic void check_offer(longint offered);
+    int dwell;
     int first;
     int last;
 
@@ -515,8 +525,14 @@ module hakea_ier_tb;
         fail($sformatf("hop set %0d is %h, expected %h", hopset_count, hop_ch, case_hopsets[hopset_count][8*LANES-1:0]));
     end
 
-    if (hopset_timing && hopset_count < n_dwells) begin
-      first = BLOCK * (dwell_block[hopset_count] + 2);
+    // A set carried over from the previous session comes first, within the budget of its survey
+    dwell = hopset_count - carried_sets;
+    if (hopset_timing && dwell < 0) begin
+      if (offered > carried_due)
+        fail($sformatf("carried hop set %0d offered at cycle %0d, after the budget ended at %0d",
+                       hopset_count, offered, carried_due));
+    end else if (hopset_timing && dwell < n_dwells) begin
+      first = BLOCK * (dwell_block[dwell] + 2);
       last = first + 384;
       if (first >= stream_next) begin
         fail($sformatf("hop set %0d offered before sample %0d was presented", hopset_count, first));
@@ -824,31 +840,37 @@ module hakea_ier_tb;
     note($sformatf("largest distance from input x16 is %0d LSB (bound %0d)", passthrough_error_max, PASSTHROUGH_BOUND));
   endtask
 
-  // Enable, a first phase without strobes, disable, and the case again from sample 0
+  // Dwell 0 alone, ENABLE off and on again during its median search, then the case from sample 0.
+  // The search, mask pass, quality update and scan complete across the re-enable, so the table
+  // keeps the update and the set is offered first in the new session.
   task automatic run_reenable();
+    longint survey_edge;
+
     load_case("reenable");
     if (errors != 0) return;
-    if (n_pre < DELAY + 1 || n_pre > n_in) begin
-      fail($sformatf("case reenable gives no usable first phase (N_PRE %0d)", n_pre));
+    if (n_pre <= BLOCK * 2 || n_pre > BLOCK * 2 + 128 || !carried_expected) begin
+      fail($sformatf("case reenable does not end its first phase in dwell 0's median search (N_PRE %0d)", n_pre));
       return;
     end
     set_watchdog(n_in + n_pre);
     program_case();
 
-    arm_checks(n_pre - DELAY);
+    arm_checks(0);
     hopsync_expected = 0;
     hopset_values = 1'b0;
     enable_core();
     stream_samples(0, n_pre, 1'b0);
-    wait_outputs();
-    check_counts();
-    if (BLOCK * 2 + 384 < n_pre && hopset_count != 1)
-      fail($sformatf("%0d hop sets in the first phase, expected 1", hopset_count));
-    wait_core(2048);
+    survey_edge = edge_cycle[BLOCK * 2 - 1];
+    while (cycle < survey_edge + SEARCH_DISABLE) @(posedge clk_core);
+    hop_quiet = 1'b1;
     disable_core();
     wait_core(64);
+    check_counts();
+    if (hopset_count != 0) fail($sformatf("%0d hop sets offered before ENABLE fell", hopset_count));
 
     arm_checks(n_out);
+    carried_sets = 1;
+    carried_due = survey_edge + HOP_LATENCY_BUDGET;
     enable_core();
     stream_samples(0, n_in, 1'b1);
     finish_case();
