@@ -3,26 +3,33 @@
 include tools/tools.mk
 
 TOP := hakea_ier
-THREADS ?= 6
+THREADS ?= 8
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 RTL_PACKAGES := $(sort $(wildcard rtl/*_pkg.sv))
 RTL_FILES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC := constraints/hakea_ier_func.sdc
+SDC_SHIFT := constraints/hakea_ier_shift.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 LAYOUT_DIR := $(BUILD)/layout
+FINAL_DIR := $(BUILD)/final
 STAMPS := $(BUILD)/stamps
 
-export TOP THREADS FLOW_HOME RTL_FILES SDC_FUNC SYNTH_DIR NETLIST
+export TOP THREADS FLOW_HOME RTL_FILES SDC_FUNC SDC_SHIFT SYNTH_DIR NETLIST FINAL_DIR
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad early clean FORCE
+.PHONY: synth floorplan place cts grt route final gds layout-image check-floorplan check-floorplan-bad early clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT_DIR)/3_pdn.odb
 place: $(LAYOUT_DIR)/4_place.odb
+cts: $(LAYOUT_DIR)/5_cts.odb
+grt: $(LAYOUT_DIR)/6_grt.odb
+route: $(LAYOUT_DIR)/7_route.odb
+final: $(FINAL_DIR)/$(TOP).def
+gds: $(FINAL_DIR)/$(TOP).gds
 
 # Stage inputs
 layout_common := $(SDC_FILES) flow/kit.tcl flow/settings.tcl flow/load.tcl tools/tools.mk
@@ -31,6 +38,12 @@ floorplan_inputs := $(NETLIST) $(layout_common) flow/floorplan.tcl flow/macros.t
 scan_inputs := $(LAYOUT_DIR)/1_floorplan.odb $(layout_common) flow/scan.tcl
 pdn_inputs := $(LAYOUT_DIR)/2_scan.odb $(layout_common) flow/pdn.tcl
 place_inputs := $(LAYOUT_DIR)/3_pdn.odb $(layout_common) flow/place.tcl
+timed_common := $(SDC_FILES) flow/kit.tcl flow/settings.tcl flow/load_corners.tcl tools/tools.mk
+cts_inputs := $(LAYOUT_DIR)/4_place.odb $(timed_common) flow/cts.tcl
+grt_inputs := $(LAYOUT_DIR)/5_cts.odb $(timed_common) flow/grt.tcl
+route_inputs := $(LAYOUT_DIR)/6_grt.odb $(timed_common) flow/route.tcl
+final_inputs := $(LAYOUT_DIR)/7_route.odb $(timed_common) flow/final.tcl
+gds_inputs := $(FINAL_DIR)/$(TOP).def scripts/def2gds.py flow/kit.tcl
 
 # Content stamps
 # A stamp lists the hashes of a stage's inputs and is rewritten only when they change,
@@ -44,6 +57,11 @@ $(STAMPS)/floorplan.sha256: | $(NETLIST)
 $(STAMPS)/scan.sha256: | $(LAYOUT_DIR)/1_floorplan.odb
 $(STAMPS)/pdn.sha256: | $(LAYOUT_DIR)/2_scan.odb
 $(STAMPS)/place.sha256: | $(LAYOUT_DIR)/3_pdn.odb
+$(STAMPS)/cts.sha256: | $(LAYOUT_DIR)/4_place.odb
+$(STAMPS)/grt.sha256: | $(LAYOUT_DIR)/5_cts.odb
+$(STAMPS)/route.sha256: | $(LAYOUT_DIR)/6_grt.odb
+$(STAMPS)/final.sha256: | $(LAYOUT_DIR)/7_route.odb
+$(STAMPS)/gds.sha256: | $(FINAL_DIR)/$(TOP).def
 
 # Synthesis
 $(NETLIST): $(STAMPS)/synth.sha256
@@ -53,8 +71,10 @@ $(NETLIST): $(STAMPS)/synth.sha256
 
 # Layout stages
 # Each stage reads the database of the one before and leaves its own database and DEF.
-layout_stage = mkdir -p $(LAYOUT_DIR) && STAGE_DIR=$(LAYOUT_DIR) $(2) \
-	$(PNR_RUN) $(LAYOUT_DIR)/$(1).log flow/$(1).tcl > /dev/null || { tail -20 $(LAYOUT_DIR)/$(1).log; exit 1; }
+# stage_times.txt collects the wall time of every stage run.
+layout_stage = mkdir -p $(LAYOUT_DIR) && start=$$(date +%s) && STAGE_DIR=$(LAYOUT_DIR) $(2) \
+	$(PNR_RUN) $(LAYOUT_DIR)/$(1).log flow/$(1).tcl > /dev/null || { tail -20 $(LAYOUT_DIR)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LAYOUT_DIR)/stage_times.txt
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sha256
 	$(call layout_stage,floorplan,)
@@ -67,6 +87,38 @@ $(LAYOUT_DIR)/3_pdn.odb: $(STAMPS)/pdn.sha256
 
 $(LAYOUT_DIR)/4_place.odb: $(STAMPS)/place.sha256
 	$(call layout_stage,place,STAGE_INPUT=$(LAYOUT_DIR)/3_pdn.odb)
+
+$(LAYOUT_DIR)/5_cts.odb: $(STAMPS)/cts.sha256
+	$(call layout_stage,cts,STAGE_INPUT=$(LAYOUT_DIR)/4_place.odb)
+
+$(LAYOUT_DIR)/6_grt.odb: $(STAMPS)/grt.sha256
+	$(call layout_stage,grt,STAGE_INPUT=$(LAYOUT_DIR)/5_cts.odb CLOCK_TREE_BUILT=1)
+
+$(LAYOUT_DIR)/7_route.odb: $(STAMPS)/route.sha256
+	$(call layout_stage,route,STAGE_INPUT=$(LAYOUT_DIR)/6_grt.odb CLOCK_TREE_BUILT=1)
+
+$(FINAL_DIR)/$(TOP).def: $(STAMPS)/final.sha256
+	$(call layout_stage,final,STAGE_INPUT=$(LAYOUT_DIR)/7_route.odb CLOCK_TREE_BUILT=1)
+
+# GDS
+# The kit's cell and SRAM layouts are merged into the routed DEF by KLayout.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(patsubst %,$(SRAM_DIR)/lef/%.lef,$(SRAM_MASTERS))
+GDS_LAYOUTS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(patsubst %,$(SRAM_DIR)/gds/%.gds,$(SRAM_MASTERS))
+
+$(FINAL_DIR)/$(TOP).gds: $(STAMPS)/gds.sha256
+	klayout -zz -r scripts/def2gds.py -rd input=$(FINAL_DIR)/$(TOP).def -rd output=$@ \
+		-rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" \
+		> $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+
+# Layout picture for the README, written to doc/layout.png
+layout-image: $(FINAL_DIR)/$(TOP).def
+	IMAGE=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_image.tcl \
+		> $(BUILD)/layout_image.log 2>&1 || { tail -20 $(BUILD)/layout_image.log; exit 1; }
 
 # Floorplan check
 check-floorplan: $(LAYOUT_DIR)/4_place.odb
@@ -87,7 +139,7 @@ early: $(LAYOUT_DIR)/4_place.odb
 	signoff run signoff/$(TOP).toml --early $(LAYOUT_DIR)/4_place.def --out $(BUILD)/signoff_early -j $(THREADS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMPS) $(BUILD)/signoff_early $(BUILD)/floorplan_bad.log
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(FINAL_DIR) $(STAMPS) $(BUILD)/signoff_early $(BUILD)/floorplan_bad.log
 
 # Verification and further stages
 include $(sort $(wildcard mk/*.mk))

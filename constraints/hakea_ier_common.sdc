@@ -1,7 +1,10 @@
 # Port environment, derates and clock crossings shared by every mode
 
 # Port environment
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The hand-off timing views leave the input driver to the top, which applies its own.
+if {![info exists ::hand_off_model]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.015 [all_outputs]
 
 # On-chip variation

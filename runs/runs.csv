@@ -8,3 +8,9 @@ P3,before 8f169d3,123979,17170,placement,-0.551,-4.560,-0.685,,,47,2.170,place_r
 P4,8f169d3,122762,17170,placement,-0.549,-1.764,-0.676,,,46,2.132,place_repair.rst
 P5,8f169d3,122762,17170,placement,0.000,0.000,-0.676,,,46,2.134,place_repair.rst
 P6,8f169d3,122762,17170,placement,0.000,0.000,-0.685,,,46,2.134,place_repair.rst
+C5,8f169d3,122762,17170,clock tree,-1.540,-1.540,0.081,,,48,2.26,clock_tree.rst
+R1,8f169d3,122762,17170,detailed route,0.520,0.000,-0.008,579,0,48,2.25,clock_tree.rst
+R2,8f169d3,122762,17170,detailed route,-0.153,-1.802,-0.267,1209,0,48,2.26,clock_tree.rst
+R3,8f169d3,122762,17170,detailed route,,,-0.065,,0,48,2.26,clock_tree.rst
+R4,8f169d3,122762,17170,detailed route,,,-0.143,598,0,48,2.26,clock_tree.rst
+R5,8f169d3,122762,17170,detailed route,0.395,0.000,0.038,650,0,48,2.26,clock_tree.rst

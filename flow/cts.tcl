@@ -1,0 +1,639 @@
+# Clock trees: clk_core spine, H-tree and skew schedule by hand, clusters by the tree builder
+
+source flow/load_corners.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set column_width [expr {($core_x1 - $core_x0) / $lanes}]
+
+proc column_of {x} {
+    set column [expr {int(floor(($x - $::core_x0) / $::column_width))}]
+    expr {max(0, min($::lanes - 1, $column))}
+}
+
+proc column_x {column} {
+    expr {$::core_x0 + ($column + 0.5) * $::column_width}
+}
+
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+proc median {values} {
+    lindex [lsort -real $values] [expr {[llength $values] / 2}]
+}
+
+# Bands of the floorplan
+# The strip macros stand flush with the core top. In every column the gaps between the
+# three lane macros are the engine band (lower) and the intake band, and the band
+# between the highest lane macro and the strip is the north band.
+set strip_bottom $core_y1
+set lane_top $core_y0
+set column_macros [dict create]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set y0 [expr {[$box yMin] / double($dbu)}]
+    set y1 [expr {[$box yMax] / double($dbu)}]
+    lappend macro_boxes [list [expr {[$box xMin] / double($dbu)}] $y0 [expr {[$box xMax] / double($dbu)}] $y1]
+    if {$y1 > $core_y1 - 1.0} {
+        set strip_bottom [expr {min($strip_bottom, $y0)}]
+    } else {
+        set lane_top [expr {max($lane_top, $y1)}]
+        dict lappend column_macros [column_of [lindex [inst_centre $inst] 0]] [list $y0 $y1]
+    }
+}
+set north_y [expr {($lane_top + $strip_bottom) / 2}]
+
+set band_y [dict create]
+for {set column 0} {$column < $lanes} {incr column} {
+    set spans [lsort -real -index 0 [dict get $column_macros $column]]
+    if {[llength $spans] != 3} {
+        error "column $column holds [llength $spans] lane macros, expected 3"
+    }
+    dict set band_y $column engine [expr {([lindex $spans 0 1] + [lindex $spans 1 0]) / 2}]
+    dict set band_y $column intake [expr {([lindex $spans 1 1] + [lindex $spans 2 0]) / 2}]
+    dict set band_y $column north $north_y
+}
+
+# Band of a point, by the nearest tap height in its column
+proc band_of {x y} {
+    set best ""
+    dict for {band tap_y} [dict get $::band_y [column_of $x]] {
+        set distance [expr {abs($y - $tap_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $band
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# A point on a macro moves to the nearer of the macro's lower and upper edges.
+proc clear_of_macros {x y} {
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 - 5 && $x < $x1 + 5 && $y > $y0 - 5 && $y < $y1 + 5} {
+            set y [expr {$y - $y0 < $y1 - $y ? $y0 - 5 : $y1 + 5}]
+        }
+    }
+    return $y
+}
+
+# Hand-placed clock buffers
+# Each new buffer drives a net named after it with _out, since sign-off's timer leaves a
+# net unannotated when it shares its name with an instance. Legalization comes once all
+# stand.
+set hand_insts {}
+set hand_nets {}
+proc clock_buffer {name master x y input} {
+    set cell [$::db findMaster $master]
+    set inst [odb::dbInst_create $::block $cell $name]
+    set width [expr {[$cell getWidth] / double($::dbu)}]
+    set y [clear_of_macros $x $y]
+    $inst setLocation [expr {round(($x - $width / 2) * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $::block ${name}_out]
+    $output setSigType CLOCK
+    [$inst findITerm X] connect $output
+    lappend ::hand_insts $inst
+    return $output
+}
+
+proc spine_buffer {name x y input} {
+    set output [clock_buffer $name $::spine_cell $x $y $input]
+    lappend ::hand_nets $output
+    return $output
+}
+
+# Root and spine
+# The spine drops from the root buffer at the pin to the middle of the north band and
+# runs east along it to the centre of the core.
+set root_net [[$block findBTerm clk_core] getNet]
+set sinks [$root_net getITerms]
+foreach iterm $sinks {
+    $iterm disconnect
+}
+
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set pin_y [expr {min($core_y1 - 10, max($core_y0, [$pin_box yMin] / double($dbu)))}]
+set root_x [expr {$core_x0 + 10}]
+set spine_net [spine_buffer clk_core_root $root_x $pin_y $root_net]
+
+set centre_x [expr {($core_x0 + $core_x1) / 2}]
+set drop [expr {abs($pin_y - $north_y)}]
+set length [expr {$drop + $centre_x - $root_x}]
+set segments [expr {max(1, int(ceil($length / $spine_step)))}]
+for {set stage 1} {$stage <= $segments} {incr stage} {
+    set along [expr {$length * $stage / $segments}]
+    if {$along <= $drop} {
+        set x $root_x
+        set y [expr {$pin_y + ($north_y - $pin_y) * $along / $drop}]
+    } else {
+        set x [expr {$root_x + $along - $drop}]
+        set y $north_y
+    }
+    set spine_feed $spine_net
+    set spine_net [spine_buffer clk_core_spine_$stage $x $y $spine_net]
+}
+
+# The SRAM branches hang from a hub beside the last spine buffer, so the SRAMs arrive
+# a stage ahead of the taps without loading the spine.
+set sram_hub [spine_buffer clk_core_sram_hub [expr {$x + 20}] $y $spine_feed]
+
+# Clock gate regions
+# A gate's registers are grouped by column and band, since a cluster that straddles a
+# row of macros needs extra levels to reach around it. A group over region_registers is
+# cut in halves across its longer side, and a group under remote_min_registers joins the
+# nearest other group. The gate stands at the middle of its largest group. Groups within
+# gate_reach of the gate are main regions and set the skew target; those farther away
+# are remote regions, which may arrive later than the target.
+proc split_region {loads} {
+    if {[llength $loads] <= $::region_registers} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width > $height ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_region [lrange $sorted 0 [expr {$half - 1}]]] [split_region [lrange $sorted $half end]]
+}
+
+proc group_centre {loads} {
+    list [median [lmap load $loads {lindex $load 1}]] [median [lmap load $loads {lindex $load 2}]]
+}
+
+set gates {}
+foreach iterm $sinks {
+    if {[[[$iterm getInst] getMaster] getName] eq $clock_gate_cell} {
+        lappend gates [$iterm getInst]
+    }
+}
+set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
+set gate_plans {}
+foreach gate $gates {
+    set groups [dict create]
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$load getInst] eq $gate} {
+            continue
+        }
+        lassign [inst_centre [$load getInst]] x y
+        dict lappend groups "[column_of $x] [band_of $x $y]" [list $load $x $y]
+    }
+
+    while {[dict size $groups] > 1} {
+        lassign [lsort -integer -stride 2 -index 1 \
+            [concat {*}[lmap {key loads} $groups {list $key [llength $loads]}]]] smallest count
+        if {$count >= $remote_min_registers} {
+            break
+        }
+        set loads [dict get $groups $smallest]
+        dict unset groups $smallest
+        lassign [group_centre $loads] centre_x centre_y
+        set nearest ""
+        dict for {key others} $groups {
+            lassign [group_centre $others] other_x other_y
+            set distance [expr {abs($other_x - $centre_x) + abs($other_y - $centre_y)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $key
+                set nearest_distance $distance
+            }
+        }
+        dict lappend groups $nearest {*}$loads
+    }
+
+    set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 \
+        [concat {*}[lmap {key loads} $groups {list $key [llength $loads]}]]] 0]
+    lassign [group_centre [dict get $groups $largest]] x y
+    set y [clear_of_macros $x $y]
+    set regions {}
+    dict for {key loads} $groups {
+        lassign [group_centre $loads] centre_x centre_y
+        set kind [expr {abs($centre_x - $x) + abs($centre_y - $y) <= $gate_reach ? "main" : "remote"}]
+        foreach part [split_region $loads] {
+            lappend regions [list $kind [join $key _] $part]
+        }
+    }
+    if {[llength $regions] > $clock_fanout} {
+        error "clock gate [$gate getName] has [llength $regions] regions, more than its buffer may drive"
+    }
+    lappend gate_plans [list $gate $x $y $regions]
+}
+
+# H-tree
+# A group of columns splits into halves at a node buffer over the middle of each half.
+# A single column gets two branch buffers between its north and engine taps: one for
+# the taps, fed by the node above it, and one for the SRAM clock pins, fed by the SRAM
+# hub, so that the skew schedule can set each SRAM by delay buffers alone.
+set branch_nets [dict create]
+proc build_htree {net columns} {
+    if {[llength $columns] == 1} {
+        set column [lindex $columns 0]
+        set x [column_x $column]
+        set y [expr {([dict get $::band_y $column north] + [dict get $::band_y $column engine]) / 2}]
+        dict set ::branch_nets $column taps [spine_buffer clk_core_taps_$column $x $y $net]
+        dict set ::branch_nets $column srams [spine_buffer clk_core_srams_$column [expr {$x + 20}] $y $::sram_hub]
+        dict set ::column_feeds $column $net
+        return
+    }
+    set half [expr {[llength $columns] / 2}]
+    foreach part [list [lrange $columns 0 [expr {$half - 1}]] [lrange $columns $half end]] {
+        if {[llength $part] == 1} {
+            build_htree $net $part
+        } else {
+            set x [expr {([column_x [lindex $part 0]] + [column_x [lindex $part end]]) / 2}]
+            build_htree [spine_buffer clk_core_node_[join $part _] $x $::north_y $net] $part
+        }
+    }
+}
+set columns {}
+for {set column 0} {$column < $lanes} {incr column} {
+    lappend columns $column
+}
+set column_feeds [dict create]
+build_htree $spine_net $columns
+
+# Clock gate feeds
+# A clock gate hangs straight from the node above its column, which saves it the stage
+# that its deeper clusters need. Where the node has too few free outputs left, the two
+# closest gates or groups of gates share a branch buffer among them, until they fit.
+set gate_feeds [dict create]
+foreach feed [lsort -unique [dict values $column_feeds]] {
+    set groups {}
+    foreach plan $gate_plans {
+        lassign $plan gate x y
+        if {[dict get $column_feeds [column_of $x]] eq $feed} {
+            lappend groups [list [list $gate] $x $y]
+        }
+    }
+    set free [expr {$clock_fanout - [llength [$feed getITerms]] + 1}]
+    while {[llength $groups] > $free} {
+        set best ""
+        for {set first 0} {$first < [llength $groups]} {incr first} {
+            for {set second [expr {$first + 1}]} {$second < [llength $groups]} {incr second} {
+                lassign [lindex $groups $first] members0 x0 y0
+                lassign [lindex $groups $second] members1 x1 y1
+                set distance [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
+                if {$best eq "" || $distance < $best} {
+                    set best $distance
+                    set pair [list $first $second]
+                }
+            }
+        }
+        lassign $pair first second
+        lassign [lindex $groups $first] gates0 x0 y0
+        lassign [lindex $groups $second] gates1 x1 y1
+        set merged [list [concat $gates0 $gates1] [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+        set groups [lreplace [lreplace $groups $second $second] $first $first $merged]
+    }
+    foreach group $groups {
+        lassign $group members x y
+        set net $feed
+        if {[llength $members] > 1} {
+            set net [spine_buffer clk_core_gates_[dict size $gate_feeds] $x $y $feed]
+        }
+        foreach gate $members {
+            dict set gate_feeds $gate $net
+        }
+    }
+}
+
+# Cluster roots
+# A cluster root is a net that the tree builder grows. Each has its clock, its kind (a
+# tap or the registers near a gate are main, a gate's remote region is remote) and the
+# input pin in front of which the skew schedule puts its delay buffers.
+set cluster_roots [dict create]
+proc add_root {net clock kind input} {
+    dict set ::cluster_roots [$net getName] [dict create clock $clock kind $kind input $input]
+}
+
+# Taps
+set tap_nets [dict create]
+dict for {column bands} $band_y {
+    dict for {band y} $bands {
+        set name clk_core_tap_${band}_$column
+        set net [clock_buffer $name $spine_cell [column_x $column] $y [dict get $branch_nets $column taps]]
+        dict set tap_nets $column $band $net
+        add_root $net clk_core main [[$block findInst $name] findITerm A]
+    }
+}
+
+# SRAM clock pins
+# The SRAM clock pins hang from their column's SRAM branch.
+set sram_pins {}
+foreach iterm $sinks {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lassign [$iterm getAvgXY] found x y
+        $iterm connect [dict get $branch_nets [column_of [expr {$x / double($dbu)}]] srams]
+        lappend sram_pins $iterm
+    }
+}
+
+# Clock gates
+# Each gate drives one buffer, and that buffer drives a region buffer for each of the
+# gate's regions, under which the tree builder grows a cluster.
+# A remote region farther than spine_step from its gate gets repeaters on the way, so
+# its long wire neither slows it nor loads the gate's buffer for the near regions.
+proc repeat_towards {name net x0 y0 x1 y1} {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set segments [expr {int(ceil($length / $::spine_step))}]
+    for {set stage 1} {$stage < $segments} {incr stage} {
+        set along [expr {double($stage) / $segments}]
+        set net [spine_buffer ${name}_repeater_$stage [expr {$x0 + ($x1 - $x0) * $along}] \
+            [expr {$y0 + ($y1 - $y0) * $along}] $net]
+    }
+    return $net
+}
+
+set gate_index 0
+foreach plan $gate_plans {
+    lassign $plan gate x y regions
+    set gated [[$gate findITerm GCLK] getNet]
+    foreach iterm [$gated getITerms] {
+        if {[$iterm getInst] ne $gate} {
+            $iterm disconnect
+        }
+    }
+    $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $gate setPlacementStatus PLACED
+    lappend hand_insts $gate
+    [$gate findITerm CLK] connect [dict get $gate_feeds $gate]
+    set gate_net [spine_buffer clk_core_gate_$gate_index [expr {$x + 12}] $y $gated]
+
+    set part 0
+    foreach region $regions {
+        lassign $region kind place loads
+        set name clk_core_gate_${gate_index}_[incr part]_$place
+        lassign [group_centre $loads] region_x region_y
+        set feed [repeat_towards $name $gate_net $x $y $region_x $region_y]
+        set net [clock_buffer $name $region_cell $region_x $region_y $feed]
+        foreach load $loads {
+            [lindex $load 0] connect $net
+        }
+        add_root $net clk_core $kind [[$block findInst $name] findITerm A]
+    }
+    puts [format "clock gate %d %s: %s" $gate_index [$gate getName] \
+        [join [lmap region $regions {format "%s %s %d" [lindex $region 0] [lindex $region 1] [llength [lindex $region 2]]}] {, }]]
+    incr gate_index
+}
+
+# Ungated registers onto the taps
+foreach iterm $sinks {
+    if {[$iterm getNet] ne "NULL"} {
+        continue
+    }
+    lassign [inst_centre [$iterm getInst]] x y
+    $iterm connect [dict get $tap_nets [column_of $x] [band_of $x $y]]
+}
+puts "clk_core: [llength $sinks] sinks, [llength $sram_pins] SRAM clock pins, [llength $gates] clock gates"
+
+# clk_adc trunk
+# The ADC registers spread west from the clk_adc pin along the intake band, so a trunk
+# runs west through the column centres with a tap in each column.
+set adc_net [[$block findBTerm clk_adc] getNet]
+set adc_sinks [$adc_net getITerms]
+foreach iterm $adc_sinks {
+    $iterm disconnect
+}
+set pin_box [[lindex [[$block findBTerm clk_adc] getBPins] 0] getBBox]
+set adc_y [expr {[$pin_box yMin] / double($dbu)}]
+set trunk_net [spine_buffer clk_adc_root [expr {$core_x1 - 10}] $adc_y $adc_net]
+set adc_taps [dict create]
+for {set column [expr {$lanes - 1}]} {$column >= 0} {incr column -1} {
+    set y [dict get $band_y $column intake]
+    set trunk_net [spine_buffer clk_adc_trunk_$column [column_x $column] $y $trunk_net]
+    set name clk_adc_tap_$column
+    dict set adc_taps $column [clock_buffer $name $spine_cell [expr {[column_x $column] + 20}] $y $trunk_net]
+    add_root [dict get $adc_taps $column] clk_adc main [[$block findInst $name] findITerm A]
+}
+foreach iterm $adc_sinks {
+    lassign [inst_centre [$iterm getInst]] x y
+    $iterm connect [dict get $adc_taps [column_of $x]]
+}
+
+# Hold the hand-placed cells
+# They are legalized once, then fixed and left alone by every later step. The long nets
+# between them get double width and spacing on Metal4 and Metal5.
+proc hold_hand_cells {} {
+    global_connect
+    detailed_placement
+    foreach inst $::hand_insts {
+        $inst setPlacementStatus FIRM
+        $inst setDoNotTouch 1
+    }
+    foreach net $::hand_nets {
+        $net setDoNotTouch 1
+    }
+}
+hold_hand_cells
+create_ndr -name clock_spine -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
+foreach net $hand_nets {
+    assign_ndr -ndr clock_spine -net [$net getName]
+    set_net_routing -layers $spine_layers [get_nets [$net getName]]
+}
+
+# Clusters
+clock_tree_synthesis -clk_nets [concat [dict keys $cluster_roots] pclk] -buf_list $clock_cells \
+    -sink_clustering_size $clock_fanout -max_skew $cluster_skew \
+    -distance_between_buffers $cluster_buffer_distance
+
+# The tree builder leaves a root with a few registers unbuilt, and may hang more first
+# level buffers on a root than the fanout limit allows. A root that drives too many
+# loads gets them split among buffers by position, the strongest for buffer loads.
+foreach name [dict keys $cluster_roots] {
+    set loads [lmap iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isOutputSignal]} { continue }
+        lassign [inst_centre [$iterm getInst]] x y
+        list $iterm $x $y
+    }]
+    if {[llength $loads] <= $clock_fanout} {
+        continue
+    }
+    set loads [lsort -real -index 1 $loads]
+    set groups [expr {int(ceil([llength $loads] / double($clock_fanout)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set group [lrange $loads $first [expr {$first + $size - 1}]]
+        set pins [lmap load $group {sta::db_to_sta_pin [lindex $load 0]}]
+        set x [median [lmap load $group {lindex $load 1}]]
+        set y [median [lmap load $group {lindex $load 2}]]
+        set base [regsub -all {[^A-Za-z0-9_]+} $name _]
+        set cell $leaf_cell
+        if {[lsearch -glob [lmap load $group {[[[lindex $load 0] getInst] getMaster] getName}] sg13g2_buf_*] >= 0} {
+            set cell $spine_cell
+        }
+        insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+            -buffer_name ${base}_leaf -net_name ${base}_leaf_net
+    }
+}
+
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Skew schedule
+# Registers below a net, through the buffers of the tree, up to the next cluster root
+proc registers_below {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm X] getNet]
+            if {![dict exists $::cluster_roots [$output getName]]} {
+                lappend found {*}[registers_below $output]
+            }
+        } else {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+proc mean_arrival {iterms} {
+    set total 0.0
+    foreach iterm $iterms {
+        set total [expr {$total + [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]}]
+    }
+    expr {$total / [llength $iterms]}
+}
+
+# Delay buffers in front of one input pin, placed beside it
+set delay_count 0
+proc add_delay {iterm count} {
+    set net [$iterm getNet]
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] found x y
+    set x [expr {$x / double($::dbu)}]
+    set y [expr {$y / double($::dbu)}]
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    $iterm disconnect
+    for {set stage 1} {$stage <= $count} {incr stage} {
+        set net [clock_buffer clk_delay_$::delay_count $::delay_cell [expr {$x - 4 * $stage}] $y $net]
+        incr ::delay_count
+    }
+    $iterm connect $net
+}
+
+# Each round reads the arrivals on global routes. The target of a clock is the mean
+# arrival of its latest tap or main gate region of balance_min_registers or more in the
+# first round. Every cluster root whose registers arrive more than balance_step before
+# it gets delay buffers, and then every SRAM clock pin that arrives early against the
+# mean arrival of the clk_core registers plus the planned offset. The last round moves
+# only the SRAMs, against the mean that the others have settled on. A small or remote
+# region later than the target stays as it is, since nothing can speed it up.
+# delay_stage is the delay of one buffer in the chain, taken high so that the rounds
+# approach the target from below.
+set delay_stage 0.12
+set latest [dict create]
+set target [dict create]
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+
+    set means [dict create]
+    set register_total 0.0
+    set register_count 0
+    dict for {name root} $cluster_roots {
+        set clock [dict get $root clock]
+        set registers [registers_below [$block findNet $name]]
+        set mean [mean_arrival $registers]
+        dict set means $name $mean
+        if {$round == 1 && [dict get $root kind] eq "main"} {
+            set size [expr {[llength $registers] >= $balance_min_registers ? "large" : "small"}]
+            if {![dict exists $latest $clock $size] || $mean > [dict get $latest $clock $size]} {
+                dict set latest $clock $size $mean
+            }
+        }
+        if {$clock eq "clk_core"} {
+            set register_total [expr {$register_total + $mean * [llength $registers]}]
+            incr register_count [llength $registers]
+        }
+    }
+    if {$round == 1} {
+        dict for {clock sizes} $latest {
+            dict set target $clock [expr {[dict exists $sizes large] ? [dict get $sizes large] : [dict get $sizes small]}]
+        }
+    }
+    set core_mean [expr {$register_total / $register_count}]
+    set sram_target [expr {$core_mean + $sram_offset_plan}]
+
+    set added 0
+    dict for {name mean} $means {
+        set gap [expr {[dict get $target [dict get $cluster_roots $name clock]] - $mean}]
+        if {$gap > $balance_step && $round < $balance_rounds} {
+            add_delay [dict get $cluster_roots $name input] [expr {max(1, int($gap / $delay_stage))}]
+            incr added
+        }
+    }
+    set sram_offsets {}
+    foreach pin $sram_pins {
+        set arrival [get_property [sta::db_to_sta_pin $pin] arrival_max_rise]
+        lappend sram_offsets [format %.3f [expr {$arrival - $core_mean}]]
+        set gap [expr {$sram_target - $arrival}]
+        if {$gap > $balance_step} {
+            add_delay $pin [expr {max(1, int($gap / $delay_stage))}]
+            incr added
+        }
+    }
+    puts [format "balance round %d: clk_core mean %.3f, target %.3f, clk_adc target %.3f, %d inputs delayed" \
+        $round $core_mean [dict get $target clk_core] [dict get $target clk_adc] $added]
+    puts "  SRAM offsets: $sram_offsets"
+    foreach {name mean} [lrange [lsort -real -decreasing -stride 2 -index 1 $means] 0 15] {
+        puts [format "  %-32s %4d registers, mean %.3f" $name [llength [registers_below [$block findNet $name]]] $mean]
+    }
+    if {$added == 0} {
+        break
+    }
+    hold_hand_cells
+}
+
+global_route -allow_congestion
+estimate_parasitics -global_routing
+report_corners 5_cts_tree
+
+# Timing repair at both corners and in both modes
+# The constraints are read again, since their port budgets count from the mean clock
+# arrival, which the skew schedule has moved. The SRAM data and address pins need a
+# long hold, so their clock pins get a hold uncertainty of hold_sram_margin on top of
+# the clock's for this repair alone, and the delay cells, barred everywhere else, are
+# free for hold repair. The registers behind input ports get hold_port_margin, because
+# sign-off chooses its own reference register for the port budgets, whose arrival at
+# the fast corner was up to 0.15 ns off the one chosen here. Repair reads global routes, because placement estimates price
+# the long clock nets far above what they route to.
+global_route -start_incremental
+read_constraints
+set port_registers [port_register_clock_pins]
+set_hold_uncertainty [expr {$hold_uncertainty + $hold_port_margin}] $port_registers
+set_hold_uncertainty [expr {$hold_uncertainty + $hold_sram_margin}] [sram_clock_pins]
+repair_timing -setup -setup_margin $cts_setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+check_placement
+global_route -end_incremental
+set_hold_uncertainty $hold_uncertainty [concat $port_registers [sram_clock_pins]]
+
+estimate_parasitics -global_routing
+report_corners 5_cts
+save_stage 5_cts
