@@ -7,10 +7,36 @@ detailed_route -output_drc $out/7_route_drc.rpt \
     -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer [lindex [split $signal_layers -] 1] \
     -droute_end_iter $route_iterations -verbose 1
-check_antennas -report_file $out/7_route_antennas.rpt
+set antenna_faults [check_antennas -report_file $out/7_route_antennas.rpt]
 
 set extraction_rules [file join $::env(FLOW_HOME) platforms ihp-sg13g2 rcx_patterns.rules]
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 read_constraints
 report_corners 7_route
 save_stage 7_route
+
+# Counts for the CI route check
+set block [ord::get_db_block]
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set terminals [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$terminals >= 2 && [$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+set floating 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr floating
+        }
+    }
+}
+set counts [open $out/7_route_checks.txt w]
+puts $counts "unrouted_nets $unrouted"
+puts $counts "antenna_faults $antenna_faults"
+puts $counts "unconnected_supply_pins $floating"
+close $counts

@@ -31,7 +31,19 @@ xcheck-fault:
 function:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 
-ci_targets ?= model-test xcheck xcheck-fault function synth place check-floorplan check-floorplan-bad scan-shift scan-shift-fault early equiv equiv-fault
+ci_targets ?= model-test xcheck xcheck-fault function synth place check-floorplan check-floorplan-bad early route check-route check-route-bad scan-shift scan-shift-fault equiv equiv-fault
 
 ci:
 	scripts/run_checks.sh $(ci_targets)
+
+# The routed stage against the CI bars, and the same check on a planted bad case
+check-route: $(LAYOUT_DIR)/7_route.odb
+	$(PYTHON) scripts/check_route.py $(LAYOUT_DIR)
+
+check-route-bad:
+	@mkdir -p $(BUILD)
+	@if $(PYTHON) scripts/check_route.py tests/cases/route_bad /dev/null > $(BUILD)/route_bad.log; then \
+		cat $(BUILD)/route_bad.log; echo "check_route.py passed a bad routed stage"; exit 1; fi
+	@sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' $(BUILD)/route_bad.log | sort | diff - tests/cases/route_bad/expected.txt \
+		|| { cat $(BUILD)/route_bad.log; echo "check_route.py missed or added a fault"; exit 1; }
+	@echo "check_route.py rejects the bad routed stage for its four faults"
