@@ -63,12 +63,30 @@ if {[info exists ::env(CLOCK_CORNER)]} {
         read_spef $::env($spef_variable)
         set parasitics "read from $::env($spef_variable)"
         sta::with_output_to_variable annotation {
-            report_parasitic_annotation
+            report_parasitic_annotation -report_unannotated
         }
-        if {![regexp {Found 0 unannotated drivers} $annotation]
+        if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
             || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
             puts "ERROR the SPEF leaves nets without parasitics:\n$annotation"
             exit 1
+        }
+
+        # A driver whose net has no load carries no timing, so only loaded nets count.
+        set loaded_unannotated {}
+        if {$unannotated > 0} {
+            set listed [lindex [regexp -inline {unannotated drivers\.\n(.*?)Found} $annotation] 1]
+            foreach pin_name [string trim $listed] {
+                set net [get_nets -of_objects [get_pins $pin_name]]
+                if {[llength [get_pins -of_objects $net -filter "direction == input"]] > 0
+                    || [llength [get_ports -of_objects $net]] > 0} {
+                    lappend loaded_unannotated $pin_name
+                }
+            }
+            if {[llength $loaded_unannotated] != 0 || [string trim $listed] eq ""} {
+                puts "ERROR the SPEF leaves loaded nets without parasitics:\n$annotation"
+                exit 1
+            }
+            puts "note: $unannotated unannotated drivers have no load: [string trim $listed]"
         }
     } else {
         estimate_parasitics -placement
