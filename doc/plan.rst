@@ -330,7 +330,11 @@ lane misses.
        abandoned, and a write in flight may or may not have taken effect.
        Core registers keep their values.
 
-The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
+The modes are ``func`` and ``shift``. There are 18 scan chains, stitched by
+location after the first global placement: chains 0 to 15 on ``clk_core`` hold
+1,042 or 1,043 flops each, chain 16 on ``clk_adc`` 396 and chain 17 on ``pclk``
+90. Flops behind clock gates are in the chains too, and no chain ends on a
+synchronizer's first stage. In ``shift``, ``test_mode`` and
 ``scan_en`` are 1 and every clock runs at 40 ns. ``test_mode`` enables every
 clock gate and takes the resets straight from the reset ports.
 
@@ -498,6 +502,16 @@ the ``clk_core`` tree has a hand-placed spine of ``sg13g2_buf_16`` stages
 about every 1 mm on wide upper metal, east along the north band to the centre,
 then an H-tree to two taps in each lane column. The tree builder builds only
 the clusters below the taps, with each clock gate driving a single buffer.
+
+As built, each lane column has three taps (north band, intake band and engine
+band). The clock gates hang from the H-tree node above their column rather
+than from a tap, because under a tap the gated registers arrived 0.5 to 0.9 ns
+after the ungated ones. Each gate's registers are split into regions by column
+and band, each with its own buffer and cluster. The SRAM clock pins hang from
+an SRAM branch in each column, fed by a hub beside the last spine buffer, and
+delay buffers alone set each SRAM's offset. The ``clk_adc`` tree is a trunk
+west along the intake band, because the ADC capture registers spread over all
+four columns. The run record of the clock tree gives the figures.
 
 .. list-table::
    :header-rows: 1
