@@ -128,3 +128,9 @@ reason = "response held on the core side, taken in pclk after the synchronized a
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
 reason = "registers are whole words, and the slave starts an access in the setup phase on PSEL and holds PREADY low until it completes"
+
+# Decks
+# Over 10,000 cells the release runs the kit's main rules without the extra ones,
+# which take over an hour on one core at this die size, so every run does the same.
+[decks]
+extra_rules = false
