@@ -132,7 +132,7 @@ check-floorplan-bad:
 		cat $(BUILD)/floorplan_bad.log; echo "check_floorplan.py passed a bad floorplan"; exit 1; fi
 	@sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' $(BUILD)/floorplan_bad.log | sort -u | diff - $(bad_case)/expected.txt \
 		|| { cat $(BUILD)/floorplan_bad.log; echo "check_floorplan.py missed or added a fault"; exit 1; }
-	@echo "check_floorplan.py rejects the bad floorplan for its five faults"
+	@echo "check_floorplan.py rejects the bad floorplan for its six faults"
 
 # Constraints and taps against the limits, on the placed design
 early: $(LAYOUT_DIR)/4_place.odb

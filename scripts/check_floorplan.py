@@ -2,6 +2,7 @@
 """Check a placed hakea_ier (DEF) and the flow's settings against the floorplan of the specification."""
 
 import argparse
+import csv
 import os
 import re
 import sys
@@ -67,6 +68,7 @@ def read_sizes():
 
 def read_def(path):
     layout = Layout()
+    layout.path = path
     section = None
     statement = []
     for line in Path(path).read_text().splitlines():
@@ -289,7 +291,46 @@ def check(layout, settings, sizes, check_scan):
         plain = [name for name, master, *_ in layout.components if re.match(r"sg13g2_dfrbp", master)]
         if plain:
             result.fail("scan", f"{len(plain)} flip-flops are not scan flops, such as {plain[0]}")
+        check_chains(layout, result)
     return result
+
+
+# Scan chains
+# Chains 0 to 15 run on clk_core and differ in length by one flop at most, chain 16
+# runs on clk_adc and chain 17 on pclk. A chain changes clock branch (a gate, or a lane
+# column) at most once on clk_core, and at most once a column boundary on clk_adc.
+CHAIN_CLOCKS = {**{chain: "clk_core" for chain in range(16)}, 16: "clk_adc", 17: "pclk"}
+CHAIN_HOPS = {"clk_core": 1, "clk_adc": 3, "pclk": 0}
+
+
+def check_chains(layout, result):
+    table = Path(layout.path).with_name("scan_chains.tsv")
+    if not table.exists():
+        result.fail("chains", f"no chain table {table} beside the layout")
+        return
+    chains = {}
+    with open(table) as rows:
+        for row in csv.DictReader(rows, delimiter="\t"):
+            chains.setdefault(int(row["chain"]), []).append(row)
+    if sorted(chains) != sorted(CHAIN_CLOCKS):
+        result.fail("chains", f"chains {sorted(chains)} against 0 to 17")
+        return
+    lengths = [len(chains[chain]) for chain in range(16)]
+    if max(lengths) - min(lengths) > 1:
+        result.fail("chains", f"clk_core chains of {min(lengths)} to {max(lengths)} flops")
+    scan_flops = sum(1 for _, master, *_ in layout.components if re.match(r"sg13g2_sdfrbp", master))
+    stitched = sum(len(rows) for rows in chains.values())
+    if stitched != scan_flops:
+        result.fail("chains", f"{stitched} flops in chains, {scan_flops} scan flops in the layout")
+    for chain, rows in sorted(chains.items()):
+        rows.sort(key=lambda row: int(row["position"]))
+        clocks = {row["clock"] for row in rows}
+        if clocks != {CHAIN_CLOCKS[chain]}:
+            result.fail("chains", f"chain {chain} runs on {sorted(clocks)}, not {CHAIN_CLOCKS[chain]}")
+            continue
+        hops = sum(1 for first, second in zip(rows, rows[1:]) if first["branch"] != second["branch"])
+        if hops > CHAIN_HOPS[CHAIN_CLOCKS[chain]]:
+            result.fail("chains", f"chain {chain} changes clock branch {hops} times")
 
 
 def main():

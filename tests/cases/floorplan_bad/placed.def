@@ -1,6 +1,7 @@
-# A placed hakea_ier with five faults against the floorplan: lane 2 transform
+# A placed hakea_ier with six faults against the floorplan. In the DEF: lane 2 transform
 # store 1 unmirrored, lane 1 delay buffer 20 um above its transform store 0, dm_i[0]
 # on the east edge, a flip-flop that is no scan flop, and a cell inside a macro halo.
+# Its chain table (scan_chains.tsv) has chain 3 two flops longer than the others.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
