@@ -493,6 +493,14 @@ the measured area.
 - Channels between macros are at least 40 um, and macros sit in N or MX
   orientation only.
 
+RTL freeze is at commit 8f169d3. The measured placed area is 4.31 mm\ :sup:`2`
+(2.26 of cells, 2.05 of macros), so 62% at 1.4:1 would give a core of 3.12 x
+2.23 mm. That core is narrower than the four lane columns need (four
+784 um macros and three 40 um channels, 3.28 mm with the halos), so the
+smallest outline that holds the floorplan is a die of 3.36 x 2.40 mm, which
+starts placement at about 54%. The design still runs on the start outline
+until the frozen outline is chosen.
+
 Clock tree and skew schedule
 ----------------------------
 
