@@ -15,3 +15,4 @@ R3,8f169d3,122762,17170,detailed route,,,-0.065,,0,48,2.26,clock_tree.rst
 R4,8f169d3,122762,17170,detailed route,,,-0.143,598,0,48,2.26,clock_tree.rst
 R5,8f169d3,122762,17170,detailed route,0.395,0.000,0.038,650,0,48,2.26,clock_tree.rst
 F1,8f169d3 (flow 83dc52f),122762,17170,sign-off,0.395,0.000,0.038,,0,48,2.26,signoff_f1.rst
+F2,8f169d3 (flow 83dc52f),122762,17170,sign-off,0.395,0.000,0.038,,0,48,2.26,signoff_f1.rst

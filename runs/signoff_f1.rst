@@ -77,3 +77,8 @@ target (insertion 2.51 ns, skew 0.23 ns, SRAM offsets -0.66 to -0.80 ns), the
 hold cells came to 1.54% of the cell area, the scan shift simulation passed
 all 18 chains, the routed netlist was proved equal to the RTL, and the
 utilization check failed at 45.5% against 62%.
+
+Run F2 repeated the whole command on the same database with ``--record``,
+which wrote the 15 recorded figures to ``runs/signoff.csv``. Every check
+passed and the verdict was SIGNOFF PASS, in 51 minutes with ten jobs while CI
+ran beside it.

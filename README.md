@@ -20,14 +20,16 @@ integration are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Not signed off. The sign-off command passes every check on the routed design,
-but the project's utilization check misses its target (below). RTL freeze is
-declared at commit 8f169d3, the last change of `rtl/`.
+Not signed off. The sign-off command gives SIGNOFF PASS on the routed design
+(run F2, every check passed), but the project's utilization check misses its
+target (below). RTL freeze is declared at commit 8f169d3, the last change of
+`rtl/`.
 
 Figures come from the layout of commit 83dc52f (later commits change no RTL
-and no layout stage): the full sign-off run F1 (29 checks passed, `record` had
-no row yet), the run F2 that wrote `runs/signoff.csv`, and the project's own
-scripts on the same database. The runs are recorded in [runs/](runs/).
+and no layout stage): the full sign-off runs F1 (29 checks passed, `record`
+had no row yet) and F2 (SIGNOFF PASS, which wrote `runs/signoff.csv`), and the
+project's own scripts on the same database. The runs are recorded in
+[runs/](runs/).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -55,8 +57,7 @@ Closed: specification, model and review table; full RTL with its testbench
 20 of 20); four-state reset check; constraints by mode; synthesis, floorplan,
 power grid, scan (18 chains) with its shift simulation, placement, clock trees
 with the skew schedule, routing, GDS and hand-off views; equivalence of the
-routed netlist with the RTL; and a full sign-off run with every check passing
-but `record`.
+routed netlist with the RTL; and a full sign-off run that passes.
 
 Open: the utilization target (see `signoff/pending`); the outline of RTL
 freeze, which joins the limits once it is chosen; one inverter left by timing
