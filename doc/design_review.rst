@@ -84,10 +84,14 @@ First review
      - low
      - Each bank has a pass-all flag on the ungated clock, set by reset and
        by enable rising, cleared by the mask pass that fills it.
-     - ``reenable`` checks a clean restart. The flags cannot change an output
-       under the specified schedule, because a dwell's bank is filled in
-       period D+2 and its first block is excised in period D+3, so no run
-       can show a missing flag.
+     - ``reenable`` checks a clean restart and then raises ENABLE once more
+       after the masks are in. The flags cannot change an output under the
+       specified schedule, because a dwell's bank is filled in period D+2
+       and its first block is excised in period D+3. So
+       ``make reenable-flags`` checks the flags themselves in that run, with
+       the assertions of ``ier_mask_flags_check`` bound into every lane, and
+       ``make reenable-flags-fault`` shows that they fail on flags that stay
+       clear after the enable rises.
    * - R9
      - A 3.60 x 2.57 mm die gave 63.9% utilization for 5.6 mm\ :sup:`2`, not
        62%.

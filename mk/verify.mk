@@ -3,7 +3,7 @@
 PYTHON ?= python3
 DESIGN_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: model-test xcheck xcheck-fault function early-check ci
+.PHONY: model-test xcheck xcheck-fault reenable-flags reenable-flags-fault function early-check ci
 
 model-test:
 	OMP_NUM_THREADS=1 $(PYTHON) -m pytest -q model
@@ -27,11 +27,36 @@ xcheck-fault:
 	@grep -q "XCHECK FAIL" $(BUILD)/xcheck_fault/xcheck.log
 	@echo "four-state reset check rejects the planted fault"
 
+# Pass-all flags of the mask banks, checked inside every lane through a bound module. Sign-off's
+# bench may not reach into the design, so this runs the reenable run on the RTL here instead.
+BENCH_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+FLAG_CHECK = tb/ier_mask_flags_check.sv
+
+reenable-flags:
+	@mkdir -p $(BUILD)/reenable_flags
+	$(call FOURSTATE_RUN,hakea_ier_tb,$(DESIGN_FILES) $(BENCH_FILES) $(FLAG_CHECK) +test=reenable) \
+		> $(BUILD)/reenable_flags/reenable.log 2>&1 || { grep -v warning $(BUILD)/reenable_flags/reenable.log | tail -20; exit 1; }
+	@grep -q "^BENCH PASS" $(BUILD)/reenable_flags/reenable.log
+	@grep "u_flags_check: [1-9]" $(BUILD)/reenable_flags/reenable.log
+	@echo "pass-all flags follow reset, enable and mask passes in the reenable run"
+
+# The flag check must fail on a copy of the RTL whose flags ignore the enable rise
+reenable-flags-fault:
+	@rm -rf $(BUILD)/reenable_flags_fault && mkdir -p $(BUILD)/reenable_flags_fault
+	@cp -r rtl $(BUILD)/reenable_flags_fault/
+	@patch -s -d $(BUILD)/reenable_flags_fault -p1 < tests/faults/reenable_flags_enable_rise.patch
+	@if $(call FOURSTATE_RUN,hakea_ier_tb,$(addprefix $(BUILD)/reenable_flags_fault/,$(DESIGN_FILES)) $(BENCH_FILES) $(FLAG_CHECK) +test=reenable) \
+		> $(BUILD)/reenable_flags_fault/reenable.log 2>&1; then \
+		echo "the flag check passed a design whose flags stay clear after the enable rise"; exit 1; fi
+	@grep -q "on the cycle after the enable rise" $(BUILD)/reenable_flags_fault/reenable.log \
+		|| { grep -v warning $(BUILD)/reenable_flags_fault/reenable.log | tail -20; echo "the run failed, but not on the flag check"; exit 1; }
+	@echo "the flag check rejects the planted fault"
+
 # Bench, coverage and mutants on the RTL
 function:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 
-ci_targets ?= model-test xcheck xcheck-fault function synth place check-floorplan check-floorplan-bad early route check-route check-route-bad scan-shift scan-shift-fault equiv equiv-fault
+ci_targets ?= model-test xcheck xcheck-fault reenable-flags reenable-flags-fault function synth place check-floorplan check-floorplan-bad early route check-route check-route-bad scan-shift scan-shift-fault equiv equiv-fault
 
 ci:
 	scripts/run_checks.sh $(ci_targets)
@@ -46,4 +71,4 @@ check-route-bad:
 		cat $(BUILD)/route_bad.log; echo "check_route.py passed a bad routed stage"; exit 1; fi
 	@sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' $(BUILD)/route_bad.log | sort | diff - tests/cases/route_bad/expected.txt \
 		|| { cat $(BUILD)/route_bad.log; echo "check_route.py missed or added a fault"; exit 1; }
-	@echo "check_route.py rejects the bad routed stage for its four faults"
+	@echo "check_route.py rejects the bad routed stage for its five faults"

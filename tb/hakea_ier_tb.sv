@@ -842,7 +842,8 @@ module hakea_ier_tb;
 
   // Dwell 0 alone, ENABLE off and on again during its median search, then the case from sample 0.
   // The search, mask pass, quality update and scan complete across the re-enable, so the table
-  // keeps the update and the set is offered first in the new session.
+  // keeps the update and the set is offered first in the new session. ENABLE then falls and
+  // rises once more after the new session's mask passes have filled the banks.
   task automatic run_reenable();
     longint survey_edge;
 
@@ -874,6 +875,14 @@ module hakea_ier_tb;
     enable_core();
     stream_samples(0, n_in, 1'b1);
     finish_case();
+
+    // Off and on again with the banks filled. No samples follow, so nothing may be offered.
+    hop_quiet = 1'b1;
+    disable_core();
+    wait_core(64);
+    enable_core();
+    hop_quiet = 1'b1;
+    wait_core(256);
   endtask
 
   // rst_core_n alone, with a read in flight
