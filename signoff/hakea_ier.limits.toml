@@ -84,3 +84,10 @@ max = 16
 [[goal]]
 figure = "bench_hop_latency_max"
 max = 8192
+
+# Outline fixed at RTL freeze: a 1.4:1 die of 3,140 x 2,243 um, which puts the
+# measured cells and macros at 62% of the core at the start of placement
+[[goal]]
+figure = "die_area_um2"
+min = 7020000
+max = 7070000
