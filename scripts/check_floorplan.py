@@ -6,6 +6,7 @@ import csv
 import os
 import re
 import sys
+from collections import namedtuple
 from pathlib import Path
 
 REPO = Path(__file__).resolve().parent.parent
@@ -14,20 +15,36 @@ LEFS = [
     "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef",
     "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef",
 ]
+SETTINGS = ("lanes", "macro_halo", "corridor", "row_inset", "utilization_limit", "signal_layers")
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 LANE_ORDER = ["tstore1", "tstore0", "delay"]
-ORIENTATIONS = {"tstore1": "FS", "tstore0": "N", "delay": "N", "table": "N", "twiddle": "N", "power": "N"}
-CORNER_DISTANCE = 150.0
+SHARED_ROLES = ["twiddle", "power", "table"]
 
-# Pin sides, by port name
-PIN_SIDES = [
-    (r"(adc_.*|clk_adc|rst_adc_n)$", "east"),
-    (r"dm_.*$", "south"),
-    (r"(hop_.*|dwell_strobe)$", "north"),
-    (r"(apb_.*|pclk|presetn)$", "west"),
-    (r"(test_mode|scan_en|scan_in.*|scan_out.*)$", "west"),
-    (r"(clk_core|rst_core_n)$", "northwest"),
+# Outline and margins
+DIE_SIZE = (3140.0, 2243.0)
+ASPECT = 1.4
+ASPECT_TOLERANCE = 0.01
+CORE_MARGIN = 40.0
+EAST_STRIP = 450.0
+CORNER_DISTANCE = 150.0
+SLACK = 1.0
+GRID = 0.01
+
+RULES = ["outline", "placement", "utilization", "macro_rows", "macro_orientation", "corridor",
+         "west_channel", "east_strip", "keepout", "pin_side", "routing_layers", "scan", "chains"]
+
+# Pin groups, by port name
+PIN_GROUPS = [
+    (r"(clk_core|rst_core_n)$", "clock"),
+    (r"(apb_.*|pclk|presetn)$", "apb"),
+    (r"(test_mode|scan_en|scan_in.*|scan_out.*)$", "test"),
+    (r"(adc_.*|clk_adc|rst_adc_n)$", "adc"),
+    (r"dm_.*$", "demodulator"),
+    (r"(hop_.*|dwell_strobe)$", "sequencer"),
 ]
+GROUP_SIDES = {"apb": "west", "test": "west", "adc": "east", "demodulator": "south", "sequencer": "north"}
+
+Box = namedtuple("Box", "name x0 y0 x1 y1 orientation")
 
 
 class Layout:
@@ -38,6 +55,8 @@ class Layout:
         self.components = []
         self.pins = {}
         self.wire_layers = set()
+        self.declared = {}
+        self.unparsed = []
 
 
 def read_settings(paths):
@@ -73,7 +92,7 @@ def read_def(path):
     statement = []
     for line in Path(path).read_text().splitlines():
         words = line.split()
-        if not words:
+        if not words or words[0].startswith("#"):
             continue
         if words[0] == "UNITS":
             layout.dbu = float(words[3])
@@ -84,6 +103,7 @@ def read_def(path):
             layout.rows.append(words)
         elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
             section = words[0]
+            layout.declared[section] = int(words[1])
             statement = []
         elif words[0] == "END" and len(words) > 1 and words[1] == section:
             section = None
@@ -92,12 +112,17 @@ def read_def(path):
             if line.rstrip().endswith(";"):
                 read_statement(layout, section, " ".join(statement))
                 statement = []
+    for section, count in (("COMPONENTS", len(layout.components)), ("PINS", len(layout.pins))):
+        if section in layout.declared and layout.declared[section] != count:
+            layout.unparsed.append(f"{section} declares {layout.declared[section]} entries, {count} were read")
     return layout
 
 
 def read_statement(layout, section, text):
     words = text.split()
-    if section == "COMPONENTS" and words[0] == "-":
+    if section in ("COMPONENTS", "PINS") and (words[0] != "-" or len(words) < 3):
+        layout.unparsed.append(f"unparsed {section} statement: {text[:80]}")
+    elif section == "COMPONENTS":
         name = words[1].replace("\\", "")
         placed = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", text)
         if placed:
@@ -105,9 +130,10 @@ def read_statement(layout, section, text):
             layout.components.append((name, words[2], x, y, placed.group(4)))
         else:
             layout.components.append((name, words[2], None, None, None))
-    elif section == "PINS" and words[0] == "-":
+    elif section == "PINS":
         name = words[1].replace("\\", "")
         if "+ SPECIAL" in text:
+            layout.declared["PINS"] -= 1
             return
         layer = re.search(r"\+ LAYER (\w+)", text)
         placed = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text)
@@ -135,172 +161,281 @@ def pin_side(position, die):
     return min(distances, key=distances.get)
 
 
+def overlap(first, second, margin=0.0):
+    return (first.x0 < second.x1 + margin - GRID and first.x1 > second.x0 - margin + GRID
+            and first.y0 < second.y1 + margin - GRID and first.y1 > second.y0 - margin + GRID)
+
+
 class Check:
     def __init__(self):
-        self.failures = []
+        self.failures = {rule: [] for rule in RULES}
+        self.notes = {}
 
     def fail(self, rule, text):
-        self.failures.append((rule, text))
-        print(f"FAIL {rule}: {text}")
+        self.failures[rule].append(text)
+
+    def note(self, rule, text):
+        self.notes[rule] = text
+
+    def count(self):
+        return sum(len(texts) for texts in self.failures.values())
+
+    def report(self, skipped):
+        for rule in RULES:
+            if rule in skipped:
+                print(f"SKIP {rule}: not checked on a layout from before the scan flop swap")
+            elif self.failures[rule]:
+                for text in self.failures[rule]:
+                    print(f"FAIL {rule}: {text}")
+            elif rule in self.notes:
+                print(f"PASS {rule}: {self.notes[rule]}")
+            else:
+                print(f"FAIL {rule}: the rule could not be checked")
 
 
 def check(layout, settings, sizes, check_scan):
     result = Check()
     lanes = int(settings["lanes"])
     halo = float(settings["macro_halo"])
-    min_channel = float(settings["min_channel"])
+    corridor = float(settings["corridor"])
+    row_inset = float(settings["row_inset"])
     utilization_limit = float(settings["utilization_limit"])
 
-    # Core from the rows
+    # Outline
+    die = layout.die
     core = [float("inf"), float("inf"), float("-inf"), float("-inf")]
+    row_height = 0.0
     for row in layout.rows:
         x, y = float(row[3]) / layout.dbu, float(row[4]) / layout.dbu
         count, step = int(row[7]), float(row[11]) / layout.dbu
-        height = sizes[row[2]][1]
-        core = [min(core[0], x), min(core[1], y), max(core[2], x + count * step), max(core[3], y + height)]
+        row_height = max(row_height, sizes[row[2]][1])
+        core = [min(core[0], x), min(core[1], y), max(core[2], x + count * step), max(core[3], y + sizes[row[2]][1])]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    if abs(die_width - DIE_SIZE[0]) > GRID or abs(die_height - DIE_SIZE[1]) > GRID:
+        result.fail("outline", f"the die is {die_width:.2f} x {die_height:.2f} um, "
+                               f"the floorplan has {DIE_SIZE[0]:.0f} x {DIE_SIZE[1]:.0f} um")
+    aspect = die_width / die_height
+    if abs(aspect / ASPECT - 1) > ASPECT_TOLERANCE:
+        result.fail("outline", f"the die is {aspect:.3f}:1, not {ASPECT}:1 within {ASPECT_TOLERANCE:.0%}")
 
-    # Macros
+    # The rows snap to the site grid, so the core may lie up to one row height further in.
+    margins = {"west": core[0] - die[0], "south": core[1] - die[1], "east": die[2] - core[2], "north": die[3] - core[3]}
+    for side, margin in margins.items():
+        if not CORE_MARGIN - GRID <= margin < CORE_MARGIN + row_height:
+            result.fail("outline", f"the core is {margin:.2f} um inside the die on the {side}, "
+                                   f"the floorplan has {CORE_MARGIN:.0f} um")
+    result.note("outline", f"die {die_width:.2f} x {die_height:.2f} um ({aspect:.3f}:1), core "
+                           f"{min(margins.values()):.2f} to {max(margins.values()):.2f} um inside it")
+
+    # Instances and macros
     macros = {}
+    cells = []
     cell_area = 0.0
     for name, master, x, y, orientation in layout.components:
         if master not in sizes:
-            result.fail("library", f"{name} is a {master}, which no kit LEF has")
+            result.fail("placement", f"{name} is a {master}, which no kit LEF has")
             continue
-        width, height = sizes[master]
         if x is None:
             result.fail("placement", f"{name} is not placed")
             continue
+        width, height = sizes[master]
+        if orientation in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        box = Box(name, x, y, x + width, y + height, orientation)
         if master.startswith("RM_IHPSG13"):
             lane, role = macro_role(name)
-            if role is None:
-                result.fail("macro_position", f"{name} has no place in the floorplan")
+            if role is None or (lane is not None and lane >= lanes):
+                result.fail("macro_rows", f"{name} has no place in the floorplan")
                 continue
-            macros[(lane, role)] = (name, x, y, x + width, y + height, orientation)
+            macros[(lane, role)] = box
         else:
+            cells.append(box)
             cell_area += width * height
-    macro_area = sum((m[3] - m[1]) * (m[4] - m[2]) for m in macros.values())
-    utilization = (cell_area + macro_area) / core_area
-    print(f"utilization {utilization:.3f} (cells {cell_area / 1e6:.3f} mm2, macros {macro_area / 1e6:.3f} mm2, "
-          f"core {core_area / 1e6:.3f} mm2)")
-    if utilization > utilization_limit:
-        result.fail("utilization", f"{utilization:.3f} is over {utilization_limit}")
+    result.note("placement", f"{len(layout.components)} instances placed, every master in the kit's LEFs")
 
+    # Utilization
+    macro_area = sum((box.x1 - box.x0) * (box.y1 - box.y0) for box in macros.values())
+    utilization = (cell_area + macro_area) / core_area
+    figures = (f"{utilization:.3f} (cells {cell_area / 1e6:.3f} mm2, macros {macro_area / 1e6:.3f} mm2, "
+               f"core {core_area / 1e6:.3f} mm2)")
+    if utilization > utilization_limit:
+        result.fail("utilization", f"{figures} is over {utilization_limit}")
+    result.note("utilization", f"{figures}, at most {utilization_limit}")
+
+    # Macro rows
     expected = {(lane, role) for lane in range(lanes) for role in LANE_ORDER}
-    expected |= {(None, "table"), (None, "twiddle"), (None, "power")}
-    for key in sorted(expected - set(macros), key=str):
-        result.fail("macro_position", f"no macro for {key}")
+    expected |= {(None, role) for role in SHARED_ROLES}
+    for lane, role in sorted(expected - set(macros), key=str):
+        result.fail("macro_rows", f"no macro for {role} of lane {lane}" if lane is not None else f"no macro for {role}")
+    if lanes != 4:
+        result.fail("macro_rows", f"the rows are laid out for four lanes, not {lanes}")
+    boxes = sorted(macros.values())
+    for index, first in enumerate(boxes):
+        if first.x0 < core[0] - GRID or first.y0 < core[1] - GRID or first.x1 > core[2] + GRID or first.y1 > core[3] + GRID:
+            result.fail("macro_rows", f"{first.name} leaves the core")
+        for second in boxes[index + 1:]:
+            if overlap(first, second):
+                result.fail("macro_rows", f"{first.name} overlaps {second.name}")
+
+    rows = {}
+    for lane in range(lanes):
+        row = [macros[(lane, role)] for role in LANE_ORDER if (lane, role) in macros]
+        if len(row) < len(LANE_ORDER):
+            continue
+        rows[lane] = row
+        if max(box.y0 for box in row) - min(box.y0 for box in row) > GRID:
+            heights = ", ".join(f"{role} {box.y0:.2f}" for role, box in zip(LANE_ORDER, row))
+            result.fail("macro_rows", f"lane {lane}'s macros are not in one row (y {heights} um)")
+        for index in range(len(row) - 1):
+            if row[index].x1 > row[index + 1].x0 + GRID:
+                result.fail("macro_rows", f"lane {lane}'s {LANE_ORDER[index]} is not west of its {LANE_ORDER[index + 1]}")
+    shared = [macros[(None, role)] for role in SHARED_ROLES if (None, role) in macros]
+    complete = sorted(rows) == [0, 1, 2, 3] and len(shared) == len(SHARED_ROLES)
+    if complete:
+        bottom = {lane: min(box.y0 for box in row) for lane, row in rows.items()}
+        top = {lane: max(box.y1 for box in row) for lane, row in rows.items()}
+        bottom["shared"] = min(box.y0 for box in shared)
+        top["shared"] = max(box.y1 for box in shared)
+        names = {0: "lane 0's row", 1: "lane 1's row", "shared": "the shared macros", 2: "lane 2's row", 3: "lane 3's row"}
+        stack = [0, 1, "shared", 2, 3]
+        for lower, upper in zip(stack, stack[1:]):
+            if bottom[upper] < top[lower] - GRID:
+                result.fail("macro_rows", f"{names[upper]} is not north of {names[lower]}")
+        for lower, upper in ((0, 1), (2, 3)):
+            gap = bottom[upper] - top[lower]
+            if gap >= halo:
+                result.fail("macro_rows", f"lanes {lower} and {upper}'s rows are {gap:.2f} um apart, "
+                                          f"not back to back (under the {halo:g} um halo)")
+        result.note("macro_rows", "rows at y " + ", ".join(f"{bottom[lane]:.2f}" for lane in range(4)) +
+                    f" um, shared macros from {bottom['shared']:.2f} to {top['shared']:.2f} um")
+    else:
+        result.fail("macro_rows", "the rows and the shared macros are incomplete")
 
     # Orientation
-    for (lane, role), (name, *_, orientation) in macros.items():
-        if orientation not in ("N", "FS"):
-            result.fail("macro_orientation", f"{name} is {orientation}, not N or MX")
-        elif orientation != ORIENTATIONS[role]:
-            wanted = "MX" if ORIENTATIONS[role] == "FS" else "N"
-            result.fail("macro_orientation", f"{name} is {orientation}, the floorplan has {wanted}")
+    for (lane, role), box in sorted(macros.items(), key=str):
+        wanted = "FS" if lane is not None and lane % 2 == 1 else "N"
+        if box.orientation != wanted:
+            result.fail("macro_orientation", f"{box.name} is {box.orientation}, the floorplan has {wanted}")
+    result.note("macro_orientation", "lanes 0 and 2 and the shared macros at N, lanes 1 and 3 at FS")
 
-    # Channels and keep-outs
-    boxes = list(macros.values())
-    for index, first in enumerate(boxes):
-        if first[1] < core[0] - 0.01 or first[2] < core[1] - 0.01 or first[3] > core[2] + 0.01 or first[4] > core[3] + 0.01:
-            result.fail("macro_position", f"{first[0]} leaves the core")
-        for second in boxes[index + 1:]:
-            gap_x = max(second[1] - first[3], first[1] - second[3])
-            gap_y = max(second[2] - first[4], first[2] - second[4])
-            if max(gap_x, gap_y) < min_channel:
-                result.fail("channel", f"{first[0]} and {second[0]} are {max(gap_x, gap_y):.1f} um apart, "
-                                       f"under {min_channel} um")
-    for name, master, x, y, orientation in layout.components:
-        if x is None or master.startswith("RM_IHPSG13") or master not in sizes:
-            continue
-        width, height = sizes[master]
+    if not complete:
+        for rule in ("corridor", "west_channel", "east_strip", "pin_side"):
+            result.fail(rule, "no complete rows to hold the layout to")
+    else:
+        # Corridor
+        edges = {lane: (row[0].x1, row[1].x0) for lane, row in rows.items()}
+        for lane, (west, east) in edges.items():
+            if east - west < corridor - SLACK:
+                result.fail("corridor", f"lane {lane}'s corridor is {east - west:.2f} um wide, under {corridor:g} um")
+        wests = [west for west, _ in edges.values()]
+        easts = [east for _, east in edges.values()]
+        if max(wests) - min(wests) > SLACK or max(easts) - min(easts) > SLACK:
+            result.fail("corridor", f"the corridor runs from {min(wests):.2f}-{max(wests):.2f} um "
+                                    f"to {min(easts):.2f}-{max(easts):.2f} um, not at one x in every row")
+        opening = Box("corridor", max(wests), bottom[0], min(easts), top[3], None)
         for box in boxes:
-            if x < box[3] + halo and x + width > box[1] - halo and y < box[4] + halo and y + height > box[2] - halo:
-                result.fail("keepout", f"{name} lies within {halo} um of {box[0]}")
-                break
+            if overlap(box, opening):
+                result.fail("corridor", f"{box.name} lies over the corridor ({opening.x0:.2f} to {opening.x1:.2f} um)")
+        result.note("corridor", f"{opening.x0:.2f} to {opening.x1:.2f} um ({opening.x1 - opening.x0:.2f} um) "
+                                f"in every row, open from {opening.y0:.2f} to {opening.y1:.2f} um")
 
-    # Strip and columns
-    strip = {role: macros[(None, role)] for role in ("table", "twiddle", "power") if (None, role) in macros}
-    lane_boxes = [box for (lane, role), box in macros.items() if lane is not None]
-    if len(strip) == 3:
-        centre = (core[0] + core[2]) / 2
-        column_width = (core[2] - core[0]) / lanes
-        twiddle = strip["twiddle"]
-        if abs((twiddle[1] + twiddle[3]) / 2 - centre) > column_width / 4:
-            result.fail("macro_position", f"the twiddle table is not at the centre of the strip")
-        if not strip["table"][3] <= twiddle[1]:
-            result.fail("macro_position", "the quality table is not west of the twiddle table")
-        if not strip["power"][1] >= twiddle[3]:
-            result.fail("macro_position", "the power store is not east of the twiddle table")
-        strip_bottom = min(box[2] for box in strip.values())
-        for box in lane_boxes:
-            if box[4] > strip_bottom:
-                result.fail("macro_position", f"{box[0]} reaches into the north strip")
-    column_width = (core[2] - core[0]) / lanes
-    for lane in range(lanes):
-        low, high = core[0] + lane * column_width, core[0] + (lane + 1) * column_width
-        heights = []
-        for role in LANE_ORDER:
-            if (lane, role) not in macros:
+        # West channel
+        insets = {lane: min(box.x0 for box in rows[lane]) - core[0] for lane in (2, 3)}
+        for lane, inset in insets.items():
+            if inset < row_inset - SLACK:
+                result.fail("west_channel", f"lane {lane}'s row starts {inset:.2f} um east of the core's "
+                                            f"west edge, under {row_inset:g} um")
+        result.note("west_channel", f"lanes 2 and 3's rows start {min(insets.values()):.2f} um east of the core's west edge")
+
+        # East strip
+        row_end = max(box.x1 for row in rows.values() for box in row)
+        ends = {f"lane {lane}'s row": max(box.x1 for box in row) for lane, row in rows.items()}
+        ends.update({box.name: box.x1 for box in shared})
+        for name, end in ends.items():
+            if core[2] - end < EAST_STRIP:
+                result.fail("east_strip", f"{name} ends {core[2] - end:.2f} um short of the core's east edge, "
+                                          f"under {EAST_STRIP:.0f} um")
+        result.note("east_strip", f"every macro ends at least {core[2] - max(ends.values()):.2f} um short of the core's east edge")
+
+        # Pin sides
+        band = (top[1], bottom[2])
+        delay = rows[0][2]
+        apb_heights = [position[1] for name, (_, position) in layout.pins.items()
+                       if position and re.match(PIN_GROUPS[1][0], name)]
+        apb_lowest = min(apb_heights, default=None)
+        for name, (layer, position) in sorted(layout.pins.items()):
+            group = next((group for pattern, group in PIN_GROUPS if re.match(pattern, name)), None)
+            if position is None:
+                result.fail("pin_side", f"{name} is not placed")
                 continue
-            name, x0, y0, x1, y1, _ = macros[(lane, role)]
-            if x0 < low or x1 > high:
-                result.fail("macro_position", f"{name} leaves the column of lane {lane}")
-            heights.append((y0, role))
-        if [role for _, role in sorted(heights)] != [role for role in LANE_ORDER if (lane, role) in macros]:
-            result.fail("macro_position", f"lane {lane} macros are not stacked {', '.join(LANE_ORDER)} "
-                                          "from the south")
+            x, y = position
+            side = pin_side(position, die)
+            if group is None:
+                result.fail("pin_side", f"{name} has no side in the floorplan")
+            elif group == "clock":
+                corner_distance = max(x - die[0], die[3] - y)
+                if corner_distance > CORNER_DISTANCE:
+                    result.fail("pin_side", f"{name} is {corner_distance:.0f} um from the northwest corner")
+            elif side != GROUP_SIDES[group]:
+                result.fail("pin_side", f"{name} is on the {side} edge, the floorplan has {GROUP_SIDES[group]}")
+            elif group in ("apb", "adc") and not band[0] <= y <= band[1]:
+                result.fail("pin_side", f"{name} at y {y:.2f} um is outside the shared band ({band[0]:.2f} to {band[1]:.2f} um)")
+            elif group == "test" and (apb_lowest is None or y >= apb_lowest):
+                result.fail("pin_side", f"{name} is not south of the APB pins")
+            elif group == "demodulator":
+                bit = int(re.search(r"\[(\d+)\]", name).group(1))
+                lane = bit if name.startswith("dm_valid") else bit // 16
+                if lane >= lanes:
+                    result.fail("pin_side", f"{name} belongs to no lane")
+                elif lane == 0 and not delay.x0 <= x <= delay.x1:
+                    result.fail("pin_side", f"{name} at x {x:.2f} um is not under lane 0's delay buffer "
+                                            f"({delay.x0:.2f} to {delay.x1:.2f} um)")
+                elif lane > 0 and x <= row_end:
+                    result.fail("pin_side", f"{name} at x {x:.2f} um is not under the east strip (from {row_end:.2f} um)")
+        result.note("pin_side", f"{len(layout.pins)} pins on their edges and in their ranges")
 
-    # Pin sides
-    die = layout.die
-    apb_lowest = min((pin[1][1] for name, pin in layout.pins.items()
-                      if pin[1] and re.match(r"(apb_.*|pclk|presetn)$", name)), default=None)
-    for name, (layer, position) in sorted(layout.pins.items()):
-        if position is None:
-            result.fail("pin_side", f"{name} is not placed")
-            continue
-        if layer not in SIGNAL_LAYERS:
-            result.fail("routing_layers", f"pin {name} is on {layer}")
-        side = pin_side(position, die)
-        rule = next((wanted for pattern, wanted in PIN_SIDES if re.match(pattern, name)), None)
-        if rule is None:
-            result.fail("pin_side", f"{name} has no side in the floorplan")
-        elif rule == "northwest":
-            corner_distance = max(position[0] - die[0], die[3] - position[1])
-            if corner_distance > CORNER_DISTANCE:
-                result.fail("pin_side", f"{name} is {corner_distance:.0f} um from the northwest corner")
-        elif side != rule:
-            result.fail("pin_side", f"{name} is on the {side} edge, the floorplan has {rule}")
-        elif name.startswith("dm_"):
-            bit = int(re.search(r"\[(\d+)\]", name).group(1))
-            lane = bit if name.startswith("dm_valid") else bit // 16
-            low = core[0] + lane * column_width
-            if not low <= position[0] <= low + column_width:
-                result.fail("pin_side", f"{name} is not under the column of lane {lane}")
-        elif re.match(r"(test_mode|scan_)", name) and apb_lowest is not None and position[1] > apb_lowest:
-            result.fail("pin_side", f"{name} is not south of the APB pins")
+    # Keep-outs
+    for box in cells:
+        for macro in boxes:
+            if overlap(box, macro, halo):
+                result.fail("keepout", f"{box.name} lies within {halo:g} um of {macro.name}")
+                break
+    result.note("keepout", f"no standard cell within {halo:g} um of a macro")
 
     # Routing layers
+    for name, (layer, _) in sorted(layout.pins.items()):
+        if layer not in SIGNAL_LAYERS:
+            result.fail("routing_layers", f"pin {name} is on {layer}")
     if settings.get("signal_layers") != f"{SIGNAL_LAYERS[0]}-{SIGNAL_LAYERS[-1]}":
         result.fail("routing_layers", f"the flow routes signals on {settings.get('signal_layers')}")
     for layer in sorted(layout.wire_layers - set(SIGNAL_LAYERS)):
         result.fail("routing_layers", f"signal wires on {layer}")
+    result.note("routing_layers", f"signal pins and wires on {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]}, "
+                                  f"and so are the flow's signal_layers")
 
     # Scan flops
     if check_scan:
         plain = [name for name, master, *_ in layout.components if re.match(r"sg13g2_dfrbp", master)]
         if plain:
-            result.fail("scan", f"{len(plain)} flip-flops are not scan flops, such as {plain[0]}")
+            result.fail("scan", f"{len(plain)} flip-flops without scan, such as {plain[0]}")
+        result.note("scan", "every flip-flop is a scan flop")
         check_chains(layout, result)
     return result
 
 
 # Scan chains
 # Chains 0 to 15 run on clk_core and differ in length by one flop at most, chain 16
-# runs on clk_adc and chain 17 on pclk. A chain changes clock branch (a gate, or a lane
-# column) at most once on clk_core, and at most once a column boundary on clk_adc.
+# runs on clk_adc and chain 17 on pclk. A chain changes clock branch (a clock gate, or
+# the ungated registers of its clock, whose taps are balanced to one arrival) at most
+# twice on clk_core, since a mask bank's gate holds 1,024 flops, fewer than a chain,
+# and so can lie inside one with a change on either side. The other clocks have no gate.
 CHAIN_CLOCKS = {**{chain: "clk_core" for chain in range(16)}, 16: "clk_adc", 17: "pclk"}
-CHAIN_HOPS = {"clk_core": 1, "clk_adc": 3, "pclk": 0}
+CHAIN_HOPS = {"clk_core": 2, "clk_adc": 0, "pclk": 0}
+
+
+def clock_branch(row):
+    return f"{row['clock']} ungated" if " tap " in row["branch"] else row["branch"]
 
 
 def check_chains(layout, result):
@@ -328,9 +463,10 @@ def check_chains(layout, result):
         if clocks != {CHAIN_CLOCKS[chain]}:
             result.fail("chains", f"chain {chain} runs on {sorted(clocks)}, not {CHAIN_CLOCKS[chain]}")
             continue
-        hops = sum(1 for first, second in zip(rows, rows[1:]) if first["branch"] != second["branch"])
+        hops = sum(1 for first, second in zip(rows, rows[1:]) if clock_branch(first) != clock_branch(second))
         if hops > CHAIN_HOPS[CHAIN_CLOCKS[chain]]:
             result.fail("chains", f"chain {chain} changes clock branch {hops} times")
+    result.note("chains", f"18 chains of {stitched} flops, clk_core chains of {min(lengths)} to {max(lengths)}")
 
 
 def main():
@@ -341,20 +477,35 @@ def main():
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
-    for key in ("lanes", "macro_halo", "min_channel", "utilization_limit", "signal_layers"):
-        if key not in settings:
-            print(f"FAIL settings: {key} is missing from {' '.join(args.settings)}")
-            return 1
+    missing = [key for key in SETTINGS if key not in settings]
+    if missing:
+        print(f"FAIL settings: {', '.join(missing)} missing from {' '.join(args.settings)}")
+        return 1
+    absent = [lef for lef in LEFS if not Path(os.path.expandvars(lef)).is_file()]
+    if absent:
+        print(f"FAIL lef: no {', '.join(absent)}")
+        return 1
     sizes = read_sizes()
     layout = read_def(args.def_file)
     if layout.die is None or not layout.rows or not layout.components or not layout.pins:
         print(f"FAIL def: {args.def_file} lacks the die, rows, components or pins")
         return 1
-    result = check(layout, settings, sizes, not args.no_scan)
-    if result.failures:
-        print(f"check_floorplan: {len(result.failures)} failures")
+    if layout.unparsed:
+        for text in layout.unparsed:
+            print(f"FAIL def: {text}")
         return 1
-    print(f"check_floorplan: {len(layout.components)} instances and {len(layout.pins)} pins follow the floorplan")
+    unknown_sites = sorted({row[2] for row in layout.rows} - set(sizes))
+    if unknown_sites:
+        print(f"FAIL def: rows of site {', '.join(unknown_sites)}, which no kit LEF has")
+        return 1
+
+    result = check(layout, settings, sizes, not args.no_scan)
+    result.report(() if not args.no_scan else ("scan", "chains"))
+    if result.count():
+        print(f"check_floorplan: {result.count()} failures")
+        return 1
+    print(f"check_floorplan: {len(layout.components)} instances and {len(layout.pins)} pins follow the floorplan"
+          + (", scan flops and chains unchecked" if args.no_scan else ""))
     return 0
 
 

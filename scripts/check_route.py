@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Holds the routed stage to the CI bars: no router violation, antenna fault,
-unrouted net or floating supply pin, and no negative slack at any corner,
-unless signoff/pending lists the item."""
+unrouted net, floating supply pin or instance whose outputs drive nothing, and no
+negative slack at any corner, unless signoff/pending lists the item."""
 
 import re
 import sys
@@ -41,14 +41,14 @@ def main():
     if drc.strip() and violations == 0:
         sys.exit("FAIL 7_route_drc.rpt: text that is no violation list")
     findings["route_drc"] = (violations > 0, f"{violations} router violations")
-    # Unrouted nets and floating supply pins
+    # Unrouted nets, floating supply pins and loadless outputs
     counts = {}
     for line in (layout / "7_route_checks.txt").read_text().splitlines():
         if not line.strip() or line.startswith("#"):
             continue
         name, value = line.split()
         counts[name] = int(value)
-    for name in ("unrouted_nets", "antenna_faults", "unconnected_supply_pins"):
+    for name in ("unrouted_nets", "antenna_faults", "unconnected_supply_pins", "loadless_outputs"):
         if name not in counts:
             sys.exit(f"FAIL 7_route_checks.txt: no line {name}")
         findings[f"route_{name}"] = (counts[name] > 0, f"{counts[name]} {name.replace('_', ' ')}")
