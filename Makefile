@@ -32,14 +32,14 @@ final: $(FINAL_DIR)/$(TOP).def
 gds: $(FINAL_DIR)/$(TOP).gds
 
 # Stage inputs
-layout_common := $(SDC_FILES) flow/kit.tcl flow/settings.tcl flow/load.tcl tools/tools.mk
+layout_common := $(SDC_FILES) flow/kit.tcl flow/settings.tcl flow/repair.tcl flow/load.tcl tools/tools.mk
 synth_inputs := $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) flow/kit.tcl tools/tools.mk
 floorplan_inputs := $(NETLIST) $(layout_common) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl
 scan_inputs := $(LAYOUT_DIR)/1_floorplan.odb $(layout_common) flow/scan.tcl
 pdn_inputs := $(LAYOUT_DIR)/2_scan.odb $(layout_common) flow/pdn.tcl
-place_inputs := $(LAYOUT_DIR)/3_pdn.odb $(layout_common) flow/place.tcl
-timed_common := $(SDC_FILES) flow/kit.tcl flow/settings.tcl flow/load_corners.tcl tools/tools.mk
-cts_inputs := $(LAYOUT_DIR)/4_place.odb $(timed_common) flow/cts.tcl
+place_inputs := $(LAYOUT_DIR)/3_pdn.odb $(layout_common) flow/place.tcl flow/stitch.tcl flow/taps.tcl
+timed_common := $(SDC_FILES) flow/kit.tcl flow/settings.tcl flow/repair.tcl flow/load_corners.tcl tools/tools.mk
+cts_inputs := $(LAYOUT_DIR)/4_place.odb $(timed_common) flow/cts.tcl flow/taps.tcl
 grt_inputs := $(LAYOUT_DIR)/5_cts.odb $(timed_common) flow/grt.tcl
 route_inputs := $(LAYOUT_DIR)/6_grt.odb $(timed_common) flow/route.tcl
 final_inputs := $(LAYOUT_DIR)/7_route.odb $(timed_common) flow/final.tcl
@@ -132,7 +132,7 @@ check-floorplan-bad:
 		cat $(BUILD)/floorplan_bad.log; echo "check_floorplan.py passed a bad floorplan"; exit 1; fi
 	@sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' $(BUILD)/floorplan_bad.log | sort -u | diff - $(bad_case)/expected.txt \
 		|| { cat $(BUILD)/floorplan_bad.log; echo "check_floorplan.py missed or added a fault"; exit 1; }
-	@echo "check_floorplan.py rejects the bad floorplan for its six faults"
+	@echo "check_floorplan.py rejects the bad floorplan for its twelve faults"
 
 # Constraints and taps against the limits, on the placed design
 early: $(LAYOUT_DIR)/4_place.odb

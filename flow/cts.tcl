@@ -1,25 +1,8 @@
-# Clock trees: clk_core spine, H-tree and skew schedule by hand, clusters by the tree builder
+# Clock trees: clk_core spine, branches and skew schedule by hand, clusters by the tree builder
 
 source flow/load_corners.tcl
-
-set block [ord::get_db_block]
 set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set core_x0 [expr {[$core xMin] / double($dbu)}]
-set core_y0 [expr {[$core yMin] / double($dbu)}]
-set core_x1 [expr {[$core xMax] / double($dbu)}]
-set core_y1 [expr {[$core yMax] / double($dbu)}]
-set column_width [expr {($core_x1 - $core_x0) / $lanes}]
-
-proc column_of {x} {
-    set column [expr {int(floor(($x - $::core_x0) / $::column_width))}]
-    expr {max(0, min($::lanes - 1, $column))}
-}
-
-proc column_x {column} {
-    expr {$::core_x0 + ($column + 0.5) * $::column_width}
-}
+source flow/taps.tcl
 
 proc inst_centre {inst} {
     set box [$inst getBBox]
@@ -28,55 +11,6 @@ proc inst_centre {inst} {
 
 proc median {values} {
     lindex [lsort -real $values] [expr {[llength $values] / 2}]
-}
-
-# Bands of the floorplan
-# The strip macros stand flush with the core top. In every column the gaps between the
-# three lane macros are the engine band (lower) and the intake band, and the band
-# between the highest lane macro and the strip is the north band.
-set strip_bottom $core_y1
-set lane_top $core_y0
-set column_macros [dict create]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set y0 [expr {[$box yMin] / double($dbu)}]
-    set y1 [expr {[$box yMax] / double($dbu)}]
-    lappend macro_boxes [list [expr {[$box xMin] / double($dbu)}] $y0 [expr {[$box xMax] / double($dbu)}] $y1]
-    if {$y1 > $core_y1 - 1.0} {
-        set strip_bottom [expr {min($strip_bottom, $y0)}]
-    } else {
-        set lane_top [expr {max($lane_top, $y1)}]
-        dict lappend column_macros [column_of [lindex [inst_centre $inst] 0]] [list $y0 $y1]
-    }
-}
-set north_y [expr {($lane_top + $strip_bottom) / 2}]
-
-set band_y [dict create]
-for {set column 0} {$column < $lanes} {incr column} {
-    set spans [lsort -real -index 0 [dict get $column_macros $column]]
-    if {[llength $spans] != 3} {
-        error "column $column holds [llength $spans] lane macros, expected 3"
-    }
-    dict set band_y $column engine [expr {([lindex $spans 0 1] + [lindex $spans 1 0]) / 2}]
-    dict set band_y $column intake [expr {([lindex $spans 1 1] + [lindex $spans 2 0]) / 2}]
-    dict set band_y $column north $north_y
-}
-
-# Band of a point, by the nearest tap height in its column
-proc band_of {x y} {
-    set best ""
-    dict for {band tap_y} [dict get $::band_y [column_of $x]] {
-        set distance [expr {abs($y - $tap_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $band
-            set best_distance $distance
-        }
-    }
-    return $best
 }
 
 # A point on a macro moves to the nearer of the macro's lower and upper edges.
@@ -117,9 +51,29 @@ proc spine_buffer {name x y input} {
     return $output
 }
 
+# A wire longer than spine_step gets repeaters on the way, along x first.
+proc repeat_towards {name net x0 y0 x1 y1} {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set segments [expr {int(ceil($length / $::spine_step))}]
+    for {set stage 1} {$stage < $segments} {incr stage} {
+        set along [expr {$length * $stage / $segments}]
+        if {$along <= abs($x1 - $x0)} {
+            set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+            set y $y0
+        } else {
+            set x $x1
+            set rest [expr {$along - abs($x1 - $x0)}]
+            set y [expr {$y0 + ($y1 > $y0 ? $rest : -$rest)}]
+        }
+        set net [spine_buffer ${name}_repeater_$stage $x $y $net]
+    }
+    return $net
+}
+
 # Root and spine
-# The spine drops from the root buffer at the pin to the middle of the north band and
-# runs east along it to the centre of the core.
+# The spine drops from the root buffer at the pin through the west channel to the
+# shared band and runs east along it to the east strip. The corridor branch and the
+# SRAM hub take the spine net that passes the corridor, and the east branch the last.
 set root_net [[$block findBTerm clk_core] getNet]
 set sinks [$root_net getITerms]
 foreach iterm $sinks {
@@ -128,35 +82,81 @@ foreach iterm $sinks {
 
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set pin_y [expr {min($core_y1 - 10, max($core_y0, [$pin_box yMin] / double($dbu)))}]
-set root_x [expr {$core_x0 + 10}]
-set spine_net [spine_buffer clk_core_root $root_x $pin_y $root_net]
+set channel_x [expr {$core_x0 + $row_inset / 2}]
+set spine_net [spine_buffer clk_core_root $channel_x $pin_y $root_net]
 
-set centre_x [expr {($core_x0 + $core_x1) / 2}]
-set drop [expr {abs($pin_y - $north_y)}]
-set length [expr {$drop + $centre_x - $root_x}]
+set drop [expr {$pin_y - $spine_y}]
+set length [expr {$drop + $strip_x - $channel_x}]
+set corridor_along [expr {$drop + $corridor_x - $channel_x}]
 set segments [expr {max(1, int(ceil($length / $spine_step)))}]
+set corridor_feed ""
 for {set stage 1} {$stage <= $segments} {incr stage} {
     set along [expr {$length * $stage / $segments}]
-    if {$along <= $drop} {
-        set x $root_x
-        set y [expr {$pin_y + ($north_y - $pin_y) * $along / $drop}]
-    } else {
-        set x [expr {$root_x + $along - $drop}]
-        set y $north_y
+    if {$corridor_feed eq "" && $along > $corridor_along} {
+        set corridor_feed $spine_net
     }
-    set spine_feed $spine_net
+    if {$along <= $drop} {
+        set x $channel_x
+        set y [expr {$pin_y - $along}]
+    } else {
+        set x [expr {$channel_x + $along - $drop}]
+        set y $spine_y
+    }
     set spine_net [spine_buffer clk_core_spine_$stage $x $y $spine_net]
 }
+if {$corridor_feed eq ""} {
+    set corridor_feed $spine_net
+}
 
-# The SRAM branches hang from a hub beside the last spine buffer, so the SRAMs arrive
-# a stage ahead of the taps without loading the spine.
-set sram_hub [spine_buffer clk_core_sram_hub [expr {$x + 20}] $y $spine_feed]
+# Branches
+# The corridor branch feeds the west node of every band, the east branch the east nodes
+# and the taps beside the rows. A west node feeds the taps over transform store 1, the
+# corridor and transform store 0, an east node those over the delay buffer and in the
+# east strip.
+set corridor_branch [spine_buffer clk_core_corridor $corridor_x $spine_y $corridor_feed]
+set east_branch $spine_net
+set node_nets [dict create]
+set node_places [dict create]
+dict for {band y} $band_y {
+    foreach {side x feed} [list west $corridor_x $corridor_branch east $strip_x $east_branch] {
+        set name clk_core_node_${band}_$side
+        set net [repeat_towards $name $feed $x $spine_y $x $y]
+        dict set node_nets $name [spine_buffer $name $x $y $net]
+        dict set node_places $name [list $x $y]
+    }
+}
+
+# SRAM branches
+# The hub beside the corridor branch feeds one branch a row of macros: each lane's row
+# and the shared macros. A branch stands in its band beside the row's clock pins.
+set sram_hub [spine_buffer clk_core_sram_hub [expr {$corridor_x + 20}] $spine_y $corridor_feed]
+set sram_rows [dict create]
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set row shared
+    regexp {^u_lane\\?\[(\d+)\\?\]\.} [$inst getName] -> row
+    lassign [$iterm getAvgXY] found x y
+    dict lappend sram_rows $row [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+set sram_branches [dict create]
+dict for {row pins} $sram_rows {
+    set x [median [lmap pin $pins {lindex $pin 1}]]
+    set y [median [lmap pin $pins {lindex $pin 2}]]
+    set y [expr {$y + ($y > [dict get $band_y $row] ? -10 : 10)}]
+    set name clk_core_srams_$row
+    set net [repeat_towards $name $sram_hub [expr {$corridor_x + 20}] $spine_y $x $y]
+    dict set sram_branches $row [spine_buffer $name $x $y $net]
+}
 
 # Clock gate regions
-# A gate's registers are grouped by column and band, since a cluster that straddles a
-# row of macros needs extra levels to reach around it. A group over region_registers is
+# A gate's registers are grouped by their nearest tap. A group over region_registers is
 # cut in halves across its longer side, and a group under remote_min_registers joins the
-# nearest other group. The gate stands at the middle of its largest group. Groups within
+# nearest other group within merge_reach. Farther away it stays a region of its own,
+# because five registers across a row of macros stretched the tree of the region they
+# joined to five levels and 0.5 ns more (run P10). The gate stands at the middle of its largest group. Groups within
 # gate_reach of the gate are main regions and set the skew target; those farther away
 # are remote regions, which may arrive later than the target.
 proc split_region {loads} {
@@ -191,28 +191,40 @@ foreach gate $gates {
             continue
         }
         lassign [inst_centre [$load getInst]] x y
-        dict lappend groups "[column_of $x] [band_of $x $y]" [list $load $x $y]
+        dict lappend groups [nearest_tap $x $y] [list $load $x $y]
     }
 
     while {[dict size $groups] > 1} {
-        lassign [lsort -integer -stride 2 -index 1 \
-            [concat {*}[lmap {key loads} $groups {list $key [llength $loads]}]]] smallest count
-        if {$count >= $remote_min_registers} {
-            break
-        }
-        set loads [dict get $groups $smallest]
-        dict unset groups $smallest
-        lassign [group_centre $loads] centre_x centre_y
-        set nearest ""
-        dict for {key others} $groups {
-            lassign [group_centre $others] other_x other_y
-            set distance [expr {abs($other_x - $centre_x) + abs($other_y - $centre_y)}]
-            if {$nearest eq "" || $distance < $nearest_distance} {
-                set nearest $key
-                set nearest_distance $distance
+        set merge ""
+        foreach {key count} [lsort -integer -stride 2 -index 1 \
+            [concat {*}[lmap {key loads} $groups {list $key [llength $loads]}]]] {
+            if {$count >= $remote_min_registers} {
+                break
+            }
+            lassign [group_centre [dict get $groups $key]] centre_x centre_y
+            set nearest ""
+            dict for {other others} $groups {
+                if {$other eq $key} {
+                    continue
+                }
+                lassign [group_centre $others] other_x other_y
+                set distance [expr {abs($other_x - $centre_x) + abs($other_y - $centre_y)}]
+                if {$nearest eq "" || $distance < $nearest_distance} {
+                    set nearest $other
+                    set nearest_distance $distance
+                }
+            }
+            if {$nearest_distance <= $merge_reach} {
+                set merge [list $key $nearest]
+                break
             }
         }
-        dict lappend groups $nearest {*}$loads
+        if {$merge eq ""} {
+            break
+        }
+        lassign $merge key nearest
+        dict lappend groups $nearest {*}[dict get $groups $key]
+        dict unset groups $key
     }
 
     set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 \
@@ -224,62 +236,45 @@ foreach gate $gates {
         lassign [group_centre $loads] centre_x centre_y
         set kind [expr {abs($centre_x - $x) + abs($centre_y - $y) <= $gate_reach ? "main" : "remote"}]
         foreach part [split_region $loads] {
-            lappend regions [list $kind [join $key _] $part]
+            lappend regions [list $kind $key $part]
         }
-    }
-    if {[llength $regions] > $clock_fanout} {
-        error "clock gate [$gate getName] has [llength $regions] regions, more than its buffer may drive"
     }
     lappend gate_plans [list $gate $x $y $regions]
 }
 
-# H-tree
-# A group of columns splits into halves at a node buffer over the middle of each half.
-# A single column gets two branch buffers between its north and engine taps: one for
-# the taps, fed by the node above it, and one for the SRAM clock pins, fed by the SRAM
-# hub, so that the skew schedule can set each SRAM by delay buffers alone.
-set branch_nets [dict create]
-proc build_htree {net columns} {
-    if {[llength $columns] == 1} {
-        set column [lindex $columns 0]
-        set x [column_x $column]
-        set y [expr {([dict get $::band_y $column north] + [dict get $::band_y $column engine]) / 2}]
-        dict set ::branch_nets $column taps [spine_buffer clk_core_taps_$column $x $y $net]
-        dict set ::branch_nets $column srams [spine_buffer clk_core_srams_$column [expr {$x + 20}] $y $::sram_hub]
-        dict set ::column_feeds $column $net
-        return
-    }
-    set half [expr {[llength $columns] / 2}]
-    foreach part [list [lrange $columns 0 [expr {$half - 1}]] [lrange $columns $half end]] {
-        if {[llength $part] == 1} {
-            build_htree $net $part
-        } else {
-            set x [expr {([column_x [lindex $part 0]] + [column_x [lindex $part end]]) / 2}]
-            build_htree [spine_buffer clk_core_node_[join $part _] $x $::north_y $net] $part
-        }
-    }
-}
-set columns {}
-for {set column 0} {$column < $lanes} {incr column} {
-    lappend columns $column
-}
-set column_feeds [dict create]
-build_htree $spine_net $columns
-
 # Clock gate feeds
-# A clock gate hangs straight from the node above its column, which saves it the stage
-# that its deeper clusters need. Where the node has too few free outputs left, the two
-# closest gates or groups of gates share a branch buffer among them, until they fit.
-set gate_feeds [dict create]
-foreach feed [lsort -unique [dict values $column_feeds]] {
-    set groups {}
-    foreach plan $gate_plans {
-        lassign $plan gate x y
-        if {[dict get $column_feeds [column_of $x]] eq $feed} {
-            lappend groups [list [list $gate] $x $y]
+# A clock gate hangs straight from the node nearest its largest group, which saves it
+# the stage that its deeper clusters need. Where the node has too few free outputs
+# left, the two closest gates or groups of gates share a branch buffer among them,
+# until they fit.
+set node_gates [dict create]
+foreach plan $gate_plans {
+    lassign $plan gate x y
+    set nearest ""
+    dict for {name place} $node_places {
+        lassign $place node_x node_y
+        set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $name
+            set nearest_distance $distance
         }
     }
-    set free [expr {$clock_fanout - [llength [$feed getITerms]] + 1}]
+    dict lappend node_gates $nearest [list [list $gate] $x $y]
+}
+set node_taps [dict create]
+foreach tap $taps {
+    lassign $tap name x y band
+    if {$band eq "strip"} {
+        continue
+    }
+    set column [lindex [split $name _] end]
+    dict lappend node_taps clk_core_node_${band}_[expr {$column < 3 ? "west" : "east"}] $name
+}
+
+set gate_feeds [dict create]
+dict for {node groups} $node_gates {
+    set feed [dict get $node_nets $node]
+    set free [expr {$clock_fanout - [llength [dict get $node_taps $node]]}]
     while {[llength $groups] > $free} {
         set best ""
         for {set first 0} {$first < [llength $groups]} {incr first} {
@@ -322,42 +317,33 @@ proc add_root {net clock kind input} {
 
 # Taps
 set tap_nets [dict create]
-dict for {column bands} $band_y {
-    dict for {band y} $bands {
-        set name clk_core_tap_${band}_$column
-        set net [clock_buffer $name $spine_cell [column_x $column] $y [dict get $branch_nets $column taps]]
-        dict set tap_nets $column $band $net
-        add_root $net clk_core main [[$block findInst $name] findITerm A]
+foreach tap $taps {
+    lassign $tap name x y band
+    if {$band eq "strip"} {
+        set feed $east_branch
+    } else {
+        set column [lindex [split $name _] end]
+        set feed [dict get $node_nets clk_core_node_${band}_[expr {$column < 3 ? "west" : "east"}]]
     }
+    set net [clock_buffer clk_core_tap_$name $spine_cell $x $y $feed]
+    dict set tap_nets $name $net
+    add_root $net clk_core main [[$block findInst clk_core_tap_$name] findITerm A]
 }
 
 # SRAM clock pins
-# The SRAM clock pins hang from their column's SRAM branch.
 set sram_pins {}
-foreach iterm $sinks {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        lassign [$iterm getAvgXY] found x y
-        $iterm connect [dict get $branch_nets [column_of [expr {$x / double($dbu)}]] srams]
-        lappend sram_pins $iterm
+dict for {row pins} $sram_rows {
+    foreach pin $pins {
+        [lindex $pin 0] connect [dict get $sram_branches $row]
+        lappend sram_pins [lindex $pin 0]
     }
 }
 
 # Clock gates
 # Each gate drives one buffer, and that buffer drives a region buffer for each of the
-# gate's regions, under which the tree builder grows a cluster.
-# A remote region farther than spine_step from its gate gets repeaters on the way, so
-# its long wire neither slows it nor loads the gate's buffer for the near regions.
-proc repeat_towards {name net x0 y0 x1 y1} {
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    set segments [expr {int(ceil($length / $::spine_step))}]
-    for {set stage 1} {$stage < $segments} {incr stage} {
-        set along [expr {double($stage) / $segments}]
-        set net [spine_buffer ${name}_repeater_$stage [expr {$x0 + ($x1 - $x0) * $along}] \
-            [expr {$y0 + ($y1 - $y0) * $along}] $net]
-    }
-    return $net
-}
-
+# gate's regions, under which the tree builder grows a cluster. A remote region farther
+# than spine_step from its gate gets repeaters on the way, so its long wire neither
+# slows it nor loads the gate's buffer for the near regions.
 set gate_index 0
 foreach plan $gate_plans {
     lassign $plan gate x y regions
@@ -371,19 +357,29 @@ foreach plan $gate_plans {
     $gate setPlacementStatus PLACED
     lappend hand_insts $gate
     [$gate findITerm CLK] connect [dict get $gate_feeds $gate]
-    set gate_net [spine_buffer clk_core_gate_$gate_index [expr {$x + 12}] $y $gated]
 
+    # A gate with more regions than one buffer may drive gets a buffer for each share of
+    # them, the regions taken west to east.
+    set regions [lsort -command {apply {{a b} {
+        expr {[lindex [group_centre [lindex $a 2]] 0] < [lindex [group_centre [lindex $b 2]] 0] ? -1 : 1}
+    }}} $regions]
+    set shares [expr {int(ceil([llength $regions] / double($clock_fanout)))}]
+    set share_size [expr {int(ceil([llength $regions] / double($shares)))}]
     set part 0
-    foreach region $regions {
-        lassign $region kind place loads
-        set name clk_core_gate_${gate_index}_[incr part]_$place
-        lassign [group_centre $loads] region_x region_y
-        set feed [repeat_towards $name $gate_net $x $y $region_x $region_y]
-        set net [clock_buffer $name $region_cell $region_x $region_y $feed]
-        foreach load $loads {
-            [lindex $load 0] connect $net
+    for {set share 0} {$share < $shares} {incr share} {
+        set suffix [expr {$share == 0 ? "" : "_share$share"}]
+        set gate_net [spine_buffer clk_core_gate_$gate_index$suffix [expr {$x + 12 + 16 * $share}] $y $gated]
+        foreach region [lrange $regions [expr {$share * $share_size}] [expr {($share + 1) * $share_size - 1}]] {
+            lassign $region kind place loads
+            set name clk_core_gate_${gate_index}_[incr part]_$place
+            lassign [group_centre $loads] region_x region_y
+            set feed [repeat_towards $name $gate_net $x $y $region_x $region_y]
+            set net [clock_buffer $name $region_cell $region_x $region_y $feed]
+            foreach load $loads {
+                [lindex $load 0] connect $net
+            }
+            add_root $net clk_core $kind [[$block findInst $name] findITerm A]
         }
-        add_root $net clk_core $kind [[$block findInst $name] findITerm A]
     }
     puts [format "clock gate %d %s: %s" $gate_index [$gate getName] \
         [join [lmap region $regions {format "%s %s %d" [lindex $region 0] [lindex $region 1] [llength [lindex $region 2]]}] {, }]]
@@ -396,13 +392,16 @@ foreach iterm $sinks {
         continue
     }
     lassign [inst_centre [$iterm getInst]] x y
-    $iterm connect [dict get $tap_nets [column_of $x] [band_of $x $y]]
+    $iterm connect [dict get $tap_nets [nearest_tap $x $y]]
 }
 puts "clk_core: [llength $sinks] sinks, [llength $sram_pins] SRAM clock pins, [llength $gates] clock gates"
+dict for {name net} $tap_nets {
+    puts [format "  tap %-12s %5d loads" $name [llength [$net getITerms]]]
+}
 
-# clk_adc trunk
-# The ADC registers spread west from the clk_adc pin along the intake band, so a trunk
-# runs west through the column centres with a tap in each column.
+# clk_adc
+# The ADC registers and the FIFO's write side sit in the east strip beside the pin, so
+# a root buffer at the pin feeds one tap at the middle of its registers.
 set adc_net [[$block findBTerm clk_adc] getNet]
 set adc_sinks [$adc_net getITerms]
 foreach iterm $adc_sinks {
@@ -410,19 +409,16 @@ foreach iterm $adc_sinks {
 }
 set pin_box [[lindex [[$block findBTerm clk_adc] getBPins] 0] getBBox]
 set adc_y [expr {[$pin_box yMin] / double($dbu)}]
-set trunk_net [spine_buffer clk_adc_root [expr {$core_x1 - 10}] $adc_y $adc_net]
-set adc_taps [dict create]
-for {set column [expr {$lanes - 1}]} {$column >= 0} {incr column -1} {
-    set y [dict get $band_y $column intake]
-    set trunk_net [spine_buffer clk_adc_trunk_$column [column_x $column] $y $trunk_net]
-    set name clk_adc_tap_$column
-    dict set adc_taps $column [clock_buffer $name $spine_cell [expr {[column_x $column] + 20}] $y $trunk_net]
-    add_root [dict get $adc_taps $column] clk_adc main [[$block findInst $name] findITerm A]
-}
+set adc_root [spine_buffer clk_adc_root [expr {$core_x1 - 10}] $adc_y $adc_net]
+set places [lmap iterm $adc_sinks {inst_centre [$iterm getInst]}]
+set adc_tap [clock_buffer clk_adc_tap $spine_cell [median [lmap place $places {lindex $place 0}]] \
+    [median [lmap place $places {lindex $place 1}]] $adc_root]
+add_root $adc_tap clk_adc main [[$block findInst clk_adc_tap] findITerm A]
 foreach iterm $adc_sinks {
-    lassign [inst_centre [$iterm getInst]] x y
-    $iterm connect [dict get $adc_taps [column_of $x]]
+    $iterm connect $adc_tap
 }
+puts [format "clk_adc: %d sinks, tap at %.0f %.0f" [llength $adc_sinks] \
+    [median [lmap place $places {lindex $place 0}]] [median [lmap place $places {lindex $place 1}]]]
 
 # Hold the hand-placed cells
 # They are legalized once, then fixed and left alone by every later step. The long nets
@@ -534,13 +530,38 @@ proc add_delay {iterm count} {
     $iterm connect $net
 }
 
+# The delay buffer right in front of one input pin, taken out again
+proc remove_delay {iterm} {
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+        }
+    }
+    if {$driver eq "" || ![string match clk_delay_* [$driver getName]] || [llength [$net getITerms]] != 2} {
+        return 0
+    }
+    set input [[$driver findITerm A] getNet]
+    set ::hand_insts [lsearch -all -inline -not -exact $::hand_insts $driver]
+    $driver setDoNotTouch 0
+    $net setDoNotTouch 0
+    [$iterm getInst] setDoNotTouch 0
+    $iterm disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    $iterm connect $input
+    return 1
+}
+
 # Each round reads the arrivals on global routes. The target of a clock is the mean
 # arrival of its latest tap or main gate region of balance_min_registers or more in the
 # first round. Every cluster root whose registers arrive more than balance_step before
 # it gets delay buffers, and then every SRAM clock pin that arrives early against the
-# mean arrival of the clk_core registers plus the planned offset. The last round moves
-# only the SRAMs, against the mean that the others have settled on. A small or remote
-# region later than the target stays as it is, since nothing can speed it up.
+# mean arrival of the clk_core registers plus sram_offset_aim, and an SRAM clock pin
+# that arrives late loses the delay buffer in front of it. The last round moves only
+# the SRAMs, against the mean that the others have settled on. A small or remote region
+# later than the target stays as it is, since nothing can speed it up.
 # delay_stage is the delay of one buffer in the chain, taken high so that the rounds
 # approach the target from below.
 set delay_stage 0.12
@@ -575,7 +596,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
         }
     }
     set core_mean [expr {$register_total / $register_count}]
-    set sram_target [expr {$core_mean + $sram_offset_plan}]
+    set sram_target [expr {$core_mean + $sram_offset_aim}]
 
     set added 0
     dict for {name mean} $means {
@@ -592,6 +613,8 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
         set gap [expr {$sram_target - $arrival}]
         if {$gap > $balance_step} {
             add_delay $pin [expr {max(1, int($gap / $delay_stage))}]
+            incr added
+        } elseif {$gap < -$balance_step && [remove_delay $pin]} {
             incr added
         }
     }
@@ -629,6 +652,7 @@ repair_timing -setup -setup_margin $cts_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
+remove_loadless_cells
 detailed_placement
 check_placement
 global_route -end_incremental

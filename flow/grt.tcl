@@ -26,6 +26,12 @@ repair_timing -setup -setup_margin $grt_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
+remove_loadless_cells
+
+# Timing repair rebuffers nets without holding their slew: a buf_1 that it put on
+# scan_en drove its flops at 2.62 ns against 2.51 ns after extraction (run P9). Design
+# repair after it restores the limits.
+repair_design -case_ports -slew_margin $design_margin -cap_margin $design_margin
 detailed_placement
 global_route -end_incremental
 set_hold_uncertainty $hold_uncertainty [concat $port_registers [sram_clock_pins]]

@@ -2,6 +2,7 @@
 
 source flow/kit.tcl
 source flow/settings.tcl
+source flow/repair.tcl
 
 set out $::env(STAGE_DIR)
 

@@ -10,22 +10,18 @@ foreach {patterns low high} $west_pins {
 foreach {patterns low high} $east_pins {
     set_io_pin_constraint -pin_names [port_names $patterns] -region right:$low-$high
 }
+foreach {patterns low high} $north_pins {
+    set_io_pin_constraint -pin_names [port_names $patterns] -region top:$low-$high
+}
 
-# Sequencer pins over the quality table
-set bounds [$table getBBox]
-set table_x0 [expr {[$bounds xMin] / double($dbu)}]
-set table_x1 [expr {[$bounds xMax] / double($dbu)}]
-set_io_pin_constraint -pin_names [port_names $sequencer_pins] -region top:$table_x0-$table_x1
-
-# Demodulator pins under their lane
-for {set lane 0} {$lane < $lanes} {incr lane} {
-    set column_x [expr {$core_x0 + $lane * $column_width}]
+# Demodulator pins
+# Lane 0's pins sit under its output logic along the delay buffer, and the other lanes'
+# under the east strip, where their outputs come down.
+foreach {lane low high} $south_lane_pins {
     set names [list "dm_valid\[$lane\]"]
     for {set bit [expr {16 * $lane}]} {$bit < 16 * ($lane + 1)} {incr bit} {
         lappend names "dm_i\[$bit\]" "dm_q\[$bit\]"
     }
-    set low [expr {$column_x + $pin_inset}]
-    set high [expr {$column_x + $column_width - $pin_inset}]
     set_io_pin_constraint -pin_names $names -region bottom:$low-$high
 }
 

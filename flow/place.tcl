@@ -35,6 +35,51 @@ repair_design -case_ports
 detailed_placement
 check_placement -verbose
 
+# Reset tree
+# The reset tree that the first repairs build strings up to 40 small buffers along
+# detours to the far registers, which left recovery 0.38 ns short after routing.
+# Rebuilt from the synchronizer's output on the legal placement, the farthest register
+# is reached in 4.6 ns instead of 7.7 ns.
+set block [ord::get_db_block]
+set reset_buffers {}
+set nets {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_rst_core\.stage\\?\[1\\?\]} [$inst getName]]} {
+        lappend nets [[$inst findITerm Q] getNet]
+    }
+}
+if {[llength $nets] != 1} {
+    error "found [llength $nets] last stages of the core reset synchronizer"
+}
+while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal] || ![string match {sg13g2_buf_*} $master] && ![string match {sg13g2_mux2_*} $master]} {
+            continue
+        }
+        if {[string match {sg13g2_buf_*} $master]} {
+            lappend reset_buffers [$inst getName]
+        }
+        lappend nets [[$inst findITerm X] getNet]
+    }
+}
+puts "reset tree: [llength $reset_buffers] buffers removed"
+if {[llength $reset_buffers] > 0} {
+    remove_buffers {*}$reset_buffers
+}
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin
+repair_design -case_ports
+remove_loadless_cells
+detailed_placement
+check_placement -verbose
+
 estimate_parasitics -placement
 report_stage 4_place
 save_stage 4_place

@@ -4,38 +4,59 @@ set design hakea_ier
 set lanes 4
 
 # Floorplan
-# A 1.4:1 outline with the core 40 um inside the die.
-set die_area {0 0 3650 2610}
-set core_area {40 40 3610 2570}
+# The outline of RTL freeze: a 1.4:1 die with the core 40 um inside it.
+set die_area {0 0 3140 2243}
+set core_area {40 40 3100 2203}
 
 # Macros
-# The north strip holds the shared tables flush with the core top, pins facing south.
-# Below it each lane has a column of equal width, with its macros centred and stacked
-# from the south: transform store 1 (mirrored, pins north), transform store 0 and the
-# delay buffer. The output band under transform store 1 holds only the demodulator
-# registers and port buffers, the engine band most of the lane, and what is left above
-# the delay buffers is the band of shared logic (survey, sequencer, quality table).
-set strip_channel 80
-set output_band 120
-set engine_band 940
-set intake_band 260
+# Each lane has a row of its three macros, from west to east transform store 1,
+# transform store 0 and the delay buffer, with the pins facing the lane's band. From
+# south to north: lane 0's band, lane 0's row (N), lane 1's row (FS), lane 1's band,
+# the shared band, lane 2's band, lane 2's row (N), lane 3's row (FS) and lane 3's
+# band. Rows start row_inset east of the core edge, which leaves the clock spine's
+# channel beside lanes 2 and 3, and every row leaves the corridor between its
+# transform stores at the same x. The shared macros stand at the top of the shared
+# band with their pins south, the twiddle table west of the corridor. The gap between
+# the power store and the quality table carries the nets between lanes 1 and 2 past the
+# shared macros, and took 800 tracks of overflow at 60 um (run P7). Transform store 0
+# and the delay buffer stand only delay_channel apart: a gap of 10 um drew the survey's
+# bin power of lanes 0 and 3 through it with 400 tracks of overflow (run P8), and 40 um
+# drew 1,600 (run P9), where the corridor and the east strip have room.
+# Cells stay out of the corridor beside lanes 1 and 2's rows and mouth_depth into their
+# bands, where the engines' pin fields meet the nets through the corridor (run P7).
+set lane_band 285.0
+set row_inset 40.0
+set corridor 150.0
+set row_gap 5.0
+set macro_spacing 10.0
+set delay_channel 2.0
+set power_spacing 60.0
+set table_spacing 200.0
+set mouth_depth 50.0
 set macro_halo 10
 set min_channel 40
 
 # Pins
-# Ranges along the west and east edges in um from the die bottom. The demodulator pins
-# sit under their lane's column and the sequencer pins over the quality table.
+# Ranges along the west and east edges in um from the die bottom, and along the south
+# and north edges from the die's west side.
 set pin_layers {Metal3 Metal2}
 set west_pins {
-    {clk_core rst_core_n}                          2500 2570
-    {pclk presetn apb_*}                           1900 2480
-    {test_mode scan_en scan_in* scan_out*}         1300 1800
+    {clk_core rst_core_n}                          2150 2200
+    {pclk presetn apb_*}                           960 1290
+    {test_mode scan_en scan_in* scan_out*}         700 940
 }
 set east_pins {
-    {clk_adc rst_adc_n adc_valid adc_i* adc_q*}    1400 1900
+    {clk_adc rst_adc_n adc_valid adc_i* adc_q*}    960 1290
 }
-set sequencer_pins {hop_* dwell_strobe}
-set pin_inset 60
+set north_pins {
+    {hop_* dwell_strobe}                           2640 3060
+}
+set south_lane_pins {
+    0 1880 2580
+    1 2660 2790
+    2 2810 2940
+    3 2960 3090
+}
 
 # Power grid
 # TopMetal1 straps run north-south and TopMetal2 straps east-west over the whole core,
@@ -63,21 +84,22 @@ set place_setup_margin 0.0
 set utilization_limit 0.70
 
 # Clock tree
-# clk_core runs from a root buffer at its pin east along the north band to the centre,
-# then through an H-tree to a node above each pair of lane columns. A node feeds its
-# columns' tap branches (taps in the north, intake and engine band) and the clock gates
-# of those columns, and an SRAM hub beside the last spine buffer feeds one SRAM branch
-# a column. The tree builder grows only the clusters under the taps and under the
-# region buffers behind each gate's single buffer. clk_adc runs west from its pin along
-# the intake band with one tap a column.
+# clk_core runs from a root buffer at its pin south through the west channel to the
+# shared band and east along it to the east strip, with a buffer every spine_step. A
+# corridor branch feeds a west node in every band and the east branch an east node,
+# and the nodes feed the band's taps and the clock gates nearest them. An SRAM hub
+# beside the corridor branch feeds one SRAM branch a row. The tree builder grows only
+# the clusters under the taps and under the region buffers behind each gate's single
+# buffer. clk_adc has one tap in the east strip.
 set spine_cell sg13g2_buf_16
-set spine_step 1100
+set spine_step 1000
 set spine_layers Metal4-Metal5
 set clock_gate_cell sg13g2_slgcp_1
 set region_cell sg13g2_buf_16
 set region_registers 512
 set gate_reach 800
 set remote_min_registers 8
+set merge_reach 300
 set clock_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_fanout 8
 set cluster_skew 0.10
@@ -88,11 +110,14 @@ set leaf_cell sg13g2_buf_4
 # The SRAM clock pins run early by sram_offset_plan against the mean arrival at the
 # other clk_core flops. Every cluster root and SRAM clock pin gets delay buffers in
 # front of it until its arrival, read on global routes at the slow corner, lands on its
-# target within balance_step.
+# target within balance_step. The rounds aim the SRAMs at sram_offset_aim, because on
+# extracted parasitics the offsets of run P9 came out 0.06 ns later on average than
+# the global routes of its last round had put them.
 set sram_offset_plan -0.80
+set sram_offset_aim -0.86
 set delay_cell sg13g2_buf_2
 set balance_step 0.06
-set balance_rounds 5
+set balance_rounds 6
 set balance_min_registers 200
 
 # Timing repair after the tree

@@ -1,11 +1,6 @@
 # Scan chain stitching by location, after the first global placement
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set core_x0 [expr {[$core xMin] / double($dbu)}]
-set core_x1 [expr {[$core xMax] / double($dbu)}]
-set column_width [expr {($core_x1 - $core_x0) / $lanes}]
+source flow/taps.tcl
 
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
@@ -51,8 +46,7 @@ proc clock_source {net} {
 }
 
 # Scan flops by clock branch
-# A gated flop's branch is its clock gate. The clock trees give every lane column a
-# branch of its own, so an ungated flop's branch is the column it sits in.
+# A gated flop's branch is its clock gate, and an ungated flop's branch is its tap.
 set branches [dict create]
 set branch_clock [dict create]
 foreach inst [$block getInsts] {
@@ -66,8 +60,7 @@ foreach inst [$block getInsts] {
     if {$gate ne ""} {
         set branch $gate
     } else {
-        set column [expr {max(0, min($lanes - 1, int(floor(($x - $core_x0) / $column_width))))}]
-        set branch "$clock column $column"
+        set branch "$clock tap [nearest_tap $x $y]"
     }
     dict lappend branches $branch [list $inst $x $y]
     dict set branch_clock $branch $clock
