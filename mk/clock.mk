@@ -4,30 +4,46 @@ MEASURE_DEF ?= $(BUILD)/final/$(TOP).def
 START_DEF := $(LAYOUT_DIR)/3_pdn.def
 CLOCK_DIR := $(BUILD)/clock
 
-# Extracted parasitics, from the SPEF beside the DEF where there is one
-# The placement estimate prices every clock wire at the platform's clock RC, which read
-# a routed tree's insertion delay and skew nearly twice too long.
-MEASURE_SPEF ?= $(wildcard $(basename $(MEASURE_DEF)).spef)
-CLOCK_SPEF_SLOW ?= $(MEASURE_SPEF)
-CLOCK_SPEF_FAST ?= $(MEASURE_SPEF)
+# Parasitics as sign-off extracts them
+# Sign-off leaves its own extraction of each corner beside its timing, and a run of the
+# slack check alone writes them. The final stage's SPEF of the same RC corner comes from
+# another extractor and put each SRAM clock offset up to 0.08 ns away from sign-off's, so
+# the report takes sign-off's. Another DEF in MEASURE_DEF needs its own CLOCK_SPEF_*, or
+# empty ones for the placement estimate.
+SIGNOFF_SLACK := $(BUILD)/signoff_slack
+CLOCK_SPEF_SLOW ?= $(SIGNOFF_SLACK)/parasitics/slow_1p08V_125C.spef
+CLOCK_SPEF_FAST ?= $(SIGNOFF_SLACK)/parasitics/fast_1p32V_m40C.spef
 AREA_BAD := tests/cases/area_bad/placed.def
 
 clock_report = CLOCK_DEF=$(MEASURE_DEF) CLOCK_SPEF_SLOW=$(CLOCK_SPEF_SLOW) CLOCK_SPEF_FAST=$(CLOCK_SPEF_FAST) \
 	CLOCK_THREADS=$(THREADS) $(PNR) $(PNR_FLAGS) scripts/clock_report.tcl
 
-.PHONY: clock-report clock-report-fault hold-share hold-share-fault utilization utilization-fault
+.PHONY: clock-report clock-report-fault hold-share hold-share-fault utilization utilization-fault signoff-slack
+
+# Sign-off's slack check alone, for its figures and its parasitics
+# The configuration names the layout under build/, so the run must see the same DEF.
+signoff-slack: $(SIGNOFF_SLACK)/report.json
+
+$(SIGNOFF_SLACK)/report.json: $(FINAL_DIR)/$(TOP).def $(SDC_FILES) signoff/$(TOP).toml signoff/$(TOP).limits.toml
+	@test "$$(realpath $(FINAL_DIR)/$(TOP).def)" = "$$(realpath build/final/$(TOP).def)" \
+		|| { echo "sign-off times build/final/$(TOP).def, not $(FINAL_DIR)/$(TOP).def"; exit 1; }
+	$(SIGNOFF) run signoff/$(TOP).toml --only slack --out $(SIGNOFF_SLACK) -j $(THREADS) > $(SIGNOFF_SLACK).log 2>&1; \
+		tail -4 $(SIGNOFF_SLACK).log
+	@test -s $@ || { echo "sign-off wrote no $@"; exit 1; }
+
+$(SIGNOFF_SLACK)/parasitics/%.spef: $(SIGNOFF_SLACK)/report.json ;
 
 # Insertion delay, skew and the skew schedule at both corners
-clock-report:
+clock-report: $(CLOCK_SPEF_SLOW) $(CLOCK_SPEF_FAST)
 	@mkdir -p $(CLOCK_DIR)
 	CLOCK_OUT=$(CLOCK_DIR) $(clock_report)
 
 # The SRAM clocks planned at +0.50 ns instead of -0.80 ns must fail the offset target.
-clock-report-fault:
+clock-report-fault: $(CLOCK_SPEF_SLOW) $(CLOCK_SPEF_FAST)
 	@mkdir -p $(CLOCK_DIR)_fault
 	@if CLOCK_OUT=$(CLOCK_DIR)_fault SKEW_PLAN="sram_clk 0.50" $(clock_report) > $(CLOCK_DIR)_fault/report.log 2>&1; then \
 		tail -40 $(CLOCK_DIR)_fault/report.log; echo "clock_report.tcl passed a plan that is 1.3 ns off"; exit 1; fi
-	@grep -q "^FAIL offset_sram_clk_slow_ns" $(CLOCK_DIR)_fault/report.log \
+	@grep "^FAIL offset_sram_clk_slow_ns" $(CLOCK_DIR)_fault/report.log \
 		|| { tail -40 $(CLOCK_DIR)_fault/report.log; echo "clock_report.tcl failed, but not on the offset"; exit 1; }
 	@echo "clock_report.tcl rejects the shifted plan"
 

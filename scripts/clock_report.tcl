@@ -1,8 +1,4 @@
 # Clock insertion delay, skew and skew schedule of hakea_ier at the slow and fast corners
-#
-# Run from the repository root in the layout tool or openroad. Each corner is timed in a
-# session of its own, because a session with both corners loaded reports the worst
-# arrival over the two.
 
 set script [file normalize [info script]]
 if {![info exists ::env(CLOCK_DEF)] || ![file readable $::env(CLOCK_DEF)]} {
@@ -203,6 +199,8 @@ if {[info exists ::env(SKEW_PLAN)]} {
 }
 
 # Corner sessions
+# Each corner is timed in a session of its own, because a session with both corners
+# loaded reports the worst arrival over the two.
 file mkdir $out_dir
 foreach corner $corners {
     set log [file join $out_dir $corner.log]
@@ -255,8 +253,17 @@ foreach corner $corners {
     }
 }
 
-proc figure {name value} {
-    puts [format "FIGURE %s %.3f" $name $value]
+# Each figure is printed once: with PASS or FAIL where the specification sets a limit on
+# it, and as FIGURE where it sets none.
+proc judge {name value limit where} {
+    if {$value <= $limit} {
+        puts [format "PASS %s %.3f, at most %.1f, %s" $name $value $limit $where]
+    } else {
+        fail [format "%s %.3f, over %.1f, %s" $name $value $limit $where]
+    }
+}
+proc figure {name value where} {
+    puts [format "FIGURE %s %.3f %s" $name $value $where]
 }
 
 # Insertion delay and skew
@@ -269,39 +276,25 @@ foreach corner $corners {
     if {$clocks eq {}} {
         continue
     }
-    set worst_insertion {}
     foreach clock $clocks {
         set sinks [dict get $arrivals [list $corner $clock]]
         set slowest [lindex [lsort -real -index 3 $sinks] end]
-        set insertion [lindex $slowest 3]
-        figure insertion_delay_${clock}_${corner}_ns $insertion
-        puts "  at [lindex $slowest 0]"
-        if {$worst_insertion eq {} || $insertion > [lindex $worst_insertion 0]} {
-            set worst_insertion [list $insertion [lindex $slowest 0] $clock]
-        }
-        if {$clock eq "clk_adc" && $corner eq "slow" && $insertion > $adc_insertion_limit} {
-            fail [format "insertion_delay_clk_adc_slow_ns: %.3f ns at %s, over %.1f ns" \
-                      $insertion [lindex $slowest 0] $adc_insertion_limit]
-        }
+        set limit [expr {$clock eq "clk_adc" && $corner eq "slow" ? $adc_insertion_limit : $insertion_limit}]
+        judge insertion_delay_${clock}_${corner}_ns [lindex $slowest 3] $limit "at [lindex $slowest 0]"
 
         set flops [lsearch -all -inline -exact -index 2 [lsearch -all -inline -exact -index 1 $sinks flop] -]
         if {$flops eq {}} {
-            fail "skew: $clock has no unscheduled flops at the $corner corner"
+            fail "skew_${clock}_${corner}_ns: $clock has no unscheduled flops"
             continue
         }
         set flops [lsort -real -index 4 $flops]
         set early [lindex $flops 0]
         set late [lindex $flops end]
-        set skew [expr {[lindex $late 4] - [lindex $early 4]}]
-        figure skew_${clock}_${corner}_ns $skew
-        puts "  from [lindex $early 0] to [lindex $late 0]"
-        if {$skew > $skew_limit} {
-            fail [format "skew_%s_%s_ns: %.3f ns among %d unscheduled flops, over %.1f ns" \
-                      $clock $corner $skew [llength $flops] $skew_limit]
-        }
+        judge skew_${clock}_${corner}_ns [expr {[lindex $late 4] - [lindex $early 4]}] $skew_limit \
+            "among [llength $flops] flops, from [lindex $early 0] to [lindex $late 0]"
 
         set mean [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 4}]] / [llength $flops]}]
-        figure mean_arrival_${clock}_${corner}_ns $mean
+        figure mean_arrival_${clock}_${corner}_ns $mean "over [llength $flops] unscheduled flops"
         dict set means $corner $clock $mean
         foreach {group group_clock filter planned} $schedule {
             if {$group_clock eq $clock} {
@@ -311,38 +304,42 @@ foreach corner $corners {
             }
         }
     }
-    figure insertion_delay_${corner}_ns [lindex $worst_insertion 0]
-    puts "  at [lindex $worst_insertion 1] ([lindex $worst_insertion 2])"
-    if {$corner eq "slow" && [lindex $worst_insertion 0] > $insertion_limit} {
-        fail [format "insertion_delay_slow_ns: %.3f ns at %s, over %.1f ns" \
-                  {*}[lrange $worst_insertion 0 1] $insertion_limit]
-    }
 }
 
 # Scheduled offsets
-# Every sink must land within the tolerance of plan at the slow corner. The fast corner
-# is reported only, since the plan gives no value there.
+# Every sink must land within the tolerance of plan at the slow corner. The plan gives
+# no value at the fast corner, so the offsets there are figures only.
 foreach corner $corners {
     dict for {group planned} $plan {
+        set name offset_${group}_${corner}_ns
         if {![dict exists $offsets $corner $group]} {
-            fail "offset: group $group has no sinks at the $corner corner"
+            fail "$name: group $group has no sinks"
             continue
         }
         set values [dict get $offsets $corner $group]
         set mean [expr {[tcl::mathop::+ {*}[dict values $values]] / [dict size $values]}]
         set farthest {}
+        set missed 0
         dict for {pin offset} $values {
             if {$farthest eq {} || abs($offset - $planned) > abs([lindex $farthest 1] - $planned)} {
                 set farthest [list $pin $offset]
             }
-            if {$corner eq "slow" && abs($offset - $planned) > $offset_tolerance} {
-                fail [format "offset_%s_slow_ns: %.3f ns at %s, plan %.2f ns, more than %.2f ns off" \
-                          $group $offset $pin $planned $offset_tolerance]
+            if {abs($offset - $planned) > $offset_tolerance} {
+                incr missed
             }
         }
-        figure offset_${group}_mean_${corner}_ns $mean
-        figure offset_${group}_worst_${corner}_ns [lindex $farthest 1]
-        puts "  at [lindex $farthest 0], plan $planned ns"
+        lassign $farthest pin offset
+        set where [format "farthest from plan at %s, %d sinks from %.3f to %.3f, mean %.3f" $pin \
+                       [dict size $values] [tcl::mathfunc::min {*}[dict values $values]] \
+                       [tcl::mathfunc::max {*}[dict values $values]] $mean]
+        if {$corner ne "slow"} {
+            figure $name $offset $where
+        } elseif {$missed == 0} {
+            puts [format "PASS %s %.3f, within %.2f of plan %.2f, %s" $name $offset $offset_tolerance $planned $where]
+        } else {
+            fail [format "%s %.3f, %d sinks more than %.2f from plan %.2f, %s" $name $offset $missed \
+                      $offset_tolerance $planned $where]
+        }
     }
 }
 
@@ -356,7 +353,10 @@ foreach corner $corners {
         puts $report "$corner corner [dict get $setting $corner corner], parasitics [dict get $setting $corner parasitics]"
     }
 }
-puts $report "Offsets are nominal clock arrivals less the mean arrival at the unscheduled flops of the same clock."
+puts $report "Offsets are clock arrivals without derates less the mean arrival at the unscheduled flops"
+puts $report "of the same clock, and the plan holds at the slow corner. Distance is the slow offset"
+puts $report "less the plan. The worst setup and hold paths through each sink are timed at each"
+puts $report "corner with the SDC's derates, slack in ns."
 foreach {group clock filter offset} $schedule {
     foreach corner $corners {
         if {[dict exists $means $corner $clock]} {
@@ -365,30 +365,31 @@ foreach {group clock filter offset} $schedule {
         }
     }
 }
-puts $report "The worst setup and hold paths through each sink are timed at each corner with the SDC's derates."
 puts $report ""
-puts $report [format "%-10s %-46s %6s %7s %7s  %-11s %7s  %s" group sink plan slow fast check slack "launch -> capture"]
+set row "%-10s %-44s %6s %7s %7s %8s  %-10s %7s  %s"
+puts $report [format $row group sink plan slow fast distance check slack "launch -> capture"]
 dict for {group planned} $plan {
     if {![dict exists $offsets slow $group]} {
         continue
     }
     foreach pin [lsort [dict keys [dict get $offsets slow $group]]] {
-        set slow_text [format %.3f [dict get $offsets slow $group $pin]]
+        set slow_offset [dict get $offsets slow $group $pin]
         set fast_text -
         if {[dict exists $offsets fast $group $pin]} {
             set fast_text [format %.3f [dict get $offsets fast $group $pin]]
         }
-        set columns [list $group $pin [format %.2f $planned] $slow_text $fast_text]
+        set columns [list $group $pin [format %.2f $planned] [format %.3f $slow_offset] $fast_text \
+                         [format %+.3f [expr {$slow_offset - $planned}]]]
         foreach {check corner} {setup slow hold slow setup fast hold fast} {
             if {[dict exists $paths $corner $check $pin]} {
                 lassign [dict get $paths $corner $check $pin] slack launch capture
-                set path_text [format "%7.3f  %s -> %s" $slack $launch $capture]
+                set path_columns [list "$check $corner" [format %.3f $slack] "$launch -> $capture"]
             } else {
-                set path_text [format "%7s  %s" - "not timed"]
+                set path_columns [list "$check $corner" - "not timed"]
                 fail "schedule: no $check path through $pin at the $corner corner"
             }
-            puts $report [format "%-10s %-46s %6s %7s %7s  %-11s %s" {*}$columns "$check $corner" $path_text]
-            set columns {"" "" "" "" ""}
+            puts $report [format $row {*}$columns {*}$path_columns]
+            set columns {"" "" "" "" "" ""}
         }
     }
 }
