@@ -42,7 +42,7 @@ First review
        4.3 ns of insertion delay at the far corner, against 3.0 ns.
      - high
      - A hand-placed spine of ``sg13g2_buf_16`` about every 1 mm on wide
-       upper metal, fixed before the tree builder works below the column
+       upper metal, fixed before the tree builder works below the band
        taps.
      - ``make clock-report`` on the final database at both corners
    * - R4
@@ -59,9 +59,9 @@ First review
        1,029 pins fail hold with early feed registers, at 42% of the hold
        buffer budget.
      - medium
-     - Only the SRAM clock pins are scheduled early (-0.80 ns); the feed
+     - Only the SRAM clock pins are scheduled early (-0.80 ns), and the feed
        registers stay unscheduled. One delay cell per SRAM data and address
-       pin is budgeted at the tolerance.
+       pin is budgeted, at plan since R12.
      - sign-off hold at both corners, the skew schedule of
        ``make clock-report``, ``make hold-share``
    * - R6
@@ -96,8 +96,8 @@ First review
      - A 3.60 x 2.57 mm die gave 63.9% utilization for 5.6 mm\ :sup:`2`, not
        62%.
      - low
-     - The start is 3.65 x 2.61 mm (core 9.03 mm\ :sup:`2`); the outline is
-       fixed at RTL freeze from the measured area.
+     - The design started on 3.65 x 2.61 mm, and the outline was fixed at RTL
+       freeze from the measured area, 3,140 x 2,243 um at 62.1%.
      - ``make utilization`` and the floorplan check in CI
    * - R10
      - Capturing the ADC bus on the falling edge left about -8.5 ns of setup
@@ -166,3 +166,78 @@ Second review
      - Each scan starts after the channel last offered in the final slot and
        wraps, and ties go to the channel met first in the scan.
      - ``quality``; model test ``test_rotation``
+
+Review of the floorplan at the frozen outline
+---------------------------------------------
+
+The outline fixed at RTL freeze cannot hold four 784 um lane columns, so the
+floorplan became lane rows with a shared band across the middle, and the clock
+tree was planned again for them. One reviewer who had no part in the change
+read it against the requirements and the records of the earlier layout, and
+worked cases through the geometry and the budgets. The outline and utilization
+arithmetic, the pin counts by edge, the corridor's tracks and the power grid
+over the rows held. The five faults below were found, and each fix is in the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R11
+     - The clock plan hung the gates below the band taps and left balancing
+       unstated. By its own figures, ungated flops near the spine arrived at
+       0.85 to 1.12 ns and the farthest gated ones at 2.10 ns, a spread of
+       1.0 to 1.25 ns against 0.6 ns.
+     - high
+     - Each gate hangs from the clock node nearest its largest group of
+       registers, which are split into regions of at most 512 with their own
+       buffers, and every cluster root is delayed to the latest large region.
+       The budget is 2.60 ns before derate.
+     - ``make clock-report`` on the signed-off database, which gives the
+       largest arrival and the skew of each clock at both corners with
+       sign-off's parasitics
+   * - R12
+     - SRAM input hold was worked without the 5% derates. With them, hold
+       fails at the plan offset by about 0.07 to 0.11 ns at the slow corner
+       and 0.01 to 0.09 ns at the fast one, so every data and address pin
+       needs a delay cell, 35 to 39% of the hold-buffer budget rather than a
+       quarter.
+     - medium
+     - Hold and the budget are stated with the derates, and one delay cell
+       per SRAM data and address pin is budgeted at plan.
+     - sign-off hold at both corners, and ``make hold-share`` with the delay
+       cells at the SRAM pins counted
+   * - R13
+     - The plan had every broadcast cross at most one band and one row. To
+       lanes 0 and 3 a net crosses a band and two rows and then runs along
+       the band, 1.7 to 2.1 mm in all, and the corridor mouths lie between two
+       pin fields.
+     - low
+     - The distance is corrected, each such net is registered at both ends,
+       and soft blockages sized from the congestion map keep cells out of the
+       corridor mouths.
+     - global-route overflow and the congestion map at the corridor mouths
+       (the run record of the row floorplan, runs P7 and P8), and sign-off
+       setup at the slow corner on the broadcast nets
+   * - R14
+     - The read slack was given as about 1.3 ns. With the derates, -0.80 ns
+       buys about 0.69 ns, so a read has about 0.85 ns at plan and about
+       0.4 ns at the tolerance.
+     - low
+     - The figures are corrected, and the specification states that the read
+       margin, not hold, limits any reduction of the offset.
+     - sign-off setup at the slow corner on the SRAM read-data registers
+   * - R15
+     - The spine's drop ran south along the west edge, which lanes 2 and 3's
+       rows block on Metal1 to Metal4, and the twiddle table lay under the
+       spine where the corridor branch leaves it.
+     - low
+     - Every row starts 40 um east of the core's west edge, which leaves the
+       drop a channel, and the twiddle table ends 10 um west of the corridor.
+     - ``make check-floorplan`` (rows, west channel, corridor kept open) and
+       the clock tree's placed spine

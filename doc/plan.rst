@@ -463,84 +463,477 @@ An 18-bit subtract, a barrel shift of up to 7 and an 18-bit add take about
 3.5 ns at the slow corner, against 7.58 ns after uncertainty.
 
 SRAM read. A 512-word read takes 6.45 ns at the slow corner, 6.8 ns with 5%
-OCV, of the 7.81 ns period. With the macro clocks 0.80 ns early a read keeps
-about 1.3 ns of slack after 0.23 ns of uncertainty and the wrapper register's
-setup.
+OCV, of the 7.81 ns period. With the derates, the macro clocks' planned
+0.80 ns buys about 0.69 ns of useful offset. After 0.23 ns of uncertainty and
+the wrapper register's setup, a read keeps about 0.85 ns of slack at plan and
+about 0.4 ns at the tolerance (-0.65 ns). So the read margin, not hold, limits
+any reduction of the offset.
 
 Floorplan
 ---------
 
-The outline is a 1.4:1 rectangle. The start is a die of 3.65 x 2.61 mm with
-the core inset 40 um (3.57 x 2.53 mm, 9.03 mm^2), which puts the estimated
-5.6 mm^2 of cells and macros at 62%. The outline is fixed at RTL freeze from
-the measured area.
+The design started on a 3.65 x 2.61 mm outline sized for the estimate. The
+outline was fixed at RTL freeze (commit 8f169d3) from the measured area, and on
+it the macros stand in rows, one row for each lane, with a shared band across
+the middle of the die.
 
-- A north strip holds the shared macros with their pins facing south: the
-  twiddle table at the centre, the power store east of it, the quality table
-  west of it, next to the ``hop_*`` and ``dwell_strobe`` pins. The
-  sequencer, survey normalizer, quality unit and twiddle broadcast sit in the
-  band below.
-- Below it, four lane columns of equal width, lane 0 in the west. From north
-  to south a column holds its delay buffer (pins south), the intake band,
-  transform store 0 (pins south), the engine band, transform store 1
-  (mirrored, pins north into the engine band), and the mask and output band
-  above that lane's ``dm_*`` pins.
-- The ADC capture and FIFO sit at the east edge beside the ``adc_*`` and
-  ``clk_adc`` pins, so the ``clk_adc`` tree stays short (at most 1.5 ns at
-  the slow corner). Samples go west in ``clk_core`` through one pipeline
-  register a column.
-- The APB slave and bridge sit at the west edge, near the clock pin.
-- Channels between macros are at least 40 um, and macros sit in N or MX
-  orientation only.
+Outline
+~~~~~~~
 
-RTL freeze is at commit 8f169d3. The measured placed area is 4.31 mm\ :sup:`2`
-(2.26 of cells, 2.05 of macros), so 62% at 1.4:1 would give a core of 3.12 x
-2.23 mm. That core is narrower than the four lane columns need (four
-784 um macros and three 40 um channels, 3.28 mm with the halos), so the
-smallest outline that holds the floorplan is a die of 3.36 x 2.40 mm, which
-starts placement at about 54%. The design still runs on the start outline
-until the frozen outline is chosen.
-
-Clock tree and skew schedule
-----------------------------
-
-Insertion delay is at most 3.0 ns to every flop and macro clock pin at the
-slow corner. The far core corner is 6.1 mm of wire from the northwest pin, so
-the ``clk_core`` tree has a hand-placed spine of ``sg13g2_buf_16`` stages
-about every 1 mm on wide upper metal, east along the north band to the centre,
-then an H-tree to two taps in each lane column. The tree builder builds only
-the clusters below the taps, with each clock gate driving a single buffer.
-
-As built, each lane column has three taps (north band, intake band and engine
-band). The clock gates hang from the H-tree node above their column rather
-than from a tap, because under a tap the gated registers arrived 0.5 to 0.9 ns
-after the ungated ones. Each gate's registers are split into regions by column
-and band, each with its own buffer and cluster. The SRAM clock pins hang from
-an SRAM branch in each column, fed by a hub beside the last spine buffer, and
-delay buffers alone set each SRAM's offset. The ``clk_adc`` tree is a trunk
-west along the intake band, because the ADC capture registers spread over all
-four columns. The run record of the clock tree gives the figures.
+The placer's input holds 2,053,306 um\ :sup:`2` of standard cells, scan flops
+included, and 2,050,308 um\ :sup:`2` of macros, 4.104 mm\ :sup:`2` in all. At
+62% that needs a core of 6.62 mm\ :sup:`2`. A 1.4:1 die with the core 40 um
+inside it then comes to 3,140 x 2,243 um. The rows start on the site grid, a
+little inside the core, so placement starts at 62.1% of the row area
+(``make utilization`` reads the placer's input).
 
 .. list-table::
    :header-rows: 1
 
-   * - segment
-     - slow corner
+   * - outline
+     - size
+   * - die
+     - 3,140 x 2,243 um, 7.04 mm\ :sup:`2`
+   * - core, 40 um inside the die
+     - 3,060 x 2,163 um
+   * - rows on the site grid, from x 40.32 um and y 41.58 um
+     - 3,059.52 x 2,158.38 um, 6,603,607 um\ :sup:`2`
+   * - utilization at the start of placement
+     - 62.1%
+
+Rows and bands
+~~~~~~~~~~~~~~
+
+Four 784 um macros side by side need 3,138 um with no channel between them,
+which is more than the core is wide. So a lane cannot have a column of its own.
+Instead each lane's three macros stand in a row across the core, and the rows
+are stacked from south to north. No macro is rotated. All 348 signal pins of a
+784 um macro sit on Metal2 along one long edge, and its supply pins are
+vertical Metal4 under the grid's Metal5 stripes. A rotated macro would turn its
+pins against the routing direction and its supply pins along the stripes, so
+rows use N and FS (mirrored about the x axis) only, which moves the pin edge
+from south to north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band or row, south to north
+     - y (um)
+     - contents
+   * - lane 0 band
+     - 41.6 to 326.8
+     - lane 0's logic, along the south edge
+   * - lane 0 row
+     - 326.8 to 518.1
+     - N, pins south
+   * - lane 1 row
+     - 522.9 to 714.2
+     - FS, pins north
+   * - lane 1 band
+     - 714.2 to 999.2
+     - lane 1's logic
+   * - shared band
+     - 999.2 to 1,242.1
+     - the shared macros at its top, pins south, with the clock spine and the
+       shared logic below them
+   * - lane 2 band
+     - 1,242.1 to 1,527.1
+     - lane 2's logic
+   * - lane 2 row
+     - 1,527.1 to 1,718.5
+     - N, pins south
+   * - lane 3 row
+     - 1,723.7 to 1,915.0
+     - FS, pins north
+   * - lane 3 band
+     - 1,915.0 to 2,200.0
+     - lane 3's logic, along the north edge
+
+Lanes 0 and 1's rows stand back to back, 5 um apart, and so do lanes 2 and 3's,
+so every lane band lies along the pin edge of its own row. A band holds the
+lane's wrapper registers and logic: the engine along the two transform stores,
+and the intake, mask and output formatting along the delay buffer. The
+per-cycle broadcasts (twiddles, the sequencer's shared addresses and job
+controls) and the power store's gather reach lanes 1 and 2 directly. To lanes 0
+and 3 a net crosses one band and two rows, about 0.7 mm, and then runs along
+the band, 1.7 to 2.1 mm in all. Each such net therefore has a register at both
+ends, which gives it a whole period.
+
+Every row has the same columns. Macro origins sit on the signal track grid, so
+they differ from the settings by a fraction of a micron.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column, west to east
+     - x (um)
+   * - west channel
+     - 40.3 to 80.6
+   * - transform store 1
+     - 80.6 to 865.1
+   * - corridor
+     - 865.1 to 1,015.1
+   * - transform store 0
+     - 1,015.1 to 1,799.6
+   * - gap beside the delay buffer
+     - 1,799.6 to 1,801.9
+   * - delay buffer
+     - 1,801.9 to 2,586.3
+   * - east strip
+     - 2,586.3 to 3,099.8 (the core's east edge)
+
+The shared macros stand at the top of the shared band in N, with their pins
+facing south into it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - shared macro
+     - x (um)
+     - y (um)
+     - place
+   * - twiddle table
+     - 438.7 to 855.3
+     - 1,123.5 to 1,242.3
+     - ends 10 um west of the corridor
+   * - power store
+     - 1,075.1 to 1,859.6
+     - 1,050.8 to 1,242.2
+     - 60 um east of the corridor
+   * - quality table
+     - 2,059.6 to 2,476.3
+     - 1,123.5 to 1,242.3
+     - 200 um east of the power store
+
+The twiddle table sits beside the corridor's x range rather than over it, so
+the clock's corridor branch and the broadcasts leave the band straight into the
+corridor. The 200 um gap between the power store and the quality table carries
+the nets between lanes 1 and 2 past the shared macros. At 60 um it overflowed
+by 800 tracks (run P7). Standard cells keep 10 um from every macro.
+
+Band heights
+~~~~~~~~~~~~
+
+The rows take 4 x 191.34 um plus the two 5 um gaps, 775 um of the 2,158 um of
+rows, which leaves 1,383 um for the five bands. The shared band needs the power
+store's 191 um and a strip of at least 40 um below it for the clock spine and
+the pins of the shared logic. We give each lane band 285 um, which leaves the
+shared band 243 um and the strip 52 um.
+
+The placed design (after placement and its repairs) holds this much
+standard-cell area by unit. The lanes came in at about 0.39 mm\ :sup:`2` each
+against the estimate of 0.48 mm\ :sup:`2`, because the power multipliers and
+histograms that the survey keeps for each lane belong to the survey unit.
+Cells that synthesis did not name after a unit are counted with the unit of
+most of their neighbours on small nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - placed area (mm\ :sup:`2`)
+     - share
+   * - lane 0
+     - 0.395
+     - 18.5%
+   * - lane 1
+     - 0.389
+     - 18.2%
+   * - lane 2
+     - 0.389
+     - 18.2%
+   * - lane 3
+     - 0.386
+     - 18.1%
+   * - survey
+     - 0.325
+     - 15.2%
+   * - sequencer
+     - 0.137
+     - 6.4%
+   * - sample crossing
+     - 0.049
+     - 2.3%
+   * - quality
+     - 0.044
+     - 2.0%
+   * - APB registers
+     - 0.022
+     - 1.0%
+   * - total
+     - 2.135
+     -
+
+Density is the standard-cell area in a band over the band's area less its
+macros. The shared logic (0.58 mm\ :sup:`2`) fills its own band and spreads
+into lanes 1 and 2's bands with about 0.14 to 0.16 mm\ :sup:`2` in each, so
+those two run near 51% against 41 to 45% in the outer bands. Every band stays
+well under the placer's target density of 66%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - cells (mm\ :sup:`2`)
+     - free area (mm\ :sup:`2`)
+     - density
+   * - lane 0 band
+     - 0.360
+     - 0.873
+     - 41.3%
+   * - rows 0 and 1
+     - 0.131
+     - 0.285
+     - 45.8%
+   * - lane 1 band
+     - 0.451
+     - 0.872
+     - 51.7%
+   * - shared band
+     - 0.236
+     - 0.494
+     - 47.8%
+   * - lane 2 band
+     - 0.443
+     - 0.872
+     - 50.8%
+   * - rows 2 and 3
+     - 0.124
+     - 0.286
+     - 43.4%
+   * - lane 3 band
+     - 0.390
+     - 0.872
+     - 44.7%
+
+Openings through the rows
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Macros block Metal1 to Metal4, and Metal5 runs east-west over them, so a
+north-south net can cross a row only where the row is open. Every row has
+three openings at the same x: the west channel, the corridor and the east
+strip.
+
+The corridor is 150 um wide, between transform store 1 and transform store 0
+at the middle of the engine (x 865 to 1,015 um). Its width comes from the
+vertical tracks. Metal2 and Metal4 run north-south at a 0.48 um pitch, which
+gives 312 tracks of each in 150 um. The global router holds back 65% of Metal2,
+which carries the pin access, and 15% of Metal4, so about 109 + 265 = 374
+tracks are usable. We estimated about 200 nets for lane 0 (the broadcasts and
+the survey's bin power). In the placed design 325 nets have pins both south of
+lane 0's row and north of lane 1's row, so the corridor would hold them even if
+every one crossed there.
+
+The corridor meets lanes 1 and 2's engines between two pin fields. In the first
+row placement the congestion map showed overflow at y 575 to 750 um and
+1,475 to 1,650 um in the corridor's x range. Soft placement blockages therefore
+cover the corridor beside lanes 1 and 2's rows and 50 um into their bands
+(y 522.9 to 764.3 um and 1,477.3 to 1,718.6 um). Repair may still put buffers
+there.
+
+Every row starts 40 um east of the core's west edge. Beside lanes 2 and 3 this
+leaves the channel for the clock spine's drop from the northwest pin, and lanes
+0 and 1's rows start at the same x so that the corridor and the macro columns
+line up.
+
+The rows end at x 2,586 um, 514 um short of the core's east edge, which leaves
+an east strip over the full height. It holds the ADC capture and the FIFO's
+write side beside the ``adc_*`` pins, and carries lanes 1 to 3's outputs down
+to the south edge and the hop set up to the north edge.
+
+Transform store 0 and the delay buffer stand only 2 um apart, which closes the
+row between them and carries no net. A gap there drew the bin power of lanes 0
+and 3 on its way to the survey, with 400 tracks of overflow at 10 um (run P8)
+and 1,600 at 40 um (run P9), while the corridor and the east strip had room.
+
+Pins
+~~~~
+
+Ranges run along the west and east edges from the die's south side, and along
+the south and north edges from its west side. Pins are on Metal3 along the west
+and east edges and on Metal2 along the south and north edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - range (um)
+     - ports
+     - pins
+     - um per pin
+   * - west
+     - 2,150 to 2,200
+     - ``clk_core``, ``rst_core_n``
+     - 2
+     - 25
+   * - west
+     - 960 to 1,290
+     - ``pclk``, ``presetn``, ``apb_*``
+     - 83
+     - 4.0
+   * - west
+     - 700 to 940
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 38
+     - 6.3
+   * - east
+     - 960 to 1,290
+     - ``clk_adc``, ``rst_adc_n``, ``adc_*``
+     - 99
+     - 3.3
+   * - north
+     - 2,640 to 3,060
+     - ``hop_*``, ``dwell_strobe``
+     - 36
+     - 11.7
+   * - south
+     - 1,880 to 2,580
+     - lane 0's ``dm_*``
+     - 33
+     - 21.2
+   * - south
+     - 2,660 to 2,790
+     - lane 1's ``dm_*``
+     - 33
+     - 3.9
+   * - south
+     - 2,810 to 2,940
+     - lane 2's ``dm_*``
+     - 33
+     - 3.9
+   * - south
+     - 2,960 to 3,090
+     - lane 3's ``dm_*``
+     - 33
+     - 3.9
+   * - all
+     -
+     -
+     - 390
+     -
+
+The clock pins sit at the northwest corner beside the SoC clock generator. The
+APB pins on the west and the ADC pins on the east are at the height of the
+shared band, with the test pins below the APB pins. Lane 0's outputs leave
+under its output logic along the delay buffer, and lanes 1 to 3's under the
+east strip, where their outputs come down. The hop set leaves the north edge
+over the east strip. The pin placer sets the pins of a range two tracks apart
+(0.84 um on Metal3, 0.96 um on Metal2) near the logic they serve, so every
+range has room to spare.
+
+The ``rst_core_n`` tree is rebuilt from the synchronizer's output once the
+placement is legal, because the tree that the first repairs build strings up to
+40 small buffers along detours to the far registers, which left recovery
+0.38 ns short after routing.
+
+Clock tree and skew schedule
+----------------------------
+
+The clock figures are defined as ``make clock-report`` measures them, for each
+clock at each corner on the signed-off database, with sign-off's parasitics
+(maximum RC at the slow corner, minimum at the fast one).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured as
+     - target
+   * - insertion delay
+     - the largest arrival at any flop or macro clock pin, with the SDC's 5%
+       derates
+     - 3.0 ns or less, and 1.5 ns or less for ``clk_adc`` at the slow corner
+   * - skew
+     - the largest minus the smallest arrival among the clock's unscheduled
+       flops, without derates
+     - 0.6 ns or less
+   * - offset
+     - the arrival at an SRAM clock pin minus the mean arrival at the
+       unscheduled ``clk_core`` flops, without derates
+     - -0.80 ns planned, within 0.15 ns at the slow corner (aimed within
+       0.10 ns)
+
+The far corner of the core is 5.2 mm of wire from the northwest pin, so the
+tree builder alone cannot meet 3.0 ns. The ``clk_core`` tree is therefore
+placed by hand down to its taps and the clock gates' region buffers, and the
+tree builder grows only the clusters below them (fanout 8, 0.10 ns of skew
+within a cluster). The hand-placed buffers are ``sg13g2_buf_16``, wired on
+Metal4 and Metal5 at double width and spacing, legalized once and then fixed.
+
+Root and spine
+   A root buffer stands at the pin in the west channel. The spine drops south
+   through the channel to the strip under the power store and runs east along
+   it to the middle of the east strip, with stages at most 1,000 um apart (four
+   after the root).
+
+Branches and taps
+   The corridor branch leaves the spine where it passes the corridor and feeds
+   a west node in each of the five bands. The last spine stage is the east
+   branch, which feeds an east node in each band and two taps in the east
+   strip, one beside each pair of rows. A leg longer than 1,000 um gets a
+   repeater. Every band has five taps, one over each of transform store 1, the
+   corridor, transform store 0 and the delay buffer, and one in the east
+   strip. The west node feeds the first three and the east node the other two,
+   so there are 27 taps in all.
+   An ungated register hangs from its nearest tap, and the scan chains use
+   the same taps as their branches.
+
+Clock gates
+   Each of the 9 clock gates hangs straight from the node nearest its largest
+   group of registers and drives a single buffer. Where a node runs out of
+   outputs, neighbouring gates share a buffer. A gate's registers are grouped
+   by their nearest tap, and a group is halved until it holds at most 512
+   registers. Each such region has its own region buffer, with repeaters where
+   it lies more than 1,000 um from its gate. Regions within 800 um of the gate
+   are main regions, and farther ones may arrive later than the target.
+
+SRAM branches
+   An SRAM hub beside the corridor branch feeds one branch a row, five in all
+   (the four lane rows and the shared macros). Each branch stands in its band
+   beside the row's clock pins, and the SRAM clock pins hang straight from it,
+   above the clock gates and cluster levels.
+
+Balancing
+   Up to six rounds read the arrivals on global routes at the slow corner. The
+   target is the latest mean arrival of a tap or main region of at least 200
+   registers in the first round. Every cluster root more than 0.06 ns early
+   gets delay buffers in front of it. Every SRAM clock pin then gains or loses
+   delay buffers to move towards the mean arrival of the ``clk_core`` registers
+   less 0.86 ns, and the last round moves only the SRAM pins. The rounds aim
+   0.06 ns early because on extracted parasitics the offsets of run P9 came out
+   that much later on average than the global routes had put them.
+
+``clk_adc``
+   A root buffer at the pin on the east edge feeds one tap at the middle of the
+   ADC registers in the east strip. ``pclk`` gets an ordinary tree from the
+   tree builder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment, farthest sink
+     - slow corner, before derate
    * - root buffer
      - 0.10 ns
-   * - spine to the centre and H-tree to a column tap
-     - 1.45 ns
-   * - clock gate
-     - 0.25 ns
-   * - three cluster levels
-     - 0.45 ns
-   * - total to a flop, before derate
-     - 2.25 ns
+   * - spine and branch to the farthest band tap, about 5 mm
+     - 1.50 ns
+   * - clock gate and region buffer
+     - 0.40 ns
+   * - cluster levels
+     - 0.60 ns
+   * - total
+     - 2.60 ns
 
-Skew among unscheduled flops is at most 0.6 ns. The SRAM inputs need a long
-hold (A_DIN about 1.06 ns and A_ADDR about 0.92 ns at the slow corner, 0.41
-and 0.38 ns at the fast one), so the macro clocks run early while the
-registers that feed and capture them stay with the ordinary flops.
+The 5% late derate takes the 2.60 ns to about 2.73 ns, so the margin to 3.0 ns
+is small. If sign-off's parasitics read over 3.0 ns, the spine stages move to
+about every 800 um and the branches to double-width Metal5 before anything
+else.
+
+A 512-word read takes most of the period at the slow corner (see Derived
+margins), and the SRAM inputs need a long hold. From the kit's Liberty, A_DIN
+needs about 1.06 ns and A_ADDR about 0.92 ns at the slow corner, and 0.41 and
+0.38 ns at the fast one. An early macro clock serves both, while the registers
+that feed and capture the macros stay with the ordinary flops.
 
 .. list-table::
    :header-rows: 1
@@ -555,10 +948,14 @@ registers that feed and capture them stay with the ordinary flops.
      - the wrapper registers included
      - 0 (the mean of unscheduled flops)
 
-Offsets are measured from the mean arrival at unscheduled ``clk_core`` flops
-and must land within 0.15 ns of plan. At the tolerance (-0.65 ns) each SRAM
-data and address pin needs one delay cell, about 1,030 cells or 16,000 um^2,
-a quarter of the hold-buffer budget of 2% of standard-cell area.
+With the 5% derates, input hold into the SRAMs fails at the plan offset, by
+about 0.07 to 0.11 ns at the slow corner and 0.01 to 0.09 ns at the fast one.
+Every SRAM data and address pin therefore needs one delay cell at plan, about
+1,030 cells or 16,000 um\ :sup:`2`, which is 35 to 39% of the hold-buffer
+budget of 2% of standard-cell area.
+
+The measured figures of the tree are given in the run records (``runs/``), in
+the record of the clock tree on the rows.
 
 Power grid
 ----------

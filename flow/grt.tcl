@@ -29,9 +29,18 @@ set_dont_use $hold_cells
 remove_loadless_cells
 
 # Timing repair rebuffers nets without holding their slew: a buf_1 that it put on
-# scan_en drove its flops at 2.62 ns against 2.51 ns after extraction (run P9). Design
-# repair after it restores the limits.
+# scan_en drove its flops at 2.62 ns against 2.51 ns after extraction (run P9). Both
+# modes hold test_mode and scan_en constant, so the timer gives their trees no slew at
+# all, and an inverter that repair hung on test_mode reached the lane clock gates at
+# 5.9 ns (run P11). Design repair therefore runs once more with the two ports free,
+# since sign-off holds their pins to the limits too.
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports {test_mode scan_en}]
+}
+set_mode func
 repair_design -case_ports -slew_margin $design_margin -cap_margin $design_margin
+read_constraints
 detailed_placement
 global_route -end_incremental
 set_hold_uncertainty $hold_uncertainty [concat $port_registers [sram_clock_pins]]

@@ -133,8 +133,10 @@ set hold_margin 0.05
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Repair, antennas and fillers on global routes
+# design_margin is kept in hand of the slew and capacitance limits, because extraction
+# read long nets 3% over the capacitance limit that repair had met with 10% (run P11).
 set grt_setup_margin 0.02
-set design_margin 10
+set design_margin 20
 set port_buffer_cell sg13g2_buf_4
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10

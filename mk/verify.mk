@@ -56,7 +56,7 @@ reenable-flags-fault:
 function:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 
-ci_targets ?= model-test xcheck xcheck-fault reenable-flags reenable-flags-fault function synth place check-floorplan check-floorplan-bad early route check-route check-route-bad scan-shift scan-shift-fault equiv equiv-fault
+ci_targets ?= model-test xcheck xcheck-fault reenable-flags reenable-flags-fault function synth place check-floorplan check-floorplan-bad early route check-route check-route-bad views-bad scan-shift scan-shift-fault equiv equiv-fault
 
 ci:
 	scripts/run_checks.sh $(ci_targets)

@@ -16,3 +16,10 @@ R4,8f169d3,122762,17170,detailed route,,,-0.143,598,0,48,2.26,clock_tree.rst
 R5,8f169d3,122762,17170,detailed route,0.395,0.000,0.038,650,0,48,2.26,clock_tree.rst
 F1,8f169d3 (flow 83dc52f),122762,17170,sign-off,0.395,0.000,0.038,,0,48,2.26,signoff_f1.rst
 F2,8f169d3 (flow 83dc52f),122762,17170,sign-off,0.395,0.000,0.038,,0,48,2.26,signoff_f1.rst
+P7,8f169d3,122762,17170,detailed route,-0.378,-0.756,0.080,3031,0,62.1,2.14,floorplan_rows.rst
+P8,8f169d3,122762,17170,global route,0.438,0.000,0.104,744,,62.1,2.14,floorplan_rows.rst
+P9,8f169d3,122762,17170,detailed route,0.318,0.000,0.081,971,0,62.1,2.14,floorplan_rows.rst
+G10,8f169d3,122762,17170,global route,0.506,0.000,0.100,85,,62.1,2.14,floorplan_rows.rst
+P10,8f169d3,122762,17170,clock tree,,,,,,62.1,2.14,floorplan_rows.rst
+P11,8f169d3,122762,17170,detailed route,0.282,0.000,0.105,212,0,62.1,2.14,floorplan_rows.rst
+P12,8f169d3,122762,17170,detailed route,0.157,0.000,0.097,239,0,62.1,2.14,floorplan_rows.rst

@@ -20,48 +20,41 @@ integration are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Not signed off. The sign-off command gives SIGNOFF PASS on the routed design
-(run F2, every check passed), but the project's utilization check misses its
-target (below). RTL freeze is declared at commit 8f169d3, the last change of
-`rtl/`.
+Not signed off. The design now runs on the outline fixed at RTL freeze (commit
+8f169d3), a die of 3,140 x 2,243 um with the macros in lane rows; the start
+outline and every figure that rested on it are retired. A whole sign-off run
+on the new outline has not been made yet, so no SIGNOFF PASS stands for it.
 
-Figures come from the layout of commit 83dc52f (later commits change no RTL
-and no layout stage): the full sign-off runs F1 (29 checks passed, `record`
-had no row yet) and F2 (SIGNOFF PASS, which wrote `runs/signoff.csv`), and the
-project's own scripts on the same database. The runs are recorded in
-[runs/](runs/).
+Figures come from the flow of commit ab1b547 (run P11 in
+[runs/floorplan_rows.rst](runs/floorplan_rows.rst)): the flow's own reports,
+the sign-off command's `slack`, `electrical` and `clocks` checks alone, and the
+project's own scripts. Later commits change design repair after global
+routing (run P12, routed clean); their sign-off figures are not yet measured.
 
-| target | limit | measured | source |
+| target | limit | measured (run P11) | source |
 |---|---|---|---|
-| setup, slow corner, 5% OCV, both modes | slack 0 or more | +0.395 ns | sign-off F1 |
-| hold, slow and fast corners, both modes | slack 0 or more | +0.038 ns | sign-off F1 |
-| uncertainty | setup 0.23 ns, hold 50 ps | as limited | sign-off F1 (`sdc`) |
-| insertion delay to flops and macros, slow corner | 3.0 ns or less | 2.51 ns (5% late derate, flow extraction) | `make clock-report` |
-| skew among unscheduled flops | 0.6 ns or less | 0.23 ns slow, 0.14 ns fast | `make clock-report` |
-| SRAM clock offsets, slow corner | -0.80 ns within 0.15 ns | -0.66 to -0.80 ns, mean -0.76 ns | `make clock-report` |
-| hold buffers | under 2% of cell area | 1.54% | `make hold-share` |
-| utilization at the start of placement | 62% | **45.5% (missed)** | `make utilization` |
-| static IR drop | 3% per rail | 0.08% VDD, 0.09% VSS (fed over the block's TopMetal2 straps, at 124 mW) | sign-off F1 (`ir`) |
-| output interval, every lane | 16 core cycles or less | 16 | bench workload |
-| mask and hop set after the last survey sample | 8,192 core cycles or less | 4,116 | bench workload |
+| setup, slow corner, 5% OCV, both modes | slack 0 or more | passed (`slack` check) | sign-off `--only slack` |
+| hold, slow and fast corners, both modes | slack 0 or more | passed (`slack` check) | sign-off `--only slack` |
+| insertion delay, slow corner | 3.0 ns or less | 2.781 ns clk_core, 1.180 ns clk_adc | `make clock-report` |
+| skew among unscheduled flops | 0.6 ns or less | 0.297 ns slow, 0.204 ns fast | `make clock-report` |
+| SRAM clock offsets, slow corner | -0.80 ns within 0.15 ns | **-0.833 to -0.647 ns (one missed)** | `make clock-report` |
+| hold buffers | under 2% of cell area | 1.173% | `make hold-share` |
+| utilization at the start of placement | 62% | 62.14% | `make utilization` |
+| slew, capacitance, fanout | kit and SDC limits | **failed on 42 pins (fixed in P12, not yet measured)** | sign-off `--only electrical` |
 | cells | about 103,000 (limit 206,000) | 122,762 (116,948 without buffers and ties) | synthesis |
 
-The utilization misses because the measured cell area (2.05 mm2 at the start
-of placement, against the estimated 3.55) is much smaller than the plan's, and
-the four lane columns of 784 um macros fix the core width at 3.28 mm or more.
-At 1.4:1 the smallest outline that holds them (a die of 3.36 x 2.40 mm) starts
-at about 54%.
+IR drop, power, DRC, LVS, gate-level simulation, equivalence and the bench
+figures were measured on the start outline only (run F2) and are not repeated
+here.
 
-Closed: specification, model and review table; full RTL with its testbench
-(twelve runs, coverage 99% of lines and 98% of branches, mutants 26 of 30 and
-20 of 20); four-state reset check; constraints by mode; synthesis, floorplan,
-power grid, scan (18 chains) with its shift simulation, placement, clock trees
-with the skew schedule, routing, GDS and hand-off views; equivalence of the
-routed netlist with the RTL; and a full sign-off run that passes.
+Closed: specification, model and review tables (the floorplan review R11 to
+R15 included); RTL with its testbench and the pass-all flag check (R8);
+constraints by mode; synthesis; the row floorplan at 62%, its clock tree,
+routing and checks (floorplan, route with the loadless-cell count, each seen
+to fail on a planted bad input); hand-off view scripts with their comparisons.
 
-Open: the utilization target (see `signoff/pending`); the outline of RTL
-freeze, which joins the limits once it is chosen; one inverter left by timing
-repair drives nothing (`rebuffer25535`).
+Open: the SRAM offsets of the far rows (`signoff/pending`); a whole
+`make signoff` on a clean checkout with `--record`; the release run.
 
 ## Building and testing
 
