@@ -100,7 +100,11 @@ because both modes hold ``test_mode`` and ``scan_en`` constant, and five long
 bin power nets read up to 3% over the capacitance limit. Design repair now
 runs once more with the test ports free and keeps 20% of the limits in hand.
 P12, with those changes, routed clean at +0.157 ns setup and +0.097 ns hold
-(flow extraction), with 239 edges over the reserve.
+(flow extraction), with 239 edges over the reserve. Sign-off's ``slack`` check
+passed (setup +0.030 ns, hold +0.040 ns), but ``electrical`` still failed on
+eleven pins: seven scan enable pins of the survey's bin power registers at
+2.64 ns slew, and four long bin power nets at up to 336 fF. Their routed wires
+run longer than the global routes that repair judged them on.
 
 .. list-table::
    :header-rows: 1

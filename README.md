@@ -40,7 +40,7 @@ routing (run P12, routed clean); their sign-off figures are not yet measured.
 | SRAM clock offsets, slow corner | -0.80 ns within 0.15 ns | **-0.833 to -0.647 ns (one missed)** | `make clock-report` |
 | hold buffers | under 2% of cell area | 1.173% | `make hold-share` |
 | utilization at the start of placement | 62% | 62.14% | `make utilization` |
-| slew, capacitance, fanout | kit and SDC limits | **failed on 42 pins (fixed in P12, not yet measured)** | sign-off `--only electrical` |
+| slew, capacitance, fanout | kit and SDC limits | **failed: 42 pins in P11, 11 in P12 (`signoff/pending`)** | sign-off `--only electrical` |
 | cells | about 103,000 (limit 206,000) | 122,762 (116,948 without buffers and ties) | synthesis |
 
 IR drop, power, DRC, LVS, gate-level simulation, equivalence and the bench
@@ -53,7 +53,7 @@ constraints by mode; synthesis; the row floorplan at 62%, its clock tree,
 routing and checks (floorplan, route with the loadless-cell count, each seen
 to fail on a planted bad input); hand-off view scripts with their comparisons.
 
-Open: the SRAM offsets of the far rows (`signoff/pending`); a whole
+Open: the SRAM offsets of the far rows and the slew and capacitance of a few long nets after routing (both in `signoff/pending`; P12's sign-off setup slack is +0.030 ns); a whole
 `make signoff` on a clean checkout with `--record`; the release run.
 
 ## Building and testing
