@@ -20,7 +20,7 @@ STAMPS := $(BUILD)/stamps
 
 export TOP THREADS FLOW_HOME RTL_FILES SDC_FUNC SDC_SHIFT SYNTH_DIR NETLIST FINAL_DIR
 
-.PHONY: synth floorplan place cts grt route final gds layout-image check-floorplan check-floorplan-bad early clean FORCE
+.PHONY: synth floorplan place cts grt route eco final gds layout-image check-floorplan check-floorplan-bad early clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT_DIR)/3_pdn.odb
@@ -28,6 +28,7 @@ place: $(LAYOUT_DIR)/4_place.odb
 cts: $(LAYOUT_DIR)/5_cts.odb
 grt: $(LAYOUT_DIR)/6_grt.odb
 route: $(LAYOUT_DIR)/7_route.odb
+eco: $(LAYOUT_DIR)/8_eco.odb
 final: $(FINAL_DIR)/$(TOP).def
 gds: $(FINAL_DIR)/$(TOP).gds
 
@@ -41,8 +42,9 @@ place_inputs := $(LAYOUT_DIR)/3_pdn.odb $(layout_common) flow/place.tcl flow/sti
 timed_common := $(SDC_FILES) flow/kit.tcl flow/settings.tcl flow/repair.tcl flow/load_corners.tcl tools/tools.mk
 cts_inputs := $(LAYOUT_DIR)/4_place.odb $(timed_common) flow/cts.tcl flow/taps.tcl
 grt_inputs := $(LAYOUT_DIR)/5_cts.odb $(timed_common) flow/grt.tcl
-route_inputs := $(LAYOUT_DIR)/6_grt.odb $(timed_common) flow/route.tcl
-final_inputs := $(LAYOUT_DIR)/7_route.odb $(timed_common) flow/final.tcl
+route_inputs := $(LAYOUT_DIR)/6_grt.odb $(timed_common) flow/route.tcl flow/extract.tcl flow/route_checks.tcl
+eco_inputs := $(LAYOUT_DIR)/7_route.odb $(timed_common) flow/eco.tcl flow/extract.tcl flow/route_checks.tcl
+final_inputs := $(LAYOUT_DIR)/8_eco.odb $(timed_common) flow/final.tcl flow/extract.tcl
 gds_inputs := $(FINAL_DIR)/$(TOP).def scripts/def2gds.py flow/kit.tcl
 
 # Content stamps
@@ -60,7 +62,8 @@ $(STAMPS)/place.sha256: | $(LAYOUT_DIR)/3_pdn.odb
 $(STAMPS)/cts.sha256: | $(LAYOUT_DIR)/4_place.odb
 $(STAMPS)/grt.sha256: | $(LAYOUT_DIR)/5_cts.odb
 $(STAMPS)/route.sha256: | $(LAYOUT_DIR)/6_grt.odb
-$(STAMPS)/final.sha256: | $(LAYOUT_DIR)/7_route.odb
+$(STAMPS)/eco.sha256: | $(LAYOUT_DIR)/7_route.odb
+$(STAMPS)/final.sha256: | $(LAYOUT_DIR)/8_eco.odb
 $(STAMPS)/gds.sha256: | $(FINAL_DIR)/$(TOP).def
 
 # Synthesis
@@ -97,8 +100,11 @@ $(LAYOUT_DIR)/6_grt.odb: $(STAMPS)/grt.sha256
 $(LAYOUT_DIR)/7_route.odb: $(STAMPS)/route.sha256
 	$(call layout_stage,route,STAGE_INPUT=$(LAYOUT_DIR)/6_grt.odb CLOCK_TREE_BUILT=1)
 
+$(LAYOUT_DIR)/8_eco.odb: $(STAMPS)/eco.sha256
+	$(call layout_stage,eco,STAGE_INPUT=$(LAYOUT_DIR)/7_route.odb CLOCK_TREE_BUILT=1)
+
 $(FINAL_DIR)/$(TOP).def: $(STAMPS)/final.sha256
-	$(call layout_stage,final,STAGE_INPUT=$(LAYOUT_DIR)/7_route.odb CLOCK_TREE_BUILT=1)
+	$(call layout_stage,final,STAGE_INPUT=$(LAYOUT_DIR)/8_eco.odb CLOCK_TREE_BUILT=1)
 
 # GDS
 # The kit's cell and SRAM layouts are merged into the routed DEF by KLayout.

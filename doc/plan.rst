@@ -903,6 +903,16 @@ Balancing
    0.06 ns early because on extracted parasitics the offsets of run P9 came out
    that much later on average than the global routes had put them.
 
+Trim after routing
+   Global routes price the long branches to lanes 0 and 3 low, so their SRAMs
+   came out up to 0.16 ns late once extracted (runs P11 and P13). The closure
+   stage after detailed routing therefore reads the offsets again on
+   parasitics extracted as sign-off does it. An SRAM clock pin more than
+   0.05 ns later than plan loses the delay buffer in front of it (about
+   0.10 ns), and one more than 0.05 ns early gains buffers. The same stage
+   repairs slew and capacitance with ``test_mode`` and ``scan_en`` free and
+   repairs any setup or hold miss, and only the changed nets are routed again.
+
 ``clk_adc``
    A root buffer at the pin on the east edge feeds one tap at the middle of the
    ADC registers in the east strip. ``pclk`` gets an ordinary tree from the

@@ -144,3 +144,12 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Detailed routing
 set route_iterations 64
+
+# Closure on the routed design
+# The SRAM clock offsets are put back within eco_offset_window of plan by taking out or
+# adding delay buffers of about eco_delay_stage. Design repair keeps eco_design_margin
+# in hand, because the stage's own extraction reads about 3% more capacitance than
+# sign-off's.
+set eco_offset_window 0.05
+set eco_delay_stage 0.10
+set eco_design_margin 5

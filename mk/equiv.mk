@@ -2,7 +2,7 @@
 
 .PHONY: equiv equiv-fault clean-equiv
 
-EQUIV_LAYOUT ?= $(LAYOUT_DIR)/7_route.odb
+EQUIV_LAYOUT ?= $(LAYOUT_DIR)/8_eco.odb
 EQUIV_BUILD := $(BUILD)/equiv
 EQUIV_NETLIST := $(EQUIV_BUILD)/layout.v
 EQUIV_REF := $(EQUIV_BUILD)/ref/$(TOP).v

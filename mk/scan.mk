@@ -5,7 +5,7 @@
 # The chains are stitched during placement, and later stages keep them, so the last
 # layout database gives the netlist.
 place_inputs += flow/stitch.tcl
-SCAN_LAYOUT ?= $(LAYOUT_DIR)/7_route.odb
+SCAN_LAYOUT ?= $(LAYOUT_DIR)/8_eco.odb
 SCAN_TABLE := $(LAYOUT_DIR)/scan_chains.tsv
 SCAN_DIR := $(BUILD)/scan_shift
 SCAN_NETLIST := $(SCAN_DIR)/$(TOP).v

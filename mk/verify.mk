@@ -56,14 +56,14 @@ reenable-flags-fault:
 function:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 
-ci_targets ?= model-test xcheck xcheck-fault reenable-flags reenable-flags-fault function synth place check-floorplan check-floorplan-bad early route check-route check-route-bad views-bad scan-shift scan-shift-fault equiv equiv-fault
+ci_targets ?= model-test xcheck xcheck-fault reenable-flags reenable-flags-fault function synth place check-floorplan check-floorplan-bad early route eco check-route check-route-bad views-bad scan-shift scan-shift-fault equiv equiv-fault
 
 ci:
 	scripts/run_checks.sh $(ci_targets)
 
 # The routed stage against the CI bars, and the same check on a planted bad case
-check-route: $(LAYOUT_DIR)/7_route.odb
-	$(PYTHON) scripts/check_route.py $(LAYOUT_DIR)
+check-route: $(LAYOUT_DIR)/8_eco.odb
+	$(PYTHON) scripts/check_route.py $(LAYOUT_DIR) --stage 8_eco
 
 check-route-bad:
 	@mkdir -p $(BUILD)

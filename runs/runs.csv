@@ -23,3 +23,4 @@ G10,8f169d3,122762,17170,global route,0.506,0.000,0.100,85,,62.1,2.14,floorplan_
 P10,8f169d3,122762,17170,clock tree,,,,,,62.1,2.14,floorplan_rows.rst
 P11,8f169d3,122762,17170,detailed route,0.282,0.000,0.105,212,0,62.1,2.14,floorplan_rows.rst
 P12,8f169d3,122762,17170,detailed route,0.157,0.000,0.097,239,0,62.1,2.14,floorplan_rows.rst
+P13,8f169d3,122762,17170,closure after routing,0.115,0.000,0.055,239,0,62.1,2.14,closure_eco.rst

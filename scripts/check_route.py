@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Holds the routed stage to the CI bars: no router violation, antenna fault,
+"""Holds a routed stage to the CI bars: no router violation, antenna fault,
 unrouted net, floating supply pin or instance whose outputs drive nothing, and no
 negative slack at any corner, unless signoff/pending lists the item."""
 
+import argparse
 import re
 import sys
 from pathlib import Path
@@ -19,14 +20,18 @@ def pending_keys(path):
 
 
 def main():
-    if len(sys.argv) not in (2, 3):
-        sys.exit("usage: check_route.py LAYOUT_DIR [PENDING]")
-    layout = Path(sys.argv[1])
-    pending = pending_keys(Path(sys.argv[2]) if len(sys.argv) == 3 else Path("signoff/pending"))
+    parser = argparse.ArgumentParser()
+    parser.add_argument("layout", type=Path)
+    parser.add_argument("pending", type=Path, nargs="?", default=Path("signoff/pending"))
+    parser.add_argument("--stage", default="7_route")
+    args = parser.parse_args()
+    layout = args.layout
+    stage = args.stage
+    pending = pending_keys(args.pending)
     findings = {}
 
     # Slack by corner and mode
-    report = layout / "7_route.rpt"
+    report = layout / f"{stage}.rpt"
     slack_lines = re.findall(r"^slack (\S+) setup (\S+) tns \S+ hold (\S+) tns \S+$",
                              report.read_text(), re.M)
     if len(slack_lines) < 2:
@@ -36,21 +41,21 @@ def main():
             findings[f"route_{kind}_{scene}"] = (float(value) < 0, f"{value} ns")
 
     # Router and antenna reports
-    drc = (layout / "7_route_drc.rpt").read_text()
+    drc = (layout / f"{stage}_drc.rpt").read_text()
     violations = len(re.findall(r"^\s*violation type", drc, re.M | re.I))
     if drc.strip() and violations == 0:
-        sys.exit("FAIL 7_route_drc.rpt: text that is no violation list")
+        sys.exit(f"FAIL {stage}_drc.rpt: text that is no violation list")
     findings["route_drc"] = (violations > 0, f"{violations} router violations")
     # Unrouted nets, floating supply pins and loadless outputs
     counts = {}
-    for line in (layout / "7_route_checks.txt").read_text().splitlines():
+    for line in (layout / f"{stage}_checks.txt").read_text().splitlines():
         if not line.strip() or line.startswith("#"):
             continue
         name, value = line.split()
         counts[name] = int(value)
     for name in ("unrouted_nets", "antenna_faults", "unconnected_supply_pins", "loadless_outputs"):
         if name not in counts:
-            sys.exit(f"FAIL 7_route_checks.txt: no line {name}")
+            sys.exit(f"FAIL {stage}_checks.txt: no line {name}")
         findings[f"route_{name}"] = (counts[name] > 0, f"{counts[name]} {name.replace('_', ' ')}")
 
     failed = 0

@@ -1,0 +1,244 @@
+# Closure on the routed design: SRAM clock offsets, slew and capacitance, and any slack
+# left, all judged on the parasitics that the route stage extracted as sign-off does
+
+source flow/load_corners.tcl
+source flow/extract.tcl
+source flow/route_checks.tcl
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+foreach scene {slow shift_slow} {
+    read_spef -corner $scene $out/7_route_slow.spef
+}
+foreach scene {fast shift_fast} {
+    read_spef -corner $scene $out/7_route_fast.spef
+}
+read_constraints
+report_corners 8_eco_start
+
+# Placement and connections before the changes
+# Every cell is locked, so that legalization moves only new and resized ones. A net
+# whose pins or cells change afterwards loses its wires and is routed again.
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isFiller]} continue
+        list [$inst getName] [[$iterm getMTerm] getName]
+    }]
+    lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]
+}
+
+proc inst_place {inst} {
+    list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+
+remove_fillers
+set places_before [dict create]
+set status_before [dict create]
+foreach inst [$block getInsts] {
+    dict set places_before [$inst getName] [inst_place $inst]
+    dict set status_before [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+}
+
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# SRAM clock offsets
+# The offsets are read as the clock report defines them, on nominal arrivals at the slow
+# corner against the mean arrival at the other clk_core registers. An SRAM clock pin
+# later than plan by more than eco_offset_window loses the delay buffer in front of it,
+# and one earlier gets buffers of about eco_delay_stage each. The rounds of the tree read
+# global routes, on which the far rows' branches came out up to 0.15 ns early (run P11).
+foreach mode {func shift} {
+    set_mode $mode
+    unset_timing_derate
+}
+set_mode func
+set sram_pins [lmap pin [sram_clock_pins] {sta::sta_to_db_pin $pin}]
+set core_pins {}
+foreach pin [get_pins -of_objects [all_registers -clock clk_core] -filter "is_register_clock"] {
+    if {![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend core_pins $pin
+    }
+}
+set total 0.0
+foreach pin $core_pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+}
+set core_mean [expr {$total / [llength $core_pins]}]
+puts [format "clk_core: %d registers, mean arrival %.3f ns" [llength $core_pins] $core_mean]
+
+proc delay_driver {iterm} {
+    set net [$iterm getNet]
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+            if {[string match clk_delay_* [$driver getName]] && [llength [$net getITerms]] == 2} {
+                return $driver
+            }
+        }
+    }
+    return ""
+}
+
+set eco_count 0
+proc add_delay {iterm count} {
+    set pin_net [$iterm getNet]
+    set net $pin_net
+    set cell [$::db findMaster $::delay_cell]
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] found x y
+    $iterm disconnect
+    for {set stage 1} {$stage <= $count} {incr stage} {
+        set name clk_delay_eco_$::eco_count
+        incr ::eco_count
+        set buffer [odb::dbInst_create $::block $cell $name]
+        $buffer setLocation [expr {$x - 4 * $stage * $::dbu}] $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $::block ${name}_out]
+        $net setSigType CLOCK
+        [$buffer findITerm X] connect $net
+    }
+    $iterm connect $net
+}
+
+proc remove_delay {iterm driver} {
+    set net [$iterm getNet]
+    set input [[$driver findITerm A] getNet]
+    $driver setDoNotTouch 0
+    $net setDoNotTouch 0
+    [$iterm getInst] setDoNotTouch 0
+    $iterm disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    $iterm connect $input
+}
+
+foreach iterm $sram_pins {
+    set pin [sta::db_to_sta_pin $iterm]
+    set offset [expr {[get_property $pin arrival_max_rise] - $core_mean}]
+    set error [expr {$offset - $sram_offset_plan}]
+    set name [[$iterm getInst] getName]
+    set driver [delay_driver $iterm]
+    set action "kept"
+    if {$error > $eco_offset_window && $driver ne ""} {
+        set stage [expr {[get_property $pin arrival_max_rise]
+            - [get_property [sta::db_to_sta_pin [$driver findITerm A]] arrival_max_rise]}]
+        if {abs($error - $stage) < abs($error)} {
+            remove_delay $iterm $driver
+            set action [format "delay buffer removed (%.3f ns)" $stage]
+        }
+    } elseif {$error > $eco_offset_window} {
+        set action "late, no delay buffer in front"
+    } elseif {$error < -$eco_offset_window} {
+        set count [expr {int(round(-$error / $eco_delay_stage))}]
+        if {$count > 0} {
+            add_delay $iterm $count
+            set action "$count delay buffers added"
+        }
+    }
+    puts [format "SRAM %-28s offset %.3f ns, %+.3f ns from plan, %s" $name $offset $error $action]
+}
+read_constraints
+
+# Slew and capacitance
+# Both modes hold test_mode and scan_en constant, and the timer then gives their nets no
+# slew, so design repair runs with the two ports free.
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports {test_mode scan_en}]
+}
+set_mode func
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/8_eco_electrical.rpt
+repair_design -case_ports -slew_margin $eco_design_margin -cap_margin $eco_design_margin
+read_constraints
+
+# Setup and hold that the extracted parasitics show
+if {[worst_slack -max -scene slow] < 0 || [worst_slack -max -scene shift_slow] < 0} {
+    repair_timing -setup
+}
+if {[worst_slack -min -scene fast] < 0 || [worst_slack -min -scene slow] < 0
+    || [worst_slack -min -scene shift_fast] < 0 || [worst_slack -min -scene shift_slow] < 0} {
+    unset_dont_use $hold_cells
+    repair_timing -hold
+    set_dont_use $hold_cells
+}
+remove_loadless_cells
+
+# Legalization of what changed
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places_before $name]} {
+        $inst setPlacementStatus PLACED
+    } elseif {[lindex [dict get $places_before $name] 0] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+detailed_placement
+set changed_insts {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places_before $name]} {
+        lappend changed_insts $name
+        continue
+    }
+    if {[dict get $places_before $name] ne [inst_place $inst]} {
+        lappend changed_insts $name
+    }
+    $inst setPlacementStatus [dict get $status_before $name]
+}
+set changed [dict create]
+foreach name $changed_insts {
+    dict set changed $name 1
+}
+
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set name [$net getName]
+    set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    if {!$touched} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $changed [[$iterm getInst] getName]]} {
+                set touched 1
+                break
+            }
+        }
+    }
+    if {$touched} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "closure changes: [llength $changed_insts] cells new, resized or moved, $rerouted routed nets to route again"
+global_route -end_incremental
+
+filler_placement $fill_cells
+check_placement
+
+# Routing of the changed nets
+detailed_route -output_drc $out/8_eco_drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -droute_end_iter $route_iterations -verbose 1
+set antenna_faults [check_antennas -report_file $out/8_eco_antennas.rpt]
+save_stage 8_eco
+write_route_checks $out/8_eco_checks.txt $antenna_faults
+
+extract_corners $out/8_eco
+read_constraints
+report_corners 8_eco
