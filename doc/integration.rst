@@ -2,15 +2,17 @@ Integration notes
 =================
 
 Hakea-IER is delivered as one hard block, ``hakea_ier``, for the controller
-top. This page lists what the top must provide and what it receives. The
-ports and registers are specified in the interface document, and the function
-in the specification.
+top: a die of 3,140 x 2,243 um in IHP SG13G2 with 15 SRAMs inside. This page
+gives the chip team what they need to place and time it. The ports and
+registers are specified in the interface document, and the function in the
+specification. Figures here come from release 1.0 (see the README for its
+commit and sign-off run) unless a row names another run.
 
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database into
-``build/views/``.
+``make views`` builds every view from a clean checkout into ``build/views/``.
+None of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -20,84 +22,288 @@ Views
      - note
    * - layout
      - ``hakea_ier.gds``
-     - merged with the kit's cell and SRAM layouts
+     - the routed block merged with the kit's cell and SRAM layouts, the file
+       that sign-off checked
    * - abstract
      - ``hakea_ier.lef``
-     - pins on Metal1 to Metal5, supply pins on TopMetal2
+     - outline, signal pins, TopMetal2 supply pins, and obstructions over
+       Metal1 to TopMetal1 outside the pins
    * - timing
      - ``hakea_ier_slow.lib``, ``hakea_ier_typ.lib``, ``hakea_ier_fast.lib``
-     - each corner written in a session of its own
+     - ``func`` mode, clock insertion inside the port arcs, each corner written
+       in a session of its own
    * - netlist
      - ``hakea_ier.v``
-     - the final netlist with scan stitched
+     - the routed netlist, which the equivalence check proves equal to the RTL
    * - parasitics
-     - ``hakea_ier_slow.spef``, ``hakea_ier_fast.spef``
-     - extracted from the routed database
+     - ``hakea_ier_slow.spef``, ``hakea_ier_fast.spef`` (and ``_typ``)
+     - maximum RC for the slow corner, minimum RC for the fast one
    * - constraints
-     - ``hakea_ier_func.sdc``, ``hakea_ier_shift.sdc``
-     - the block's own modes
+     - ``hakea_ier_MODE_CORNER.sdc`` for ``func`` and ``shift`` at ``slow``,
+       ``typ`` and ``fast``
+     - stand alone, with the mean clock arrivals of the routed block written
+       in as numbers
    * - skew schedule
      - ``skew_schedule.rpt``
-     - each scheduled offset, its path, plan and achieved value at both
-       corners
+     - each scheduled SRAM clock pin with its plan, its offset at both corners
+       and its worst setup and hold path
 
-Clocks and resets
------------------
+``make views-check`` compares them with the routed block. The timing model
+must give every port's setup, hold and clock-to-output figure within 20 ps of
+flat timing at each corner, every loaded net of each SPEF must be annotated,
+and the stand-alone SDC must give each mode's worst slacks within 2% of the
+period of sign-off's. Each comparison is also run on a planted fault
+(``views-abstract-fault``, ``views-spef-fault``, ``views-slack-fault`` and
+``views-bad``) and must fail there.
 
-``clk_core`` enters at the northwest corner and must come from the SoC clock
-generator beside it. ``clk_adc`` enters on the east edge with the ADC bus, and
-``pclk`` on the west edge with APB. The three clocks are asynchronous to each
-other, and the block synchronizes every crossing itself. Each reset is
-asynchronous, active low, and is released inside the block through its own
-synchronizer, so the top needs no reset sequencing. A reset of one domain alone
-is allowed at any time.
+The SPEF and the stand-alone SDC come from the flow's own extraction, which
+reads about 3% more capacitance than sign-off's, so the worst setup slack of
+``func`` at the slow corner reads about 0.1 ns lower with them than at
+sign-off.
 
-The SRAM clock pins run 0.80 ns ahead of the block's flops by design (the skew
-schedule). This is internal to the block and needs nothing from the top, but
-the top's clock latency model of the block must come from the timing views,
-which include it.
+Pins
+----
 
-Timing budgets
---------------
-
-The port budgets are those of the specification, and the block meets them
-against the mean clock arrival at its port registers. The ADC bus is timed
-against the ``clk_adc`` pin (valid 3 ns to 28 ns after the rising edge).
+Signal pins are on Metal3 on the west and east edges and on Metal2 on the
+north and south edges. Positions are in um from the die's lower left corner.
 
 .. list-table::
    :header-rows: 1
 
    * - interface
      - edge
-     - budget
-   * - ADC
-     - east
-     - input valid 3 ns to 28 ns after the rising ``clk_adc`` at the pins
-   * - demodulators
-     - south
-     - output delay 3.5 ns on ``clk_core``
-   * - sequencer
-     - north
-     - ``hop_*`` 4.3 ns in and out, ``dwell_strobe`` 3.1 ns on ``clk_core``
+     - range
+     - ports
+   * - clock and reset
+     - west
+     - y 2,150 to 2,200
+     - ``clk_core``, ``rst_core_n``
    * - APB
      - west
-     - 10 ns in and out on ``pclk``
+     - y 960 to 1,290
+     - ``pclk``, ``presetn``, ``apb_*``
+   * - test
+     - west
+     - y 700 to 940
+     - ``test_mode``, ``scan_en``, ``scan_in[17:0]``, ``scan_out[17:0]``
+   * - ADC
+     - east
+     - y 960 to 1,290
+     - ``clk_adc``, ``rst_adc_n``, ``adc_valid``, ``adc_i``, ``adc_q``
+   * - sequencer
+     - north
+     - x 2,640 to 3,060
+     - ``hop_*``, ``dwell_strobe``
+   * - demodulators
+     - south
+     - x 1,880 to 2,580 (lane 0), 2,660 to 2,790 (lane 1), 2,810 to 2,940
+       (lane 2), 2,960 to 3,090 (lane 3)
+     - ``dm_valid[k]``, ``dm_i``, ``dm_q`` of each lane
 
-Every port is characterized with an ``sg13g2_buf_4`` driver and a 15 fF load.
+The block uses Metal1 to Metal5 for signals and TopMetal1 for its grid, so the
+abstract obstructs those layers over the whole die outside the pins. The top
+may route over the block on TopMetal2 only, between the block's own
+TopMetal2 straps.
+
+Clocks
+------
+
+``clk_core`` must come from the SoC clock generator beside the northwest
+corner. ``clk_adc`` enters on the east edge with the ADC bus, and ``pclk`` on
+the west edge with APB. The three clocks are asynchronous to each other, and
+the block synchronizes every crossing itself.
+
+The top balances its ``clk_core`` tree to the block's insertion delay. The
+mean arrival at the block's unscheduled registers is the figure to balance
+to, and the port budgets of the timing model count from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mean arrival, slow
+     - mean arrival, typical
+     - mean arrival, fast
+     - largest arrival, slow (with 5% derate)
+   * - ``clk_core``
+     - 2.500 ns
+     - 1.643 ns
+     - 1.148 ns
+     - 2.779 ns
+   * - ``clk_adc``
+     - 1.103 ns
+     - 0.699 ns
+     - 0.472 ns
+     - 1.183 ns
+   * - ``pclk``
+     - 1.074 ns
+     - 0.688 ns
+     - 0.470 ns
+     - 1.141 ns
+
+Mean arrivals are sign-off's, on its own parasitics, and the largest arrivals
+are from ``make clock-report`` on the same parasitics, both from run R1. Skew among the
+unscheduled ``clk_core`` flops is 0.324 ns at the slow corner and 0.206 ns at
+the fast one.
+
+The 15 SRAM clock pins run about 0.80 ns ahead of the other ``clk_core``
+registers (the skew schedule). This is internal to the block and needs nothing
+from the top, but the top must time the block with the views, which contain
+it.
+
+Resets
+------
+
+``rst_core_n``, ``rst_adc_n`` and ``presetn`` are active low, asserted
+asynchronously and released inside the block through a two-flop synchronizer
+of their own clock, so the top needs no reset sequencing. A reset of one domain
+alone is allowed at any time. While ``rst_core_n`` or ``presetn`` is asserted,
+every APB access to a core-side resource ends with PSLVERR, and ``hop_valid``
+and ``hop_sync`` stay low while the core is in reset. After ``rst_core_n`` the
+quality table is cleared by hardware for 256 core cycles, and APB accesses to
+it wait until the clear ends.
+
+Port budgets
+------------
+
+In ``func`` the budgets are those of the specification. Inputs and outputs on
+``clk_core`` and ``pclk`` are timed from the mean clock arrival at the block's
+registers, so the top sees them at its own clock root once its tree is balanced
+to the block's. The ADC bus is timed against the ``clk_adc`` pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - ``func``
+     - ``shift``
+   * - ADC (``adc_*``)
+     - ``clk_adc``
+     - input valid 3 ns to 28 ns after the rising edge at the pins
+     - the same
+   * - demodulators (``dm_*``)
+     - ``clk_core``
+     - output delay 3.5 ns, minimum 0
+     - the same
+   * - sequencer (``hop_*``)
+     - ``clk_core``
+     - 4.3 ns in and out, minimum 0
+     - the same
+   * - ``dwell_strobe``
+     - ``clk_core``
+     - input delay 3.1 ns, minimum 0
+     - the same
+   * - APB (``apb_*``)
+     - ``pclk``
+     - 10 ns in and out, minimum 0
+     - the same
+   * - scan (``scan_in``, ``scan_out``)
+     - the chain's clock
+     - a quarter of the clock period (chains idle)
+     - 10 ns in and out, minimum 0
+   * - resets
+     - all
+     - at most one core period to every flop, no hold check
+     - at most 20 ns
+
+The specification gives no budgets for ``shift``, so the block keeps the
+functional ones, all of which fit the 40 ns test clock, and sets 10 ns on the
+scan ports. Every port is characterized with an ``sg13g2_buf_4`` driver and a
+15 fF load. The timing model leaves the input driver out, so the top applies
+its own.
 
 Power
 -----
 
-The supply pins are the TopMetal2 straps of the block's grid (VDD and VSS),
-where the controller's grid joins it. The block keeps its static IR drop to 3%
-of the supply on each rail, fed from those straps. In the controller the drops
-of the two levels add, so the top must hold its own share of the rail budget
-below the remainder.
+The supply pins are the TopMetal2 straps of the block's grid, ``VDD`` and
+``VSS`` (1.2 V), where the controller's grid joins it. TopMetal1 straps run
+north-south under them, and Metal5 stripes cross each SRAM's Metal4 supply
+pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - static IR drop, ``VDD``
+     - 0.086% (1.03 mV)
+     - sign-off ``ir``, run R1
+   * - static IR drop, ``VSS``
+     - 0.088% (1.05 mV)
+     - sign-off ``ir``, run R1
+   * - power on the workload
+     - 126.9 mW at the typical corner, 40.3 mW of it in the clock network
+     - sign-off ``power``, run R1
+
+The drop was computed with every TopMetal2 strap shape of the block held at
+the ideal supply (28 for VDD, 29 for VSS), as the top's grid will join them,
+so it leaves out the top's own grid. In the controller the drops of the two
+levels add, so the top must keep its own share of the 3% rail budget below
+the remainder, about 2.9%. The power comes from the testbench's sustained
+workload at the specified rates, without cell delays, so glitch power is left
+out.
 
 Test
 ----
 
 In scan shift, ``test_mode`` and ``scan_en`` are 1 and every clock runs at
-25 MHz. There are 18 chains: 0 to 15 on ``clk_core``, 16 on ``clk_adc`` and 17
-on ``pclk``. ``test_mode`` also opens every clock gate and takes the resets
-straight from the reset ports. Outside test both inputs must be tied low.
+25 MHz (40 ns). ``test_mode`` also opens every clock gate and takes each reset
+straight from its port, bypassing the synchronizers, so the tester holds the
+resets still during shift. Outside test both inputs must be tied low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - length (flops)
+   * - 0 to 15
+     - ``clk_core``
+     - 1,042 or 1,043
+   * - 16
+     - ``clk_adc``
+     - 396
+   * - 17
+     - ``pclk``
+     - 90
+
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. ``make scan-shift``
+shifts random data through all 18 chains of the routed netlist and checks
+every flop and every output.
+
+The SRAMs' BIST ports are tied off inside their wrappers (``A_BIST_EN`` and
+the other BIST inputs at 0), their byte masks at all ones and ``A_DLY`` at 1,
+so the memories are not testable from the chains or from the top.
+
+Start-up
+--------
+
+The twiddle table holds no reset value. Software must load all 256 entries
+(``TWIDDLE`` at 0x400 to 0x7FC, as the interface document gives them) over APB
+while ``CTRL.ENABLE`` is 0, and only then set ``ENABLE``. An access to the
+table while ``ENABLE`` is 1 ends with PSLVERR. Lane enables (``CTRL.LANE_EN``)
+also change only while ``ENABLE`` is 0.
+
+What sign-off checked
+---------------------
+
+The sign-off command ran every check of its block set on the final database
+(see the README's record): the bench on the RTL and the netlists with
+coverage and mutants, equivalence of the final netlist with the synthesized
+one and with the RTL, crossings, structure, setup and hold in both modes at
+the slow, typical and fast corners with extracted parasitics and 5% OCV, port
+budgets, clocks, slew, capacitance and fanout, placement, macros, the power
+grid, routing, antennas, power and static IR drop, DRC and LVS.
+
+It did not check:
+
+- the kit's extra DRC rules, which are left out at release because they take
+  over an hour on one core at this die size (``[decks] extra_rules = false``),
+- density, because the block is not filled; the top's fill must cover it,
+- the inside of the SRAMs, which DRC and LVS take as black boxes,
+- the complex multipliers exhaustively: the ``rtl`` check compares them with
+  the RTL over random cycles where its proof is incomplete,
+- hold at the top across the block's boundary, which the top must time with
+  the views.

@@ -33,12 +33,10 @@ is somewhat pessimistic, as intended.
 ::
 
     SRAM u_lane\[3\].u_lane.u_tstore1.u_macro offset -0.673 ns, +0.127 ns from plan, delay buffer removed (0.105 ns)
-    [INFO RSZ-0034] Found 1 slew violations.
-    [INFO RSZ-0036] Found 17 capacitance violations.
-    [INFO RSZ-0038] Inserted 14 buffers in 14 nets.
-    [INFO RSZ-0040] Inserted 155 buffers.
     closure changes: 169 cells new, resized or moved, 7 routed nets to route again
-    [INFO DRT-0199]   Number of violations = 0.
+
+The repair and router lines of the stage's log are kept in the tools folder
+(``tools/logs/eco_p13.log``).
 
 Eight SRAM clock pins lost their delay buffer (lanes 0, 2 and 3). Design repair
 added 14 buffers and resized 5 cells, and setup repair added 155 buffers and

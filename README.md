@@ -8,7 +8,7 @@ by a programmed threshold, and streams the excised samples to the
 demodulators, 2,048 samples later. The surveys also score the channels in a
 quality table, from which the block offers the next hop set to the radio
 sequencer. It is one flat level, `hakea_ier`, in IHP SG13G2 at 128 MHz, with 15
-SRAMs and 122,762 synthesized cells, and its SRAM clocks run 0.80 ns early by a
+SRAMs and 122,747 synthesized cells, and its SRAM clocks run 0.80 ns early by a
 scheduled skew.
 
 <img src="doc/layout.png" alt="routed layout" width="480">
@@ -20,41 +20,46 @@ integration are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Not signed off. The design now runs on the outline fixed at RTL freeze (commit
-8f169d3), a die of 3,140 x 2,243 um with the macros in lane rows; the start
-outline and every figure that rested on it are retired. A whole sign-off run
-on the new outline has not been made yet, so no SIGNOFF PASS stands for it.
+Release 1.0, signed off. Every figure below comes from commit bca6e86, on
+which one `make signoff` in a fresh clone (run R1 in
+[runs/signoff_r1.rst](runs/signoff_r1.rst)) rebuilt the design from the RTL
+to GDS and gave SIGNOFF PASS, with all ten of the project's own checks
+passing. The release run of the sign-off command on the same database (run
+R2) also gave SIGNOFF PASS, with its figures within 2% of those that R1
+recorded in [runs/signoff.csv](runs/signoff.csv). Later commits change only
+documents and records.
 
-Figures come from the flow of commit ab1b547 (run P11 in
-[runs/floorplan_rows.rst](runs/floorplan_rows.rst)): the flow's own reports,
-the sign-off command's `slack`, `electrical` and `clocks` checks alone, and the
-project's own scripts. Later commits change design repair after global
-routing (run P12, routed clean); their sign-off figures are not yet measured.
-
-| target | limit | measured (run P11) | source |
+| target | limit | measured (run R1) | source |
 |---|---|---|---|
-| setup, slow corner, 5% OCV, both modes | slack 0 or more | passed (`slack` check) | sign-off `--only slack` |
-| hold, slow and fast corners, both modes | slack 0 or more | passed (`slack` check) | sign-off `--only slack` |
-| insertion delay, slow corner | 3.0 ns or less | 2.781 ns clk_core, 1.180 ns clk_adc | `make clock-report` |
-| skew among unscheduled flops | 0.6 ns or less | 0.297 ns slow, 0.204 ns fast | `make clock-report` |
-| SRAM clock offsets, slow corner | -0.80 ns within 0.15 ns | **-0.833 to -0.647 ns (one missed)** | `make clock-report` |
-| hold buffers | under 2% of cell area | 1.173% | `make hold-share` |
+| setup, slow corner, 5% OCV | slack 0 or more | +0.212 ns `func`, +5.446 ns `shift` | sign-off `slack` |
+| hold, slow and fast corners | slack 0 or more | +0.040 ns (fast), +0.298 ns (slow), both modes | sign-off `slack` |
+| insertion delay | 3.0 ns or less | 2.779 ns `clk_core` slow (1.328 ns fast), 1.183 ns `clk_adc` (limit 1.5 ns) | `make clock-report` |
+| skew among unscheduled flops | 0.6 ns or less | 0.324 ns slow, 0.206 ns fast | `make clock-report` |
+| SRAM clock offsets, slow corner | -0.80 ns within 0.15 ns | -0.843 to -0.738 ns (farthest 0.062 ns from plan); fast corner -0.385 to -0.276 ns | `make clock-report` |
+| hold buffers | under 2% of cell area | 1.169% | `make hold-share` |
 | utilization at the start of placement | 62% | 62.14% | `make utilization` |
-| slew, capacitance, fanout | kit and SDC limits | **failed: 42 pins in P11, 11 in P12 (`signoff/pending`)** | sign-off `--only electrical` |
-| cells | about 103,000 (limit 206,000) | 122,762 (116,948 without buffers and ties) | synthesis |
+| static IR drop | 3% per rail | 0.086% VDD, 0.088% VSS | sign-off `ir` |
+| slew, capacitance, fanout | kit and SDC limits | met | sign-off `electrical` |
+| DRC, LVS, antennas, router | clean | 0 violations | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| power on the workload | | 126.9 mW (typical corner) | sign-off `power` |
+| cells | about 103,000 (limit 206,000) | 122,747 synthesized (116,933 logic cells), 143,452 placed | sign-off `size`, `placement` |
 
-IR drop, power, DRC, LVS, gate-level simulation, equivalence and the bench
-figures were measured on the start outline only (run F2) and are not repeated
-here.
+The cell count stands 19% over the estimate of 103,000, as it has since RTL
+freeze, and within the limit. Global routing ends with 239 edges over the
+adjusted capacity, all within their free tracks, and detailed routing is
+clean.
 
 Closed: specification, model and review tables (the floorplan review R11 to
 R15 included); RTL with its testbench and the pass-all flag check (R8);
 constraints by mode; synthesis; the row floorplan at 62%, its clock tree,
-routing and checks (floorplan, route with the loadless-cell count, each seen
-to fail on a planted bad input); hand-off view scripts with their comparisons.
+routing and the closure stage on the routed design; sign-off of the whole
+design; the hand-off views with their comparisons; the integration notes.
 
-Open: the SRAM offsets of the far rows and the slew and capacitance of a few long nets after routing (both in `signoff/pending`; P12's sign-off setup slack is +0.030 ns); a whole
-`make signoff` on a clean checkout with `--record`; the release run.
+Open: nothing is listed in `signoff/pending`. What sign-off leaves out (the
+kit's extra DRC rules, density, the inside of the SRAMs, the complex
+multipliers' products, which its `rtl` check compares over random cycles) is
+listed in the integration notes. Four mutants of the default draw survive,
+each read as unobservable at the ports ([runs/mutants.rst](runs/mutants.rst)).
 
 ## Building and testing
 
@@ -64,13 +69,35 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model's tests, the four-state reset check and its planted fault,
 the testbench with coverage and mutants under the sign-off command, the flow
-at full size through detailed routing (about eight minutes on eight threads),
-the floorplan and route checks with their planted faults, the early sign-off
-run on the placed design, the scan shift simulation and the equivalence check
-on the routed netlist, and closes with a count of passed and failed steps.
-`make views` builds the hand-off views (GDS, LEF, Liberty at three corners,
-netlist, SPEF, SDC and the skew schedule) into `build/views`, and `make signoff`
-rebuilds what changed, runs the whole sign-off and the project's own checks.
+at full size through detailed routing and the closure stage (about ten
+minutes on eight threads), the floorplan and route checks with their planted
+faults, the early sign-off run on the placed design, the scan shift
+simulation and the equivalence check on the routed netlist, and closes with a
+count of passed and failed steps.
+
+`make signoff` rebuilds whatever changed, builds the hand-off views, runs the
+whole sign-off command and then the project's own checks (about 46 minutes on
+eight threads from an empty `build/`). `SIGNOFF_FLAGS=--record` writes the
+run's figures to `runs/signoff.csv`, and a release run is
+`signoff run signoff/hakea_ier.toml --release` on the same database.
+
+## Hand-off views
+
+`make views` builds every view into `build/views` from a clean checkout, and
+`make views-check` compares them with the routed block. The integration notes
+describe them.
+
+| view | files | make target |
+|---|---|---|
+| GDS, merged with the kit's cells and SRAMs | `hakea_ier.gds` | `gds` |
+| LEF abstract | `hakea_ier.lef` | `views` |
+| Liberty timing model, `func`, three corners | `hakea_ier_{slow,typ,fast}.lib` | `views`, checked by `views-abstract` |
+| routed netlist | `hakea_ier.v` | `final` |
+| SPEF, maximum and minimum RC (and typical) | `hakea_ier_{slow,fast,typ}.spef` | `final`, checked by `views-spef` |
+| stand-alone SDC, each mode and corner | `hakea_ier_{func,shift}_{slow,typ,fast}.sdc` | `views`, checked by `views-slack` |
+| skew schedule | `skew_schedule.rpt` | `clock-report` |
+
+## Requirements
 
 The project needs the installed `signoff` command (sign-off), the synthesis,
 layout, simulation and equivalence tools named in [tools/](tools/README.rst),
@@ -84,7 +111,7 @@ with NumPy and pytest. `build/` holds every product.
 | `tb/` | self-checking testbench, four-state reset check, scan shift bench |
 | `model/` | bit-exact Python model and the generator of `tests/cases/` |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | floorplan, macros, pins, power grid, scan, placement, clock tree, routing and views |
+| `flow/` | floorplan, macros, pins, power grid, scan, placement, clock tree, routing, closure and views |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `scripts/` | floorplan, route, clock, hold-buffer and utilization checks, GDS merge |
 | `runs/` | table of runs and a record of each run that decided something |
