@@ -24,6 +24,10 @@ figures that R1 recorded.
     ...
     10 passed, 0 failed
 
+R1 was also the trial of the release as a new user would make it: a fresh
+clone and the README's commands alone. Nothing in it failed or needed a step
+that the README does not give.
+
 The ten own checks are the four-state reset check, the pass-all flag check,
 the scan shift through all 18 chains of the routed netlist, the clock report,
 the hold-buffer share, the utilization at the start of placement, the
@@ -38,6 +42,13 @@ open, and compared its main figures with the 15 that R1 wrote::
 
 Its figures equal R1's but for the bench's simulation time, since both read the
 same database.
+
+The comparisons' planted faults ran on another rebuild of the same commit,
+whose final DEF equals R1's, and each was rejected for its fault alone:
+``views-abstract-fault`` (a ``hop_valid`` arc 10% slow, 472 ps apart),
+``views-spef-fault`` (one net cut from the slow SPEF), ``views-slack-fault``
+(the SDC without its mean arrivals, setup 1.71 ns off) and
+``clock-report-fault`` (the SRAM plan moved to +0.50 ns).
 
 Figures
 -------
