@@ -200,7 +200,7 @@ specification.
        The budget is 2.60 ns before derate.
      - ``make clock-report`` on the signed-off database, which gives the
        largest arrival and the skew of each clock at both corners with
-       sign-off's parasitics. Run R1: ``clk_core`` 2.779 ns slow and
+       sign-off's parasitics. Run F3: ``clk_core`` 2.779 ns slow and
        1.328 ns fast, skew 0.324 and 0.206 ns
    * - R12
      - SRAM input hold was worked without the 5% derates. With them, hold
@@ -212,7 +212,7 @@ specification.
      - Hold and the budget are stated with the derates, and one delay cell
        per SRAM data and address pin is budgeted at plan.
      - sign-off hold at both corners, and ``make hold-share`` with the delay
-       cells at the SRAM pins counted. Run R1: hold +0.298 ns slow and
+       cells at the SRAM pins counted. Run F3: hold +0.298 ns slow and
        +0.040 ns fast, hold buffers 1.169%
    * - R13
      - The plan had every broadcast cross at most one band and one row. To
@@ -225,7 +225,7 @@ specification.
        corridor mouths.
      - global-route overflow and the congestion map at the corridor mouths
        (the run record of the row floorplan, runs P7 and P8), and sign-off
-       setup at the slow corner on the broadcast nets. Run R1: 239 edges over
+       setup at the slow corner on the broadcast nets. Run F3: 239 edges over
        the adjusted capacity, all within free tracks, and the sequencer's
        broadcasts at +2.890 ns or more
    * - R14
@@ -236,7 +236,7 @@ specification.
      - The figures are corrected, and the specification states that the read
        margin, not hold, limits any reduction of the offset.
      - sign-off setup at the slow corner on the SRAM read-data registers.
-       Run R1: +0.538 ns at worst, with the offsets within 0.062 ns of plan
+       Run F3: +0.538 ns at worst, with the offsets within 0.062 ns of plan
    * - R15
      - The spine's drop ran south along the west edge, which lanes 2 and 3's
        rows block on Metal1 to Metal4, and the twiddle table lay under the
@@ -245,4 +245,4 @@ specification.
      - Every row starts 40 um east of the core's west edge, which leaves the
        drop a channel, and the twiddle table ends 10 um west of the corridor.
      - ``make check-floorplan`` (rows, west channel, corridor kept open) and
-       the clock tree's placed spine. Passed in run R1
+       the clock tree's placed spine. Passed in run F3

@@ -142,7 +142,7 @@ to, and the port budgets of the timing model count from it.
      - 1.141 ns
 
 Mean arrivals are sign-off's, on its own parasitics, and the largest arrivals
-are from ``make clock-report`` on the same parasitics, both from run R1. Skew among the
+are from ``make clock-report`` on the same parasitics, both from run F3. Skew among the
 unscheduled ``clk_core`` flops is 0.324 ns at the slow corner and 0.206 ns at
 the fast one.
 
@@ -229,13 +229,13 @@ pins.
      - run
    * - static IR drop, ``VDD``
      - 0.086% (1.03 mV)
-     - sign-off ``ir``, run R1
+     - sign-off ``ir``, run F3
    * - static IR drop, ``VSS``
      - 0.088% (1.05 mV)
-     - sign-off ``ir``, run R1
+     - sign-off ``ir``, run F3
    * - power on the workload
      - 126.9 mW at the typical corner, 40.3 mW of it in the clock network
-     - sign-off ``power``, run R1
+     - sign-off ``power``, run F3
 
 The drop was computed with every TopMetal2 strap shape of the block held at
 the ideal supply (28 for VDD, 29 for VSS), as the top's grid will join them,

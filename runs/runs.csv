@@ -24,4 +24,5 @@ P10,8f169d3,122762,17170,clock tree,,,,,,62.1,2.14,floorplan_rows.rst
 P11,8f169d3,122762,17170,detailed route,0.282,0.000,0.105,212,0,62.1,2.14,floorplan_rows.rst
 P12,8f169d3,122762,17170,detailed route,0.157,0.000,0.097,239,0,62.1,2.14,floorplan_rows.rst
 P13,8f169d3,122762,17170,closure after routing,0.115,0.000,0.055,239,0,62.1,2.14,closure_eco.rst
-R1,8f169d3,122747,17170,sign-off,0.212,0.000,0.040,239,0,62.1,2.27,signoff_r1.rst
+F3,8f169d3,122747,17170,sign-off,0.212,0.000,0.040,239,0,62.1,2.27,signoff_release.rst
+F4,8f169d3,122747,17170,release sign-off,0.212,0.000,0.040,239,0,62.1,2.27,signoff_release.rst

@@ -1,14 +1,14 @@
-Sign-off of release 1.0 (runs R1 and R2)
+Sign-off of release 1.0 (runs F3 and F4)
 ========================================
 
-R1 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of
+F3 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of
 commit bca6e86, with an empty ``build/``. In one invocation it ran the flow
 from synthesis through the closure stage and the final views (10 minutes), the
 hand-off views (2 minutes), sign-off's ``slack`` check alone for the clock
 report's parasitics (4 minutes), the whole sign-off run (29 minutes) and the
-project's own checks (2 minutes), 46 minutes in all. R2 is
+project's own checks (2 minutes), 46 minutes in all. F4 is
 ``signoff run signoff/hakea_ier.toml --release`` on the same database and the
-figures that R1 recorded.
+figures that F3 recorded.
 
 ::
 
@@ -24,7 +24,7 @@ figures that R1 recorded.
     ...
     10 passed, 0 failed
 
-R1 was also the trial of the release as a new user would make it: a fresh
+F3 was also the trial of the release as a new user would make it: a fresh
 clone and the README's commands alone. Nothing in it failed or needed a step
 that the README does not give.
 
@@ -34,17 +34,17 @@ the hold-buffer share, the utilization at the start of placement, the
 equivalence of the routed netlist with the RTL, the floorplan and route checks,
 and the comparisons of the hand-off views.
 
-R2 took 30 minutes and applied the release bars, under which nothing may be
-open, and compared its main figures with the 15 that R1 wrote::
+F4 took 30 minutes and applied the release bars, under which nothing may be
+open, and compared its main figures with the 15 that F3 wrote::
 
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS hakea_ier: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Its figures equal R1's but for the bench's simulation time, since both read the
+Its figures equal F3's but for the bench's simulation time, since both read the
 same database.
 
 The comparisons' planted faults ran on another rebuild of the same commit,
-whose final DEF equals R1's, and each was rejected for its fault alone:
+whose final DEF equals F3's, and each was rejected for its fault alone:
 ``views-abstract-fault`` (a ``hop_valid`` arc 10% slow, 472 ps apart),
 ``views-spef-fault`` (one net cut from the slow SPEF), ``views-slack-fault``
 (the SDC without its mean arrivals, setup 1.71 ns off) and
@@ -58,7 +58,7 @@ Figures
 
    * - figure
      - target
-     - R1
+     - F3
      - source
    * - worst setup slack, ``func``, slow / typical / fast
      - 0 or more
@@ -153,7 +153,7 @@ Paths of the review findings
 ----------------------------
 
 From sign-off's own endpoint slacks (``timing/func/slow_1p08V_125C/sta.tsv``
-of R1), at the slow corner:
+of F3), at the slow corner:
 
 .. list-table::
    :header-rows: 1

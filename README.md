@@ -21,15 +21,15 @@ integration are [doc/integration.rst](doc/integration.rst).
 ## Status
 
 Release 1.0, signed off. Every figure below comes from commit bca6e86, on
-which one `make signoff` in a fresh clone (run R1 in
-[runs/signoff_r1.rst](runs/signoff_r1.rst)) rebuilt the design from the RTL
+which one `make signoff` in a fresh clone (run F3 in
+[runs/signoff_release.rst](runs/signoff_release.rst)) rebuilt the design from the RTL
 to GDS and gave SIGNOFF PASS, with all ten of the project's own checks
 passing. The release run of the sign-off command on the same database (run
-R2) also gave SIGNOFF PASS, with its figures within 2% of those that R1
+F4) also gave SIGNOFF PASS, with its figures within 2% of those that F3
 recorded in [runs/signoff.csv](runs/signoff.csv). Later commits change only
 documents and records.
 
-| target | limit | measured (run R1) | source |
+| target | limit | measured (run F3) | source |
 |---|---|---|---|
 | setup, slow corner, 5% OCV | slack 0 or more | +0.212 ns `func`, +5.446 ns `shift` | sign-off `slack` |
 | hold, slow and fast corners | slack 0 or more | +0.040 ns (fast), +0.298 ns (slow), both modes | sign-off `slack` |
