@@ -68,6 +68,11 @@ period is the time in which one block is counted, 8,192 core cycles at the
 nominal rate, so the schedule follows the ADC's real rate. Period *p* starts
 when sample 512p is counted.
 
+The block holds sample numbers modulo 2^25 and block numbers modulo 2^16, so
+its count wraps every 4.2 s at 8 MS/s. Nothing in the schedule depends on the
+wrap: only the first sample after ``CTRL.ENABLE`` rises starts dwell 0, and
+every rule below holds for a run of any length.
+
 Each lane writes its samples into its delay buffer, which gives them back
 exactly 1,024 samples later. The delayed stream is collected block by block
 into a transform store, excised in the next period and read out in the one
@@ -218,7 +223,9 @@ exactly HOP_LEAD samples ahead of the boundary. A strobe that arrives while a
 request waits for its ``hop_sync`` is merged with it and counted in
 ``DWELLS.MERGED``. The rule B >= D + 2 counts from the dwell that the last
 ``hop_sync`` announced even where its boundary has not been reached, so
-every dwell has at least two blocks.
+every dwell has at least two blocks. Once sample 512(D + 2) is counted the
+rule is met for good, so a strobe that comes after a pause of any length (more
+than 2^15 blocks, say) is scheduled from its own arrival.
 
 The first two blocks of every dwell are surveyed. A lane's channel during a
 dwell is the one given by the hop set accepted last before that dwell's

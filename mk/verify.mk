@@ -3,7 +3,7 @@
 PYTHON ?= python3
 DESIGN_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: model-test xcheck xcheck-fault reenable-flags reenable-flags-fault function early-check ci
+.PHONY: model-test xcheck xcheck-fault reenable-flags reenable-flags-fault count-wrap count-wrap-fault function early-check ci
 
 model-test:
 	OMP_NUM_THREADS=1 $(PYTHON) -m pytest -q model
@@ -52,11 +52,48 @@ reenable-flags-fault:
 		|| { grep -v warning $(BUILD)/reenable_flags_fault/reenable.log | tail -20; echo "the run failed, but not on the flag check"; exit 1; }
 	@echo "the flag check rejects the planted fault"
 
+# Sample count wrap and a long pause between strobes, reached by moving the sequencer's count
+# ahead inside the workload run. Both points lie in quiet stretches of the case: dwell 1 starts
+# at block 3 and the next strobe comes at sample 3,008. The wrap run moves every block number by
+# 2^16 - 8 blocks in block 4, so the count wraps at the case's block 8 and the outputs must not
+# change. The pause run moves the count by 2^15 blocks in block 5 and leaves dwell 1's start
+# behind, as if the sequencer had paused for 2.1 s.
+TIME_SHIFT = tb/ier_seq_time_shift.sv
+WRAP_RUN = +test=workload +shift_blocks=65528 +shift_at=2304 +shift_dwell=1
+PAUSE_RUN = +test=workload +shift_blocks=32768 +shift_at=2816 +shift_dwell=0
+
+count-wrap:
+	@mkdir -p $(BUILD)/count_wrap
+	$(call FOURSTATE_RUN,hakea_ier_tb,$(DESIGN_FILES) $(BENCH_FILES) $(TIME_SHIFT) $(WRAP_RUN)) \
+		> $(BUILD)/count_wrap/wrap.log 2>&1 || { grep -v warning $(BUILD)/count_wrap/wrap.log | tail -20; exit 1; }
+	$(call FOURSTATE_RUN,hakea_ier_tb,$(DESIGN_FILES) $(BENCH_FILES) $(TIME_SHIFT) $(PAUSE_RUN)) \
+		> $(BUILD)/count_wrap/pause.log 2>&1 || { grep -v warning $(BUILD)/count_wrap/pause.log | tail -20; exit 1; }
+	@for run in wrap pause; do \
+		grep -q "u_time_shift: count moved" $(BUILD)/count_wrap/$$run.log || { echo "the $$run run moved no count"; exit 1; }; \
+		grep -q "^BENCH PASS" $(BUILD)/count_wrap/$$run.log || { grep "ERROR\|BENCH" $(BUILD)/count_wrap/$$run.log | head; exit 1; }; \
+	done
+	@echo "outputs and hop syncs hold across the count wrap and after a long pause"
+
+# Each run must fail on a copy of the RTL that carries its fault
+count-wrap-fault:
+	@rm -rf $(BUILD)/count_wrap_fault && mkdir -p $(BUILD)/count_wrap_fault
+	@for fault in wrap:count_wrap_first_sample pause:pause_dwell_spacing; do \
+		run=$${fault%%:*}; patch=$${fault#*:}; copy=$(BUILD)/count_wrap_fault/$$run; \
+		mkdir -p $$copy && cp -r rtl $$copy/ && patch -s -d $$copy -p1 < tests/faults/$$patch.patch || exit 1; \
+		if [ $$run = wrap ]; then args="$(WRAP_RUN)"; else args="$(PAUSE_RUN)"; fi; \
+		$(call FOURSTATE_RUN,hakea_ier_tb,$(addprefix $$copy/,$(DESIGN_FILES)) $(BENCH_FILES) $(TIME_SHIFT) $$args) \
+			> $$copy/run.log 2>&1; \
+		grep -q "u_time_shift: count moved" $$copy/run.log || { grep -v warning $$copy/run.log | tail -20; echo "the $$run run did not run"; exit 1; }; \
+		if grep -q "^BENCH PASS" $$copy/run.log; then echo "the $$run run passed the fault $$patch"; exit 1; fi; \
+		grep -q "^BENCH FAIL" $$copy/run.log || { grep -v warning $$copy/run.log | tail -20; echo "the $$run run ended without a verdict"; exit 1; }; \
+		echo "the $$run run rejects the fault $$patch"; \
+	done
+
 # Bench, coverage and mutants on the RTL
 function:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 
-ci_targets ?= model-test xcheck xcheck-fault reenable-flags reenable-flags-fault function synth place check-floorplan check-floorplan-bad early route eco check-route check-route-bad views-bad scan-shift scan-shift-fault equiv equiv-fault
+ci_targets ?= model-test xcheck xcheck-fault reenable-flags reenable-flags-fault count-wrap count-wrap-fault function synth place check-floorplan check-floorplan-bad early route eco check-route check-route-bad views-bad scan-shift scan-shift-fault equiv equiv-fault
 
 ci:
 	scripts/run_checks.sh $(ci_targets)

@@ -223,11 +223,12 @@ module ier_seq #(
   logic [15:0] new_block;
   logic [24:0] new_target;
   logic        take_new;
+  logic        spaced;
 
   assign lead_sum       = {1'b0, position} + {2'b00, cfg_hop_lead};
   assign earliest_block = block + ((lead_sum == 10'd0) ? 16'd0 : (lead_sum <= 10'd512) ? 16'd1 : 16'd2);
   assign spaced_block   = dwell_first + 16'd2;
-  assign new_block      = ($signed(earliest_block - spaced_block) < 0) ? spaced_block : earliest_block;
+  assign new_block      = (!spaced && $signed(earliest_block - spaced_block) < 0) ? spaced_block : earliest_block;
   assign new_target     = {new_block, 9'd0} - {17'd0, cfg_hop_lead};
   assign take_new       = strobe_rise & ~request_pending;
 
@@ -242,7 +243,8 @@ module ier_seq #(
                                  (take_new && count == new_target));
   assign sync_block   = request_pending ? request_block : new_block;
   assign block_start  = tick && (position == 9'd0);
-  assign first_sample = tick && (count == 25'd0);
+  // The count wraps after 2^25 samples; only its first zero after enable starts dwell 0.
+  assign first_sample = tick && (count == 25'd0) && !live;
   assign start_now    = block_start &&
                         ((announced && block == announced_block) || (sync_now && block == sync_block));
 
@@ -292,6 +294,18 @@ module ier_seq #(
       if (start_now || first_sample) begin
         dwells_started <= dwells_started + 16'd1;
       end
+    end
+  end
+
+  // Spacing met once the dwell has run two blocks. From then on the rule holds for good, and
+  // block numbers that a long pause has taken half the count apart are never compared.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spaced <= 1'b0;
+    end else if (rise || sync_now) begin
+      spaced <= 1'b0;
+    end else if (block_start && block == spaced_block) begin
+      spaced <= 1'b1;
     end
   end
 

@@ -42,10 +42,14 @@ answered with a stronger test where an input could show it.
 
 The four survivors of the default draw change no output that any input can
 reach. Number 16 (``ier_survey.sv`` line 260) acts while the histogram clock is
-gated off. Number 17 (``ier_seq.sv`` line 356) differs only when the 25-bit
-sample count wraps, after about 537 million core cycles. Number 18
+gated off. Number 17 (``ier_seq.sv``, ``period_start``) lets a period start at
+the first sample after enable, where the enable rise has just set the block
+records so that no job is due. Before the count wrap was mended it also
+differed when the 25-bit sample count wrapped, after 2^25 samples, and reading
+it there showed that the block then restarted dwell 0 and dropped a period's
+jobs (see ``count_wrap.rst``). Number 18
 (``ier_survey.sv`` line 196) differs only if a job overran its period, which the
-schedule never lets happen. Number 26 (``ier_seq.sv`` line 959) loads
+schedule never lets happen. Number 26 (``ier_seq.sv`` line 973) loads
 twiddles on idle steps whose products leave the pipeline unused.
 
 The second draw leaves seven survivors, all read as unobservable in the same
