@@ -165,14 +165,23 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/8_ec
 repair_design -case_ports -slew_margin $eco_design_margin -cap_margin $eco_design_margin
 read_constraints
 
-# Setup and hold that the extracted parasitics show
+# Setup that the extracted parasitics show
 if {[worst_slack -max -scene slow] < 0 || [worst_slack -max -scene shift_slow] < 0} {
     repair_timing -setup
 }
-if {[worst_slack -min -scene fast] < 0 || [worst_slack -min -scene slow] < 0
-    || [worst_slack -min -scene shift_fast] < 0 || [worst_slack -min -scene shift_slow] < 0} {
+
+# Hold is repaired up to eco_hold_margin. At the fast corner this stage's extraction gives
+# the clock branches 50 to 80 ps less delay than sign-off's, and so reads hold 15 to 25 ps
+# better where launch and capture part high in the tree (runs F3 and F5).
+set hold_short 0
+foreach scene {fast slow shift_fast shift_slow} {
+    if {[worst_slack -min -scene $scene] < $eco_hold_margin} {
+        set hold_short 1
+    }
+}
+if {$hold_short} {
     unset_dont_use $hold_cells
-    repair_timing -hold
+    repair_timing -hold -hold_margin $eco_hold_margin
     set_dont_use $hold_cells
 }
 remove_loadless_cells
@@ -227,6 +236,8 @@ foreach net [$block getNets] {
 puts "closure changes: [llength $changed_insts] cells new, resized or moved, $rerouted routed nets to route again"
 global_route -end_incremental
 
+# The delay buffers made here by odb have no supply connections yet.
+global_connect
 filler_placement $fill_cells
 check_placement
 

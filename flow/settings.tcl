@@ -153,3 +153,4 @@ set route_iterations 64
 set eco_offset_window 0.05
 set eco_delay_stage 0.10
 set eco_design_margin 5
+set eco_hold_margin 0.05
