@@ -200,8 +200,8 @@ specification.
        The budget is 2.60 ns before derate.
      - ``make clock-report`` on the signed-off database, which gives the
        largest arrival and the skew of each clock at both corners with
-       sign-off's parasitics. Run F3: ``clk_core`` 2.779 ns slow and
-       1.328 ns fast, skew 0.324 and 0.206 ns
+       sign-off's parasitics. Run F6: ``clk_core`` 2.982 ns slow and
+       1.464 ns fast, skew 0.433 and 0.343 ns
    * - R12
      - SRAM input hold was worked without the 5% derates. With them, hold
        fails at the plan offset by about 0.07 to 0.11 ns at the slow corner
@@ -212,8 +212,8 @@ specification.
      - Hold and the budget are stated with the derates, and one delay cell
        per SRAM data and address pin is budgeted at plan.
      - sign-off hold at both corners, and ``make hold-share`` with the delay
-       cells at the SRAM pins counted. Run F3: hold +0.298 ns slow and
-       +0.040 ns fast, hold buffers 1.169%
+       cells at the SRAM pins counted. Run F6: hold +0.361 ns slow and
+       +0.107 ns fast, hold buffers 1.302%
    * - R13
      - The plan had every broadcast cross at most one band and one row. To
        lanes 0 and 3 a net crosses a band and two rows and then runs along
@@ -225,9 +225,9 @@ specification.
        corridor mouths.
      - global-route overflow and the congestion map at the corridor mouths
        (the run record of the row floorplan, runs P7 and P8), and sign-off
-       setup at the slow corner on the broadcast nets. Run F3: 239 edges over
+       setup at the slow corner on the broadcast nets. Run F6: 555 edges over
        the adjusted capacity, all within free tracks, and the sequencer's
-       broadcasts at +2.890 ns or more
+       broadcasts at +3.199 ns or more
    * - R14
      - The read slack was given as about 1.3 ns. With the derates, -0.80 ns
        buys about 0.69 ns, so a read has about 0.85 ns at plan and about
@@ -236,7 +236,7 @@ specification.
      - The figures are corrected, and the specification states that the read
        margin, not hold, limits any reduction of the offset.
      - sign-off setup at the slow corner on the SRAM read-data registers.
-       Run F3: +0.538 ns at worst, with the offsets within 0.062 ns of plan
+       Run F6: +0.332 ns at worst, with the offsets within 0.089 ns of plan
    * - R15
      - The spine's drop ran south along the west edge, which lanes 2 and 3's
        rows block on Metal1 to Metal4, and the twiddle table lay under the
@@ -245,4 +245,4 @@ specification.
      - Every row starts 40 um east of the core's west edge, which leaves the
        drop a channel, and the twiddle table ends 10 um west of the corridor.
      - ``make check-floorplan`` (rows, west channel, corridor kept open) and
-       the clock tree's placed spine. Passed in run F3
+       the clock tree's placed spine. Passed in run F6

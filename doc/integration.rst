@@ -5,7 +5,7 @@ Hakea-IER is delivered as one hard block, ``hakea_ier``, for the controller
 top: a die of 3,140 x 2,243 um in IHP SG13G2 with 15 SRAMs inside. This page
 gives the chip team what they need to place and time it. The ports and
 registers are specified in the interface document, and the function in the
-specification. Figures here come from release 1.0 (see the README for its
+specification. Figures here come from release 1.1 (see the README for its
 commit and sign-off run) unless a row names another run.
 
 Views
@@ -126,24 +126,24 @@ to, and the port budgets of the timing model count from it.
      - mean arrival, fast
      - largest arrival, slow (with 5% derate)
    * - ``clk_core``
-     - 2.500 ns
-     - 1.643 ns
-     - 1.148 ns
-     - 2.779 ns
+     - 2.524 ns
+     - 1.657 ns
+     - 1.157 ns
+     - 2.982 ns
    * - ``clk_adc``
-     - 1.103 ns
-     - 0.699 ns
-     - 0.472 ns
-     - 1.183 ns
+     - 0.892 ns
+     - 0.574 ns
+     - 0.399 ns
+     - 0.960 ns
    * - ``pclk``
-     - 1.074 ns
-     - 0.688 ns
-     - 0.470 ns
-     - 1.141 ns
+     - 0.763 ns
+     - 0.485 ns
+     - 0.331 ns
+     - 0.808 ns
 
 Mean arrivals are sign-off's, on its own parasitics, and the largest arrivals
-are from ``make clock-report`` on the same parasitics, both from run F3. Skew among the
-unscheduled ``clk_core`` flops is 0.324 ns at the slow corner and 0.206 ns at
+are from ``make clock-report`` on the same parasitics, both from run F6. Skew among the
+unscheduled ``clk_core`` flops is 0.433 ns at the slow corner and 0.343 ns at
 the fast one.
 
 The 15 SRAM clock pins run about 0.80 ns ahead of the other ``clk_core``
@@ -228,14 +228,14 @@ pins.
      - value
      - run
    * - static IR drop, ``VDD``
-     - 0.086% (1.03 mV)
-     - sign-off ``ir``, run F3
+     - 0.085% (1.02 mV)
+     - sign-off ``ir``, run F6
    * - static IR drop, ``VSS``
-     - 0.088% (1.05 mV)
-     - sign-off ``ir``, run F3
+     - 0.087% (1.04 mV)
+     - sign-off ``ir``, run F6
    * - power on the workload
-     - 126.9 mW at the typical corner, 40.3 mW of it in the clock network
-     - sign-off ``power``, run F3
+     - 128.3 mW at the typical corner, 41.1 mW of it in the clock network
+     - sign-off ``power``, run F6
 
 The drop was computed with every TopMetal2 strap shape of the block held at
 the ideal supply (28 for VDD, 29 for VSS), as the top's grid will join them,

@@ -917,8 +917,10 @@ Trim after routing
    parasitics extracted as sign-off does it. An SRAM clock pin more than
    0.05 ns later than plan loses the delay buffer in front of it (about
    0.10 ns), and one more than 0.05 ns early gains buffers. The same stage
-   repairs slew and capacitance with ``test_mode`` and ``scan_en`` free and
-   repairs any setup or hold miss, and only the changed nets are routed again.
+   repairs slew and capacitance with ``test_mode`` and ``scan_en`` free,
+   repairs any setup miss, and repairs hold up to 0.05 ns, because its
+   extraction reads fast-corner hold 15 to 25 ps better than sign-off's
+   (run F5). Only the changed nets are routed again.
 
 ``clk_adc``
    A root buffer at the pin on the east edge feeds one tap at the middle of the

@@ -24,5 +24,8 @@ P10,8f169d3,122762,17170,clock tree,,,,,,62.1,2.14,floorplan_rows.rst
 P11,8f169d3,122762,17170,detailed route,0.282,0.000,0.105,212,0,62.1,2.14,floorplan_rows.rst
 P12,8f169d3,122762,17170,detailed route,0.157,0.000,0.097,239,0,62.1,2.14,floorplan_rows.rst
 P13,8f169d3,122762,17170,closure after routing,0.115,0.000,0.055,239,0,62.1,2.14,closure_eco.rst
-F3,8f169d3,122747,17170,sign-off,0.212,0.000,0.040,239,0,62.1,2.27,signoff_release.rst
-F4,8f169d3,122747,17170,release sign-off,0.212,0.000,0.040,239,0,62.1,2.27,signoff_release.rst
+F3,8f169d3,122747,17170,sign-off,0.212,0.000,0.040,239,0,62.1,2.27,signoff_release_1_0.rst
+F4,8f169d3,122747,17170,release sign-off,0.212,0.000,0.040,239,0,62.1,2.27,signoff_release_1_0.rst
+F5,871a4e1,123396,17171,sign-off,0.109,0.000,0.000,555,0,62.2,2.28,signoff_release_1_1.rst
+F6,871a4e1 (flow 343049f),123396,17171,sign-off,0.110,0.000,0.107,555,0,62.2,2.28,signoff_release_1_1.rst
+F7,871a4e1 (flow 343049f),123396,17171,release sign-off,0.110,0.000,0.107,555,0,62.2,2.28,signoff_release_1_1.rst

@@ -8,7 +8,7 @@ by a programmed threshold, and streams the excised samples to the
 demodulators, 2,048 samples later. The surveys also score the channels in a
 quality table, from which the block offers the next hop set to the radio
 sequencer. It is one flat level, `hakea_ier`, in IHP SG13G2 at 128 MHz, with 15
-SRAMs and 122,747 synthesized cells, and its SRAM clocks run 0.80 ns early by a
+SRAMs and 123,396 synthesized cells, and its SRAM clocks run 0.80 ns early by a
 scheduled skew.
 
 <img src="doc/layout.png" alt="routed layout" width="480">
@@ -20,37 +20,47 @@ integration are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.0, signed off. Every figure below comes from commit bca6e86, on
-which one `make signoff` in a fresh clone (run F3 in
-[runs/signoff_release.rst](runs/signoff_release.rst)) rebuilt the design from the RTL
-to GDS and gave SIGNOFF PASS, with all ten of the project's own checks
-passing. The release run of the sign-off command on the same database (run
-F4) also gave SIGNOFF PASS, with its figures within 2% of those that F3
-recorded in [runs/signoff.csv](runs/signoff.csv). Later commits change only
-documents and records.
+Release 1.1, signed off. Every figure below comes from commit 343049f, on
+which one `make signoff` in a fresh clone (run F6 in
+[runs/signoff_release_1_1.rst](runs/signoff_release_1_1.rst)) rebuilt the
+design from the RTL to GDS and gave SIGNOFF PASS, with all eleven of the
+project's own checks passing. The release run of the sign-off command on the
+same database (run F7) also gave SIGNOFF PASS, with its figures within 2% of
+those that F6 recorded in [runs/signoff.csv](runs/signoff.csv). Later commits
+change only documents and records.
 
-| target | limit | measured (run F3) | source |
+Release 1.1 mends two faults of the sequencer that release 1.0 carried: when
+the 25-bit sample count wrapped, every 4.2 s at 8 MS/s, the block restarted
+dwell 0 and dropped a period's jobs, and a strobe that came 2.1 to 4.2 s after
+the last dwell start waited for the next wrap
+([runs/count_wrap.rst](runs/count_wrap.rst)). The closure stage now also
+repairs hold to a margin of 0.05 ns. Release 1.0's record is
+[runs/signoff_release_1_0.rst](runs/signoff_release_1_0.rst).
+
+| target | limit | measured (run F6) | source |
 |---|---|---|---|
-| setup, slow corner, 5% OCV | slack 0 or more | +0.212 ns `func`, +5.446 ns `shift` | sign-off `slack` |
-| hold, slow and fast corners | slack 0 or more | +0.040 ns (fast), +0.298 ns (slow), both modes | sign-off `slack` |
-| insertion delay | 3.0 ns or less | 2.779 ns `clk_core` slow (1.328 ns fast), 1.183 ns `clk_adc` (limit 1.5 ns) | `make clock-report` |
-| skew among unscheduled flops | 0.6 ns or less | 0.324 ns slow, 0.206 ns fast | `make clock-report` |
-| SRAM clock offsets, slow corner | -0.80 ns within 0.15 ns | -0.843 to -0.738 ns (farthest 0.062 ns from plan); fast corner -0.385 to -0.276 ns | `make clock-report` |
-| hold buffers | under 2% of cell area | 1.169% | `make hold-share` |
-| utilization at the start of placement | 62% | 62.14% | `make utilization` |
-| static IR drop | 3% per rail | 0.086% VDD, 0.088% VSS | sign-off `ir` |
+| setup, slow corner, 5% OCV | slack 0 or more | +0.110 ns `func`, +5.258 ns `shift` | sign-off `slack` |
+| hold, slow and fast corners | slack 0 or more | +0.107 ns (fast), +0.361 ns (slow), both modes | sign-off `slack` |
+| insertion delay | 3.0 ns or less | 2.982 ns `clk_core` slow (1.464 ns fast), 0.960 ns `clk_adc` (limit 1.5 ns) | `make clock-report` |
+| skew among unscheduled flops | 0.6 ns or less | 0.433 ns slow, 0.343 ns fast | `make clock-report` |
+| SRAM clock offsets, slow corner | -0.80 ns within 0.15 ns | -0.844 to -0.711 ns (farthest 0.089 ns from plan); fast corner -0.405 to -0.282 ns | `make clock-report` |
+| hold buffers | under 2% of cell area | 1.302% | `make hold-share` |
+| utilization at the start of placement | 62% | 62.19% | `make utilization` |
+| static IR drop | 3% per rail | 0.085% VDD, 0.087% VSS | sign-off `ir` |
 | slew, capacitance, fanout | kit and SDC limits | met | sign-off `electrical` |
 | DRC, LVS, antennas, router | clean | 0 violations | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| power on the workload | | 126.9 mW (typical corner) | sign-off `power` |
-| cells | about 103,000 (limit 206,000) | 122,747 synthesized (116,933 logic cells), 143,452 placed | sign-off `size`, `placement` |
+| power on the workload | | 128.3 mW (typical corner) | sign-off `power` |
+| cells | about 103,000 (ceiling 206,000) | 123,396 synthesized (117,662 logic cells), 145,293 placed | sign-off `size`, final DEF |
 
-The cell count stands 19% over the estimate of 103,000, as it has since RTL
-freeze, and within the limit. Global routing ends with 239 edges over the
+The cell count stands 20% over the estimate of 103,000, as it has since RTL
+freeze, and under the ceiling. Global routing ends with 555 edges over the
 adjusted capacity, all within their free tracks, and detailed routing is
-clean.
+clean. The largest `clk_core` arrival is only 18 ps inside its target (221 ps
+in release 1.0), at lane 1's delay-buffer read registers.
 
 Closed: specification, model and review tables (the floorplan review R11 to
-R15 included); RTL with its testbench and the pass-all flag check (R8);
+R15 included); RTL with its testbench, the pass-all flag check (R8) and the
+count-wrap runs;
 constraints by mode; synthesis; the row floorplan at 62%, its clock tree,
 routing and the closure stage on the routed design; sign-off of the whole
 design; the hand-off views with their comparisons; the integration notes.
@@ -60,6 +70,8 @@ kit's extra DRC rules, density, the inside of the SRAMs, the complex
 multipliers' products, which its `rtl` check compares over random cycles) is
 listed in the integration notes. Four mutants of the default draw survive,
 each read as unobservable at the ports ([runs/mutants.rst](runs/mutants.rst)).
+The count-wrap runs move the sequencer's count ahead inside a bench run, and
+no run goes through 2^25 samples.
 
 ## Building and testing
 
@@ -67,8 +79,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's tests, the four-state reset check and its planted fault,
-the testbench with coverage and mutants under the sign-off command, the flow
+It runs the model's tests, the four-state reset check, the pass-all flag
+check and the count-wrap runs, each with its planted fault, the testbench with coverage and mutants under the sign-off command, the flow
 at full size through detailed routing and the closure stage (about ten
 minutes on eight threads), the floorplan and route checks with their planted
 faults, the early sign-off run on the placed design, the scan shift
@@ -76,7 +88,7 @@ simulation and the equivalence check on the routed netlist, and closes with a
 count of passed and failed steps.
 
 `make signoff` rebuilds whatever changed, builds the hand-off views, runs the
-whole sign-off command and then the project's own checks (about 46 minutes on
+whole sign-off command and then the project's own checks (about 50 minutes on
 eight threads from an empty `build/`). `SIGNOFF_FLAGS=--record` writes the
 run's figures to `runs/signoff.csv`, and a release run is
 `signoff run signoff/hakea_ier.toml --release` on the same database.
