@@ -346,9 +346,150 @@ synchronizer's first stage. In ``shift``, ``test_mode`` and
 clock gate and takes the resets straight from the reset ports.
 
 Clock gates, behind a wrapper on ``sg13g2_slgcp_1``, stop a disabled lane, the
-histograms outside the survey and the mask banks outside the mask pass. Flags
-and port registers that must act while their unit is stopped stay on the
-ungated clock.
+histograms outside the survey, the mask banks outside the mask pass, and the
+transform engines and the sequencer's job pipeline between jobs. Flags and
+port registers that must act while their unit is stopped stay on the ungated
+clock. Every gate takes ``clk_core`` itself, never another gate's output,
+because a gate behind a gate adds a stage to the insertion delay. Where two
+conditions stop a group, they are combined into one enable.
+
+Job clock gates
+~~~~~~~~~~~~~~~
+
+A transform engine works only while a job runs: the excision's 2,816 cycles
+and its pass turnarounds in every period, and the survey in a dwell's first two
+periods. In release 1.1 its registers still took every clock edge outside the
+stream slots, so its 1,088 flops per lane burned about 24.9 mW of the 128.3 mW
+on the workload in sign-off run F6, at about 5.7 uW a flop. A flop behind a
+closed gate costs about 0.5 uW there. We therefore stop each engine, and the
+sequencer's job pipeline that feeds it, whenever no job event is in flight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - enable register
+     - enable true for
+   * - ``u_lane[k].u_lane.u_cg_engine``
+     - the engine (``u_fft`` with its two ``ier_cmul``), 1,088 per lane
+     - ``engine_on`` in the lane, on the ungated clock
+     - a job event in flight, outside the stream slot, lane enabled
+   * - ``u_seq.u_cg_job``
+     - job delay line payload (254), twiddle registers (408), twiddle fetch
+       pipeline and exponents (36)
+     - ``job_clock_on`` in the sequencer, on the ungated clock
+     - a job pending or running, or an event in the delay line, outside the
+       stream slot
+
+The sequencer computes the engine enable of each lane cycle as one more bit of
+the lane control bus, ``engine``. It is true when the sequencer is busy with a
+job or any tap of its event delay line holds a valid event, and the cycle is
+not a stream slot. The bit passes the same two register stages as the other
+bus flags (``bus_flags`` in the sequencer, then ``engine_on`` in the lane), so
+it reaches the engine in the same cycle as the controls of that lane cycle.
+Both stages are reset. The lane register takes the bit ANDed with the lane's
+enable, so one gate stops the engine both between jobs and in a disabled lane,
+and it sits on the ungated clock because it must fall while the lane clock is
+stopped. The engine's registers then lose their own slot enable, which the
+gate carries.
+
+The sequencer's gate must already be open in the cycle in which a job's first
+event enters the delay line, so its register looks one cycle ahead. It loads
+(``job_pending`` or ``busy`` or any valid event in the line) and "the next
+cycle is not a stream slot". The valid bits of the delay line and the fetch
+pipeline, the job state and the broadcast register stay on the ungated clock,
+because they must drain and clear while the payload stands still. The
+twiddle registers keep their own load enable, which is true only inside the
+gate's window.
+
+Held values. An engine register that stands still keeps what the last job left
+in it, where release 1.1 filled it with idle data. Neither reaches a store or a
+port. A store write needs the write tap of a valid event, and every word
+written is computed only from the reads of its own radix-4 group (or its own
+word in a radix-2 pass). Those reads enter the engine at the capture tap, five
+logical cycles after their event, and the write follows ten logical cycles
+later, so the pipeline has been refilled from the new job before its first
+write. The bin power register towards the survey loads only at the power
+taps of a valid event, as before. Delay-line payload behind a closed gate is
+read only at taps whose valid bit is clear, so it selects nothing (a read
+address without a request, a leg or a mask word outside the mask pass).
+
+Test. ``test_mode`` drives the gates' SCE pins, so in ``shift`` and in test
+mode every register behind them takes every clock edge and the chains shift
+through them unchanged. The gated flops are in the chains like the others.
+
+Resets and enable. ``rst_core_n`` alone in mid-job clears the job state, the
+bus flags and both enable registers, so both gates close in the first cycle of
+the reset. The engine registers have no reset and keep their values, which the
+next job overwrites as above. ``rst_adc_n`` alone stops the sample stream but
+not a running job, and the gates stay open until its last event has left the
+delay line. ``presetn`` alone leaves the core and the gates untouched. When
+``CTRL.ENABLE`` falls in mid-job, the job state and the valid bits clear, and
+the gates close two cycles (sequencer) and three cycles (engines) later.
+
+First cycle. A job starts in the cycle after ``job_pending`` is set at the
+earliest. The sequencer's gate opens in that cycle, from ``job_pending``, so
+the first event enters the line on a running clock. The engine bit of that
+lane cycle reaches the lanes with the event's other controls, and the first
+engine register that takes the event's data loads one tap after the capture
+tap, by when the gate has been open for at least five lane cycles. A survey followed at once by the
+excision keeps the gates open in between, because the excision is pending for
+the whole survey.
+
+Enable timing. Each gate hangs where its branch leaves the spine, so its clock
+arrives 0.6 to 1.0 ns before that of its registers and of the enable register,
+which hangs from an ordinary tap. The latch must see the enable before the
+gate's own rising edge. At the slow corner the path from the enable register
+therefore has the 7.81 ns period less up to 1.0 ns of early gate clock, 0.23 ns
+of uncertainty, about 0.2 ns of OCV on the two clock paths, about 0.4 ns of
+clock-to-output and about 0.1 ns of latch setup, which leaves about 5.9 ns for
+the wire. The engine's register is placed in its lane band and the job gate's
+beside the sequencer, at most about 1.5 mm of wire from their gates, with no
+logic between register and latch, so the path needs about a nanosecond even
+with repeaters.
+
+Shares of ``clk_core`` cycles in the workload run of the testbench
+(``make activity``), measured on release 1.1 with the new enables computed
+from the sequencer's state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - registers
+     - clocked, release 1.1
+     - clocked, job gates
+   * - engine, each lane
+     - 1,088
+     - 100% (loads in 87.50%)
+     - 39.35%
+   * - job delay line payload
+     - 254
+     - 100% (loads in 87.50%)
+     - 39.36%
+   * - twiddle registers
+     - 408
+     - 100% (loads in 11.57%)
+     - 39.36%
+   * - twiddle fetch pipeline and exponents
+     - 36
+     - 100% (loads in 87.50%)
+     - 39.36%
+   * - mask banks, each lane (for reference)
+     - 1,024
+     - 1.62%
+     - 1.62%
+   * - histograms (for reference)
+     - 1,600
+     - 10.36%
+     - 10.36%
+
+With the flop figures of run F6 the engines then take about 11 mW instead of
+24.9 mW and the job pipeline about 1.6 mW instead of about 3.4 mW. The clock
+tree below the new gates, which ran on every edge, also runs 39% of the time.
+These are estimates from release 1.1's power report, and the power run of the
+new netlist gives the figure.
 
 Memories
 --------
@@ -886,7 +1027,7 @@ Branches and taps
    the same taps as their branches.
 
 Clock gates
-   Each of the 9 clock gates hangs straight from the node nearest its largest
+   Each of the 14 clock gates hangs straight from the node nearest its largest
    group of registers and drives a single buffer. Where a node runs out of
    outputs, neighbouring gates share a buffer. A gate's registers are grouped
    by their nearest tap, and a group is halved until it holds at most 512
