@@ -428,14 +428,15 @@ delay line. ``presetn`` alone leaves the core and the gates untouched. When
 ``CTRL.ENABLE`` falls in mid-job, the job state and the valid bits clear, and
 the gates close two cycles (sequencer) and three cycles (engines) later.
 
-First cycle. A job starts in the cycle after ``job_pending`` is set at the
-earliest. The sequencer's gate opens in that cycle, from ``job_pending``, so
-the first event enters the line on a running clock. The engine bit of that
-lane cycle reaches the lanes with the event's other controls, and the first
-engine register that takes the event's data loads one tap after the capture
-tap, by when the gate has been open for at least five lane cycles. A survey followed at once by the
-excision keeps the gates open in between, because the excision is pending for
-the whole survey.
+First cycle. A job starts (``job_start``) at the earliest in the cycle after
+``job_pending`` is set. In that cycle the enable register loads
+``job_pending``, so the sequencer's gate is open in the job's first busy
+cycle, in which the first event enters the line. The engine bit of that lane
+cycle reaches the lanes with the event's other controls, and the first engine
+register that takes the event's data loads one tap after the capture tap, by
+when the gate has been open for at least five lane cycles. The survey and the
+excision of a period run as one job, so the gates stay open from the first
+survey pass to the last inverse pass.
 
 Enable timing. Each gate hangs where its branch leaves the spine, so its clock
 arrives 0.6 to 1.0 ns before that of its registers and of the enable register,
