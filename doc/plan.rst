@@ -438,17 +438,19 @@ when the gate has been open for at least five lane cycles. The survey and the
 excision of a period run as one job, so the gates stay open from the first
 survey pass to the last inverse pass.
 
-Enable timing. Each gate hangs where its branch leaves the spine, so its clock
-arrives 0.6 to 1.0 ns before that of its registers and of the enable register,
-which hangs from an ordinary tap. The latch must see the enable before the
-gate's own rising edge. At the slow corner the path from the enable register
-therefore has the 7.81 ns period less up to 1.0 ns of early gate clock, 0.23 ns
-of uncertainty, about 0.2 ns of OCV on the two clock paths, about 0.4 ns of
-clock-to-output and about 0.1 ns of latch setup, which leaves about 5.9 ns for
-the wire. The engine's register is placed in its lane band and the job gate's
-beside the sequencer, at most about 1.5 mm of wire from their gates, with no
-logic between register and latch, so the path needs about a nanosecond even
-with repeaters.
+Enable timing. Every group of a gate's registers gets its own copy of the gate
+at the group's centre (see Clock tree and skew schedule), so a copy's clock
+arrives 0.5 to 0.8 ns (its region buffer and cluster levels) before that of its
+registers, and before that of the enable register, which hangs from an
+ordinary tap. The latch must see the enable before the copy's own rising edge.
+At the slow corner the path from the enable register therefore has the
+7.81 ns period less up to 0.8 ns of early gate clock, 0.23 ns of uncertainty,
+about 0.2 ns of OCV on the two clock paths, about 0.4 ns of clock-to-output and
+about 0.1 ns of latch setup, which leaves about 6 ns for the wire. The enable
+net reaches every copy of its gate, up to about 2.5 mm apart where a gate's
+registers spread over several bands, with no logic between register and
+latches. Repair buffers it like any other long net, and even then it needs
+about a nanosecond and a half.
 
 Shares of ``clk_core`` cycles in the workload run of the testbench
 (``make activity``), measured on release 1.1 with the new enables computed
@@ -1028,13 +1030,33 @@ Branches and taps
    the same taps as their branches.
 
 Clock gates
-   Each of the 14 clock gates hangs straight from the node nearest its largest
-   group of registers and drives a single buffer. Where a node runs out of
-   outputs, neighbouring gates share a buffer. A gate's registers are grouped
-   by their nearest tap, and a group is halved until it holds at most 512
-   registers. Each such region has its own region buffer, with repeaters where
-   it lies more than 1,000 um from its gate. Regions within 800 um of the gate
-   are main regions, and farther ones may arrive later than the target.
+   A gate's registers are grouped by their nearest tap, and a group of fewer
+   than 8 registers joins the nearest other group within 300 um. Every group
+   gets its own copy of the gate (``sg13g2_slgcp_1``, with the gate's enable
+   and ``test_mode``) at the group's centre, and the gate itself serves its
+   largest group. A copy hangs straight from the node nearest it, and a group
+   is halved until it holds at most 512 registers, each half a region with its
+   own region buffer beside the copy. Where a node has more copies than free
+   outputs, further node buffers on the same feed take the rest, so every
+   copy stays at the same depth. With the 14 gates of the RTL this comes to
+   about 80 copies.
+
+   Release 1.1 hung each gate from the node nearest its largest group, and the
+   gate drove one buffer for all its regions, with repeaters to the far ones.
+   Its far regions arrived up to 0.4 ns after the near ones (2.98 ns, against
+   a mean of 2.52 ns, in sign-off run F6), and balancing then delayed every
+   tap by up to 11 buffers to meet the near regions. A copy per group takes
+   the weak gate output and the long wire out of every gated path.
+
+Cluster sizes
+   The tree builder picks its cells for delay and hung eight flops on an
+   ``sg13g2_buf_8`` at nearly every leaf, with ``sg13g2_buf_16`` above, which
+   took 30 of the 41 mW of clock power in run F6. Once the clusters stand,
+   each of its buffers is swapped for the smallest of ``sg13g2_buf_2``,
+   ``_4``, ``_8`` and ``_16`` whose output slew at the slow corner stays
+   within 0.12 ns, the leaves first, so that each level above sees the final
+   input pins below it. Eight flops and their wire (about 40 fF) then take an
+   ``sg13g2_buf_4`` or ``sg13g2_buf_2``.
 
 SRAM branches
    An SRAM hub beside the corridor branch feeds one branch a row, five in all
@@ -1044,13 +1066,15 @@ SRAM branches
 
 Balancing
    Up to six rounds read the arrivals on global routes at the slow corner. The
-   target is the latest mean arrival of a tap or main region of at least 200
+   target is the latest mean arrival of a tap or region of at least 200
    registers in the first round. Every cluster root more than 0.06 ns early
    gets delay buffers in front of it. Every SRAM clock pin then gains or loses
    delay buffers to move towards the mean arrival of the ``clk_core`` registers
    less 0.86 ns, and the last round moves only the SRAM pins. The rounds aim
    0.06 ns early because on extracted parasitics the offsets of run P9 came out
-   that much later on average than the global routes had put them.
+   that much later on average than the global routes had put them. The gate
+   copies bring the latest regions to the depth of the taps, so the target
+   falls and the taps need far fewer delay buffers than in release 1.1.
 
 Trim after routing
    Global routes price the long branches to lanes 0 and 3 low, so their SRAMs
