@@ -116,12 +116,14 @@ if {$corridor_feed eq ""} {
 set corridor_branch [spine_buffer clk_core_corridor $corridor_x $spine_y $corridor_feed]
 set east_branch $spine_net
 set node_nets [dict create]
+set node_feeds [dict create]
 set node_places [dict create]
 dict for {band y} $band_y {
     foreach {side x feed} [list west $corridor_x $corridor_branch east $strip_x $east_branch] {
         set name clk_core_node_${band}_$side
         set net [repeat_towards $name $feed $x $spine_y $x $y]
         dict set node_nets $name [spine_buffer $name $x $y $net]
+        dict set node_feeds $name $net
         dict set node_places $name [list $x $y]
     }
 }
@@ -151,14 +153,13 @@ dict for {row pins} $sram_rows {
     dict set sram_branches $row [spine_buffer $name $x $y $net]
 }
 
-# Clock gate regions
-# A gate's registers are grouped by their nearest tap. A group over region_registers is
-# cut in halves across its longer side, and a group under remote_min_registers joins the
-# nearest other group within merge_reach. Farther away it stays a region of its own,
-# because five registers across a row of macros stretched the tree of the region they
-# joined to five levels and 0.5 ns more (run P10). The gate stands at the middle of its largest group. Groups within
-# gate_reach of the gate are main regions and set the skew target; those farther away
-# are remote regions, which may arrive later than the target.
+# Clock gate groups
+# A gate's registers are grouped by their nearest tap, and a group under
+# group_min_registers joins the nearest other group within merge_reach. Farther away it
+# stays a group of its own, because five registers across a row of macros stretched the
+# tree of the group they joined to five levels and 0.5 ns more (run P10). A group over
+# region_registers is cut in halves across its longer side, and each half is a region
+# with its own region buffer.
 proc split_region {loads} {
     if {[llength $loads] <= $::region_registers} {
         return [list $loads]
@@ -198,7 +199,7 @@ foreach gate $gates {
         set merge ""
         foreach {key count} [lsort -integer -stride 2 -index 1 \
             [concat {*}[lmap {key loads} $groups {list $key [llength $loads]}]]] {
-            if {$count >= $remote_min_registers} {
+            if {$count >= $group_min_registers} {
                 break
             }
             lassign [group_centre [dict get $groups $key]] centre_x centre_y
@@ -226,30 +227,62 @@ foreach gate $gates {
         dict lappend groups $nearest {*}[dict get $groups $key]
         dict unset groups $key
     }
-
-    set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 \
-        [concat {*}[lmap {key loads} $groups {list $key [llength $loads]}]]] 0]
-    lassign [group_centre [dict get $groups $largest]] x y
-    set y [clear_of_macros $x $y]
-    set regions {}
-    dict for {key loads} $groups {
-        lassign [group_centre $loads] centre_x centre_y
-        set kind [expr {abs($centre_x - $x) + abs($centre_y - $y) <= $gate_reach ? "main" : "remote"}]
-        foreach part [split_region $loads] {
-            lappend regions [list $kind $key $part]
-        }
-    }
-    lappend gate_plans [list $gate $x $y $regions]
+    lappend gate_plans [list $gate [lsort -integer -decreasing -stride 2 -index 1 \
+        [concat {*}[lmap {key loads} $groups {list $key [llength $loads]}]]] $groups]
 }
 
-# Clock gate feeds
-# A clock gate hangs straight from the node nearest its largest group, which saves it
-# the stage that its deeper clusters need. Where the node has too few free outputs
-# left, the two closest gates or groups of gates share a branch buffer among them,
-# until they fit.
-set node_gates [dict create]
+# Gate copies
+# Every group gets its own copy of its gate at the group's centre, hung straight from the
+# nearest node, so that no group waits behind the gate's weak output and a long wire. In
+# release 1.1 a gate served all its groups through one buffer and repeaters, and its far
+# groups arrived up to 0.4 ns after the near ones, which every other root was then
+# delayed to meet (run F6). The gate itself serves its largest group, and a copy shares
+# the gate's enable and test enable.
+set gate_master [$db findMaster $clock_gate_cell]
+set gate_copies {}
+set gate_index 0
 foreach plan $gate_plans {
-    lassign $plan gate x y
+    lassign $plan gate order groups
+    set gated [[$gate findITerm GCLK] getNet]
+    foreach iterm [$gated getITerms] {
+        if {[$iterm getInst] ne $gate} {
+            $iterm disconnect
+        }
+    }
+    foreach {key count} $order {
+        set loads [dict get $groups $key]
+        lassign [group_centre $loads] x y
+        set y [clear_of_macros $x $y]
+        if {[llength $gate_copies] == 0 || [lindex $gate_copies end 0] ne $gate_index} {
+            set inst $gate
+            set net $gated
+        } else {
+            set name clk_gate_copy_${gate_index}_$key
+            set inst [odb::dbInst_create $block $gate_master $name]
+            foreach pin {GATE SCE} {
+                [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block ${name}_out]
+            $net setSigType CLOCK
+            [$inst findITerm GCLK] connect $net
+        }
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $inst setPlacementStatus PLACED
+        lappend hand_insts $inst
+        lappend gate_copies [list $gate_index $inst $x $y $key $net [split_region $loads]]
+    }
+    puts [format "clock gate %d %s: %s" $gate_index [$gate getName] \
+        [join [lmap {key count} $order {format "%s %d" $key $count}] {, }]]
+    incr gate_index
+}
+
+# Copy feeds
+# A node feeds its taps and the copies nearest it. Where it has too few free outputs,
+# further node buffers on the same feed take the rest of its copies, split west to east,
+# each at its share's centre, so that every copy stays at the same depth.
+set node_copies [dict create]
+foreach copy $gate_copies {
+    lassign $copy index inst x y
     set nearest ""
     dict for {name place} $node_places {
         lassign $place node_x node_y
@@ -259,7 +292,7 @@ foreach plan $gate_plans {
             set nearest_distance $distance
         }
     }
-    dict lappend node_gates $nearest [list [list $gate] $x $y]
+    dict lappend node_copies $nearest $copy
 }
 set node_taps [dict create]
 foreach tap $taps {
@@ -271,45 +304,36 @@ foreach tap $taps {
     dict lappend node_taps clk_core_node_${band}_[expr {$column < 3 ? "west" : "east"}] $name
 }
 
-set gate_feeds [dict create]
-dict for {node groups} $node_gates {
-    set feed [dict get $node_nets $node]
+set extra_nodes 0
+dict for {node copies} $node_copies {
+    lassign [dict get $node_places $node] node_x node_y
     set free [expr {$clock_fanout - [llength [dict get $node_taps $node]]}]
-    while {[llength $groups] > $free} {
-        set best ""
-        for {set first 0} {$first < [llength $groups]} {incr first} {
-            for {set second [expr {$first + 1}]} {$second < [llength $groups]} {incr second} {
-                lassign [lindex $groups $first] members0 x0 y0
-                lassign [lindex $groups $second] members1 x1 y1
-                set distance [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
-                if {$best eq "" || $distance < $best} {
-                    set best $distance
-                    set pair [list $first $second]
-                }
-            }
-        }
-        lassign $pair first second
-        lassign [lindex $groups $first] gates0 x0 y0
-        lassign [lindex $groups $second] gates1 x1 y1
-        set merged [list [concat $gates0 $gates1] [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
-        set groups [lreplace [lreplace $groups $second $second] $first $first $merged]
+    set copies [lsort -command {apply {{a b} {
+        expr {abs([lindex $a 2] - $::node_x) < abs([lindex $b 2] - $::node_x) ? -1 : 1}
+    }}} $copies]
+    foreach copy [lrange $copies 0 [expr {$free - 1}]] {
+        [[lindex $copy 1] findITerm CLK] connect [dict get $node_nets $node]
     }
-    foreach group $groups {
-        lassign $group members x y
-        set net $feed
-        if {[llength $members] > 1} {
-            set net [spine_buffer clk_core_gates_[dict size $gate_feeds] $x $y $feed]
-        }
-        foreach gate $members {
-            dict set gate_feeds $gate $net
+    set rest [lsort -real -index 2 [lrange $copies $free end]]
+    if {[llength $rest] == 0} {
+        continue
+    }
+    set count [expr {int(ceil([llength $rest] / double($clock_fanout)))}]
+    set size [expr {int(ceil([llength $rest] / double($count)))}]
+    for {set first 0} {$first < [llength $rest]} {incr first $size} {
+        set share [lrange $rest $first [expr {$first + $size - 1}]]
+        set x [median [lmap copy $share {lindex $copy 2}]]
+        set net [spine_buffer ${node}_[incr extra_nodes] $x $node_y [dict get $node_feeds $node]]
+        foreach copy $share {
+            [[lindex $copy 1] findITerm CLK] connect $net
         }
     }
 }
 
 # Cluster roots
 # A cluster root is a net that the tree builder grows. Each has its clock, its kind (a
-# tap or the registers near a gate are main, a gate's remote region is remote) and the
-# input pin in front of which the skew schedule puts its delay buffers.
+# tap or a gate region is main) and the input pin in front of which the skew schedule
+# puts its delay buffers.
 set cluster_roots [dict create]
 proc add_root {net clock kind input} {
     dict set ::cluster_roots [$net getName] [dict create clock $clock kind $kind input $input]
@@ -339,52 +363,24 @@ dict for {row pins} $sram_rows {
     }
 }
 
-# Clock gates
-# Each gate drives one buffer, and that buffer drives a region buffer for each of the
-# gate's regions, under which the tree builder grows a cluster. A remote region farther
-# than spine_step from its gate gets repeaters on the way, so its long wire neither
-# slows it nor loads the gate's buffer for the near regions.
-set gate_index 0
-foreach plan $gate_plans {
-    lassign $plan gate x y regions
-    set gated [[$gate findITerm GCLK] getNet]
-    foreach iterm [$gated getITerms] {
-        if {[$iterm getInst] ne $gate} {
-            $iterm disconnect
+# Gate regions
+# Each copy drives the region buffers of its group, under which the tree builder grows
+# a cluster.
+set region_count [dict create]
+foreach copy $gate_copies {
+    lassign $copy index inst x y key gated regions
+    foreach loads $regions {
+        dict incr region_count $index
+        set name clk_core_gate_${index}_[dict get $region_count $index]_$key
+        lassign [group_centre $loads] region_x region_y
+        set net [clock_buffer $name $region_cell $region_x $region_y $gated]
+        foreach load $loads {
+            [lindex $load 0] connect $net
         }
+        add_root $net clk_core main [[$block findInst $name] findITerm A]
     }
-    $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $gate setPlacementStatus PLACED
-    lappend hand_insts $gate
-    [$gate findITerm CLK] connect [dict get $gate_feeds $gate]
-
-    # A gate with more regions than one buffer may drive gets a buffer for each share of
-    # them, the regions taken west to east.
-    set regions [lsort -command {apply {{a b} {
-        expr {[lindex [group_centre [lindex $a 2]] 0] < [lindex [group_centre [lindex $b 2]] 0] ? -1 : 1}
-    }}} $regions]
-    set shares [expr {int(ceil([llength $regions] / double($clock_fanout)))}]
-    set share_size [expr {int(ceil([llength $regions] / double($shares)))}]
-    set part 0
-    for {set share 0} {$share < $shares} {incr share} {
-        set suffix [expr {$share == 0 ? "" : "_share$share"}]
-        set gate_net [spine_buffer clk_core_gate_$gate_index$suffix [expr {$x + 12 + 16 * $share}] $y $gated]
-        foreach region [lrange $regions [expr {$share * $share_size}] [expr {($share + 1) * $share_size - 1}]] {
-            lassign $region kind place loads
-            set name clk_core_gate_${gate_index}_[incr part]_$place
-            lassign [group_centre $loads] region_x region_y
-            set feed [repeat_towards $name $gate_net $x $y $region_x $region_y]
-            set net [clock_buffer $name $region_cell $region_x $region_y $feed]
-            foreach load $loads {
-                [lindex $load 0] connect $net
-            }
-            add_root $net clk_core $kind [[$block findInst $name] findITerm A]
-        }
-    }
-    puts [format "clock gate %d %s: %s" $gate_index [$gate getName] \
-        [join [lmap region $regions {format "%s %s %d" [lindex $region 0] [lindex $region 1] [llength [lindex $region 2]]}] {, }]]
-    incr gate_index
 }
+puts "clk_core: [llength $gate_copies] gate groups on [llength $gates] clock gates, $extra_nodes further node buffers"
 
 # Ungated registers onto the taps
 foreach iterm $sinks {
@@ -476,6 +472,41 @@ foreach name [dict keys $cluster_roots] {
     }
 }
 
+# Cluster buffer sizes
+# The tree builder picks its cells for delay, and hung eight flops on an sg13g2_buf_8 at
+# nearly every leaf, which took 19 mW of the 41 mW of clock power in release 1.1 (run
+# F6). Each of its buffers now gets the smallest cell whose output slew at the slow
+# corner stays within cluster_slew, the leaves first, so that the levels above see the
+# leaves' final input pins.
+estimate_parasitics -placement
+set cluster_masters [lmap cell $clock_cells {$db findMaster $cell}]
+set cluster_buffers {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] && ![string match *_leaf [$inst getName]]} {
+        continue
+    }
+    set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { continue }
+        [[$iterm getInst] getMaster] getName
+    }]
+    set level [expr {[llength [lsearch -all -glob $loads sg13g2_buf_*]] > 0 ? 1 : 0}]
+    lappend cluster_buffers [list $inst $level]
+}
+set resized [dict create]
+foreach entry [lsort -integer -index 1 $cluster_buffers] {
+    set inst [lindex $entry 0]
+    foreach master $cluster_masters {
+        if {[$master getName] ne [[$inst getMaster] getName]} {
+            replace_cell [get_cells [$inst getName]] [$master getName]
+        }
+        if {[get_property [sta::db_to_sta_pin [$inst findITerm X]] slew_max] <= $cluster_slew} {
+            break
+        }
+    }
+    dict incr resized [[$inst getMaster] getName]
+}
+puts "cluster buffers: [llength $cluster_buffers], by cell: $resized"
+
 set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal $signal_layers
@@ -560,8 +591,8 @@ proc remove_delay {iterm} {
 # it gets delay buffers, and then every SRAM clock pin that arrives early against the
 # mean arrival of the clk_core registers plus sram_offset_aim, and an SRAM clock pin
 # that arrives late loses the delay buffer in front of it. The last round moves only
-# the SRAMs, against the mean that the others have settled on. A small or remote region
-# later than the target stays as it is, since nothing can speed it up.
+# the SRAMs, against the mean that the others have settled on. A small region
+# later than the target stays as it is.
 # delay_stage is the delay of one buffer in the chain, taken high so that the rounds
 # approach the target from below.
 set delay_stage 0.12

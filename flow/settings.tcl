@@ -87,23 +87,24 @@ set utilization_limit 0.70
 # clk_core runs from a root buffer at its pin south through the west channel to the
 # shared band and east along it to the east strip, with a buffer every spine_step. A
 # corridor branch feeds a west node in every band and the east branch an east node,
-# and the nodes feed the band's taps and the clock gates nearest them. An SRAM hub
-# beside the corridor branch feeds one SRAM branch a row. The tree builder grows only
-# the clusters under the taps and under the region buffers behind each gate's single
-# buffer. clk_adc has one tap in the east strip.
+# and the nodes feed the band's taps and a copy of a clock gate for each group of its
+# registers. An SRAM hub beside the corridor branch feeds one SRAM branch a row. The
+# tree builder grows only the clusters under the taps and under the region buffers
+# behind the gate copies, and its buffers are then sized down to the smallest cell
+# that keeps cluster_slew at the slow corner. clk_adc has one tap in the east strip.
 set spine_cell sg13g2_buf_16
 set spine_step 1000
 set spine_layers Metal4-Metal5
 set clock_gate_cell sg13g2_slgcp_1
 set region_cell sg13g2_buf_16
 set region_registers 512
-set gate_reach 800
-set remote_min_registers 8
+set group_min_registers 8
 set merge_reach 300
 set clock_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_fanout 8
 set cluster_skew 0.10
 set cluster_buffer_distance 600
+set cluster_slew 0.12
 set leaf_cell sg13g2_buf_4
 
 # Skew schedule
