@@ -277,6 +277,101 @@ The SRAMs' BIST ports are tied off inside their wrappers (``A_BIST_EN`` and
 the other BIST inputs at 0), their byte masks at all ones and ``A_DLY`` at 1,
 so the memories are not testable from the chains or from the top.
 
+Spare groups
+------------
+
+The base layers hold 139 groups of spare cells for metal-only fixes, 973
+cells in all. Each group stands in one row, 27.84 um long, with its cells
+from west to east in the order below. Every input is tied within the group
+and every output is open. Each cell is named ``spare_<row>_<column>_<kind>``
+after its grid node and kind, and its tie nets ``spare_<row>_<column>_low``
+and ``spare_<row>_<column>_high``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - inputs
+   * - ``tielo``
+     - ``sg13g2_tielo``
+     - drives the ``_low`` net
+   * - ``dfrbpq``
+     - ``sg13g2_dfrbpq_1``
+     - ``D``, ``CLK`` and ``RESET_B`` low
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - ``A0``, ``A1`` and ``S`` low
+   * - ``a21oi``
+     - ``sg13g2_a21oi_1``
+     - ``A1``, ``A2`` and ``B1`` low
+   * - ``o21ai``
+     - ``sg13g2_o21ai_1``
+     - ``A1``, ``A2`` and ``B1`` high
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - ``A`` high
+   * - ``tiehi``
+     - ``sg13g2_tiehi``
+     - drives the ``_high`` net
+
+The grid has a pitch of 200 um in both directions, with its first node 100 um
+inside the core's lower left corner. In die coordinates, the node of row r
+and column c is at x = 140 + 200c um and y = 140 + 200r um, for r from 0 to
+10 and c from 0 to 14. A group is centred on its node to within a site and
+half a row, unless the node falls on a macro or a keep-out. It then stands on
+the free row nearest the node, within 100 um, or is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid row
+     - columns with a group
+   * - 0, 1, 3, 4, 6, 7, 9, 10
+     - 0 to 14
+   * - 2
+     - 0, 12, 13, 14
+   * - 5
+     - 0 to 5, 9 to 14
+   * - 8
+     - 12, 13, 14
+
+These groups stand away from their nodes (centre of the group, in um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - groups
+     - x
+     - y
+   * - row 1, columns 0 to 12
+     - on the node
+     - 311.85
+   * - row 7, columns 0 to 3 and 5 to 12
+     - on the node
+     - 1513.89
+   * - row 7, column 4
+     - on the node
+     - 1472.31
+   * - row 2, column 0
+     - 56.64
+     - 542.43
+   * - row 2, column 12
+     - 2610.72
+     - 542.43
+   * - row 3, column 4
+     - on the node
+     - 769.23
+   * - row 5, columns 2, 3, 10 and 11
+     - on the node
+     - 1109.43
+   * - row 5, column 5
+     - 1051.20
+     - 1143.45
+   * - row 8, column 12
+     - 2610.72
+     - 1740.69
+
 Start-up
 --------
 

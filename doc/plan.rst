@@ -1150,3 +1150,82 @@ core, Metal1 rails follow the rows, and Metal5 stripes cross each macro's
 Metal4 supply pins (VDD!, VDDARRAY! and VSS!). Signals route on Metal1 to
 Metal5. Static IR drop is at most 3% of the supply on each rail. The block's
 supply pins are its TopMetal2 straps.
+
+Spare cells
+-----------
+
+The base layers of the block carry spare cells, so that a later fix can be
+made in the metal layers alone. The fixes we expect are small: a missing
+term in an enable or a state condition, an inverted polarity, a choice
+between two sources, and a register for a lost pipeline stage or a sticky
+flag. A group of seven cells covers them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - serves as
+     - width (um)
+   * - ``sg13g2_dfrbpq_1``
+     - a register bit with asynchronous reset, like the design's own
+     - 12.96
+   * - ``sg13g2_mux2_1``
+     - a select, or a hold loop for the register
+     - 4.80
+   * - ``sg13g2_a21oi_1``
+     - an AND-OR term, or a NOR2 with one AND input tied high
+     - 2.40
+   * - ``sg13g2_o21ai_1``
+     - an OR-AND term, or a NAND2 with one OR input tied low
+     - 2.40
+   * - ``sg13g2_inv_1``
+     - a polarity fix
+     - 1.44
+   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - constants for the inputs of the group
+     - 3.84
+
+A group stands in one row, 27.84 um long, and takes 105.2 um\ :sup:`2`.
+
+A fix wants its spare close to the logic it changes, because a long new net
+needs buffers that a metal fix cannot add. We aim to have a group within
+about 150 um of every register. A square grid of 200 um pitch puts every
+point within 141 um of a node in a straight line. The grid has 15 columns
+and 11 rows from 100 um inside the core's lower left corner. A node on a
+macro or in a keep-out (the macro halo, the corridor through every row, the
+west channel and the corridor mouths) moves to the nearest free row within
+half a pitch, or is left out when there is none. That leaves 139 groups.
+
+The 139 groups hold 973 cells and 14,628 um\ :sup:`2`, which is 0.71% of the
+2.07 mm\ :sup:`2` of standard cells at the start of placement and 0.66% of
+the 2.2 mm\ :sup:`2` of the routed design. They are inserted before global
+placement, so utilization at the start of placement rises from 62.19% to
+62.41% of the rows. A Manhattan reach of 150 um would need a grid of about
+150 um, nearly twice the groups, for little gain.
+
+The placed design (``make place``, the stage's spare check) gives the reach
+from its 17,171 registers to the nearest group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - distance to the nearest group
+     - straight line
+     - Manhattan
+   * - 99th percentile
+     - 151 um
+     - 200 um
+   * - maximum
+     - 234 um
+     - 302 um
+
+The registers beyond 150 um stand where groups may not: in the corridor
+through lanes 0 and 3's rows, and along the core's east edge, 160 um east of
+the last column.
+
+Every input of a spare is tied to a tie cell of its group and every output is
+left open. The flip-flop's clock, reset and data are tied low. The cells are
+placed FIRM on legal sites and marked dont_touch, so that no later repair,
+buffer removal, legalization or fill step moves, resizes or removes them, and
+they stay out of the scan chains. The placement stage checks that every group
+is still in place, with its masters and ties.

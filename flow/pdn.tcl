@@ -2,6 +2,12 @@
 
 source flow/load.tcl
 
+# Spare cells
+# They go in ahead of placement, so that they count in its utilization and the
+# placer works around them.
+source flow/spares.tcl
+insert_spares
+
 # Supply nets
 # The SRAM array supply joins the core supply.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

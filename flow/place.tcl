@@ -80,6 +80,10 @@ remove_loadless_cells
 detailed_placement
 check_placement -verbose
 
+# Spare cells kept
+source flow/spares.tcl
+check_spares
+
 estimate_parasitics -placement
 report_stage 4_place
 save_stage 4_place

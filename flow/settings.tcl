@@ -69,6 +69,22 @@ set macro_stripe_width 2.0
 set macro_stripe_pitch 24.0
 set macro_stripe_offset 6.0
 
+# Spare cells
+# A group of spare cells stands at every node of a grid of spare_pitch from
+# spare_origin (from the core's lower left corner), or on the free row nearest to the
+# node within half a pitch. A group holds the kinds below, west to east in one row.
+set spare_pitch {200.0 200.0}
+set spare_origin {100.0 100.0}
+set spare_cells {
+    tielo  sg13g2_tielo
+    dfrbpq sg13g2_dfrbpq_1
+    mux2   sg13g2_mux2_1
+    a21oi  sg13g2_a21oi_1
+    o21ai  sg13g2_o21ai_1
+    inv    sg13g2_inv_1
+    tiehi  sg13g2_tiehi
+}
+
 # Scan flop swap
 set scan_enable_port scan_en
 set scan_flops {
