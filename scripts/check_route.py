@@ -1,12 +1,30 @@
 #!/usr/bin/env python3
 """Holds a routed stage to the CI bars: no router violation, antenna fault,
 unrouted net, floating supply pin or instance whose outputs drive nothing, and no
-negative slack at any corner, unless signoff/pending lists the item."""
+negative slack at any corner, unless signoff/pending lists the item. The open
+outputs of spare cells, known by their names and masters, are allowed."""
 
 import argparse
 import re
 import sys
 from pathlib import Path
+
+REPO = Path(__file__).resolve().parent.parent
+LOADLESS_LINE = re.compile(r"^loadless output: (\S+) \((\S+)\)$", re.M)
+
+
+def spare_masters(settings):
+    """Spare kinds and their masters, from the flow's spare_cells setting."""
+    block = re.search(r"^set spare_cells \{(.*?)\}", settings.read_text(), re.M | re.S)
+    if not block:
+        sys.exit(f"FAIL {settings}: no spare_cells setting")
+    words = block.group(1).split()
+    return dict(zip(words[0::2], words[1::2]))
+
+
+def is_spare(name, master, masters):
+    match = re.fullmatch(r"spare_\d+_\d+_(\w+)", name)
+    return bool(match) and masters.get(match.group(1)) == master
 
 
 def pending_keys(path):
@@ -24,6 +42,7 @@ def main():
     parser.add_argument("layout", type=Path)
     parser.add_argument("pending", type=Path, nargs="?", default=Path("signoff/pending"))
     parser.add_argument("--stage", default="7_route")
+    parser.add_argument("--settings", type=Path, default=REPO / "flow" / "settings.tcl")
     args = parser.parse_args()
     layout = args.layout
     stage = args.stage
@@ -57,6 +76,22 @@ def main():
         if name not in counts:
             sys.exit(f"FAIL {stage}_checks.txt: no line {name}")
         findings[f"route_{name}"] = (counts[name] > 0, f"{counts[name]} {name.replace('_', ' ')}")
+
+    # Spare cells leave their outputs open. The stage log names every loadless cell,
+    # and its list must agree with the count before any of them is let pass.
+    if counts["loadless_outputs"] > 0:
+        log = layout / f"{stage.split('_', 1)[1]}.log"
+        listed = LOADLESS_LINE.findall(log.read_text()) if log.exists() else []
+        if len(listed) != counts["loadless_outputs"]:
+            sys.exit(f"FAIL {log}: {len(listed)} loadless cells listed against a count of "
+                     f"{counts['loadless_outputs']}")
+        masters = spare_masters(args.settings)
+        others = [(name, master) for name, master in listed if not is_spare(name, master, masters)]
+        spares = len(listed) - len(others)
+        text = f"{len(others)} loadless outputs besides {spares} open spare outputs"
+        if others:
+            text += ", such as " + ", ".join(f"{name} ({master})" for name, master in others[:3])
+        findings["route_loadless_outputs"] = (len(others) > 0, text)
 
     failed = 0
     for key, (bad, text) in sorted(findings.items()):
