@@ -134,3 +134,9 @@ reason = "registers are whole words, and the slave starts an access in the setup
 # which take over an hour on one core at this die size, so every run does the same.
 [decks]
 extra_rules = false
+
+# Workload power, 110 mW at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 110
+
