@@ -245,6 +245,45 @@ the remainder, about 2.9%. The power comes from the testbench's sustained
 workload at the specified rates, without cell delays, so glitch power is left
 out.
 
+Supply feed points
+------------------
+
+TopMetal2 is the kit's top layer, so the controller's grid cannot pass over
+the block. The block's TopMetal2 straps run east-west across the whole core
+and end on its west and east edges, at x 40.32 um and 3,099.84 um. The
+controller's own TopMetal2 straps join them there, end to end, on both sides,
+and the block's straps carry the current in from the edges. Sign-off is given
+those ends as the supply sources (``[power]`` in the sign-off configuration):
+one point on each end of every strap, half a strap width in from the end, 56
+points on ``VDD`` and 58 on ``VSS``. ``scripts/supply_feeds.py`` writes them
+from the final DEF.
+
+With the supply fed at the strap ends, the static drop on the final database
+of run F6 (sign-off ``ir`` alone, on the workload's 128 mW) is about four
+times the drop with every strap held at the ideal supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - every strap ideal (run F6)
+     - fed at the strap ends
+     - worst point (x, y in um)
+   * - ``VDD``
+     - 0.085% (1.02 mV)
+     - 0.386% (4.63 mV)
+     - 1,579, 763, in lane 1's band
+   * - ``VSS``
+     - 0.087% (1.04 mV)
+     - 0.375% (4.49 mV)
+     - 1,540, 2,060, in lane 3's band
+
+Both worst points lie midway between the two edges, as far as a cell can be
+from a feed point. The block's share of the 3% rail budget is therefore
+0.39%, which leaves the controller's grid about 2.6% up to the block's
+edges. If the controller can join the straps on one edge only, the drop
+must be computed again with that edge's points alone.
+
 Test
 ----
 

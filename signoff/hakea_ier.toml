@@ -140,3 +140,127 @@ extra_rules = false
 figure = "power_mw"
 max = 110
 
+# Supply feeds
+# The controller's grid can't run above TopMetal2, so its straps join the block's at
+# the west and east ends of the block's straps.
+[power]
+# Supply feed points, written by scripts/supply_feeds.py from hakea_ier.def:
+# the TopMetal2 straps' ends on the west and east edges of the core
+sources.VDD = [
+    ["TopMetal2", 42.32, 92.98],
+    ["TopMetal2", 3097.84, 92.98],
+    ["TopMetal2", 42.32, 168.58],
+    ["TopMetal2", 3097.84, 168.58],
+    ["TopMetal2", 42.32, 244.18],
+    ["TopMetal2", 3097.84, 244.18],
+    ["TopMetal2", 42.32, 319.78],
+    ["TopMetal2", 3097.84, 319.78],
+    ["TopMetal2", 42.32, 395.38],
+    ["TopMetal2", 3097.84, 395.38],
+    ["TopMetal2", 42.32, 470.98],
+    ["TopMetal2", 3097.84, 470.98],
+    ["TopMetal2", 42.32, 546.58],
+    ["TopMetal2", 3097.84, 546.58],
+    ["TopMetal2", 42.32, 622.18],
+    ["TopMetal2", 3097.84, 622.18],
+    ["TopMetal2", 42.32, 697.78],
+    ["TopMetal2", 3097.84, 697.78],
+    ["TopMetal2", 42.32, 773.38],
+    ["TopMetal2", 3097.84, 773.38],
+    ["TopMetal2", 42.32, 848.98],
+    ["TopMetal2", 3097.84, 848.98],
+    ["TopMetal2", 42.32, 924.58],
+    ["TopMetal2", 3097.84, 924.58],
+    ["TopMetal2", 42.32, 1000.18],
+    ["TopMetal2", 3097.84, 1000.18],
+    ["TopMetal2", 42.32, 1075.78],
+    ["TopMetal2", 3097.84, 1075.78],
+    ["TopMetal2", 42.32, 1151.38],
+    ["TopMetal2", 3097.84, 1151.38],
+    ["TopMetal2", 42.32, 1226.98],
+    ["TopMetal2", 3097.84, 1226.98],
+    ["TopMetal2", 42.32, 1302.58],
+    ["TopMetal2", 3097.84, 1302.58],
+    ["TopMetal2", 42.32, 1378.18],
+    ["TopMetal2", 3097.84, 1378.18],
+    ["TopMetal2", 42.32, 1453.78],
+    ["TopMetal2", 3097.84, 1453.78],
+    ["TopMetal2", 42.32, 1529.38],
+    ["TopMetal2", 3097.84, 1529.38],
+    ["TopMetal2", 42.32, 1604.98],
+    ["TopMetal2", 3097.84, 1604.98],
+    ["TopMetal2", 42.32, 1680.58],
+    ["TopMetal2", 3097.84, 1680.58],
+    ["TopMetal2", 42.32, 1756.18],
+    ["TopMetal2", 3097.84, 1756.18],
+    ["TopMetal2", 42.32, 1831.78],
+    ["TopMetal2", 3097.84, 1831.78],
+    ["TopMetal2", 42.32, 1907.38],
+    ["TopMetal2", 3097.84, 1907.38],
+    ["TopMetal2", 42.32, 1982.98],
+    ["TopMetal2", 3097.84, 1982.98],
+    ["TopMetal2", 42.32, 2058.58],
+    ["TopMetal2", 3097.84, 2058.58],
+    ["TopMetal2", 42.32, 2134.18],
+    ["TopMetal2", 3097.84, 2134.18],
+]
+sources.VSS = [
+    ["TopMetal2", 42.32, 55.18],
+    ["TopMetal2", 3097.84, 55.18],
+    ["TopMetal2", 42.32, 130.78],
+    ["TopMetal2", 3097.84, 130.78],
+    ["TopMetal2", 42.32, 206.38],
+    ["TopMetal2", 3097.84, 206.38],
+    ["TopMetal2", 42.32, 281.98],
+    ["TopMetal2", 3097.84, 281.98],
+    ["TopMetal2", 42.32, 357.58],
+    ["TopMetal2", 3097.84, 357.58],
+    ["TopMetal2", 42.32, 433.18],
+    ["TopMetal2", 3097.84, 433.18],
+    ["TopMetal2", 42.32, 508.78],
+    ["TopMetal2", 3097.84, 508.78],
+    ["TopMetal2", 42.32, 584.38],
+    ["TopMetal2", 3097.84, 584.38],
+    ["TopMetal2", 42.32, 659.98],
+    ["TopMetal2", 3097.84, 659.98],
+    ["TopMetal2", 42.32, 735.58],
+    ["TopMetal2", 3097.84, 735.58],
+    ["TopMetal2", 42.32, 811.18],
+    ["TopMetal2", 3097.84, 811.18],
+    ["TopMetal2", 42.32, 886.78],
+    ["TopMetal2", 3097.84, 886.78],
+    ["TopMetal2", 42.32, 962.38],
+    ["TopMetal2", 3097.84, 962.38],
+    ["TopMetal2", 42.32, 1037.98],
+    ["TopMetal2", 3097.84, 1037.98],
+    ["TopMetal2", 42.32, 1113.58],
+    ["TopMetal2", 3097.84, 1113.58],
+    ["TopMetal2", 42.32, 1189.18],
+    ["TopMetal2", 3097.84, 1189.18],
+    ["TopMetal2", 42.32, 1264.78],
+    ["TopMetal2", 3097.84, 1264.78],
+    ["TopMetal2", 42.32, 1340.38],
+    ["TopMetal2", 3097.84, 1340.38],
+    ["TopMetal2", 42.32, 1415.98],
+    ["TopMetal2", 3097.84, 1415.98],
+    ["TopMetal2", 42.32, 1491.58],
+    ["TopMetal2", 3097.84, 1491.58],
+    ["TopMetal2", 42.32, 1567.18],
+    ["TopMetal2", 3097.84, 1567.18],
+    ["TopMetal2", 42.32, 1642.78],
+    ["TopMetal2", 3097.84, 1642.78],
+    ["TopMetal2", 42.32, 1718.38],
+    ["TopMetal2", 3097.84, 1718.38],
+    ["TopMetal2", 42.32, 1793.98],
+    ["TopMetal2", 3097.84, 1793.98],
+    ["TopMetal2", 42.32, 1869.58],
+    ["TopMetal2", 3097.84, 1869.58],
+    ["TopMetal2", 42.32, 1945.18],
+    ["TopMetal2", 3097.84, 1945.18],
+    ["TopMetal2", 42.32, 2020.78],
+    ["TopMetal2", 3097.84, 2020.78],
+    ["TopMetal2", 42.32, 2096.38],
+    ["TopMetal2", 3097.84, 2096.38],
+    ["TopMetal2", 42.32, 2171.98],
+    ["TopMetal2", 3097.84, 2171.98],
+]
