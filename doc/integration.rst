@@ -319,7 +319,7 @@ so the memories are not testable from the chains or from the top.
 Spare groups
 ------------
 
-The base layers hold 139 groups of spare cells for metal-only fixes, 973
+The base layers hold 138 groups of spare cells for metal-only fixes, 966
 cells in all. Each group stands in one row, 27.84 um long, with its cells
 from west to east in the order below. Every input is tied within the group
 and every output is open. Each cell is named ``spare_<row>_<column>_<kind>``
@@ -354,12 +354,12 @@ and ``spare_<row>_<column>_high``.
      - ``sg13g2_tiehi``
      - drives the ``_high`` net
 
-The grid has a pitch of 200 um in both directions, with its first node 100 um
-inside the core's lower left corner. In die coordinates, the node of row r
-and column c is at x = 140 + 200c um and y = 140 + 200r um, for r from 0 to
-10 and c from 0 to 14. A group is centred on its node to within a site and
-half a row, unless the node falls on a macro or a keep-out. It then stands on
-the free row nearest the node, within 100 um, or is left out.
+The grid has a pitch of 204 um in x and 200 um in y, with its first node 102
+um and 100 um inside the core's lower left corner. In die coordinates, the
+node of row r and column c is at x = 142 + 204c um and y = 140 + 200r um, for
+r from 0 to 10 and c from 0 to 14. A group is centred on its node to within 1
+um in x and half a row in y, unless the node falls on a macro or a keep-out. It then
+stands on the free row nearest the node, within half a pitch, or is left out.
 
 .. list-table::
    :header-rows: 1
@@ -371,7 +371,7 @@ the free row nearest the node, within 100 um, or is left out.
    * - 2
      - 0, 12, 13, 14
    * - 5
-     - 0 to 5, 9 to 14
+     - 0 to 4, 9 to 14
    * - 8
      - 12, 13, 14
 
@@ -383,30 +383,33 @@ These groups stand away from their nodes (centre of the group, in um).
    * - groups
      - x
      - y
-   * - row 1, columns 0 to 12
+   * - row 1, columns 0 to 11
      - on the node
      - 311.85
-   * - row 7, columns 0 to 3 and 5 to 12
+   * - row 7, columns 0 to 3 and 5 to 11
      - on the node
      - 1513.89
    * - row 7, column 4
      - on the node
      - 1472.31
-   * - row 2, column 0
-     - 56.64
-     - 542.43
-   * - row 2, column 12
-     - 2610.72
-     - 542.43
    * - row 3, column 4
      - on the node
      - 769.23
    * - row 5, columns 2, 3, 10 and 11
      - on the node
      - 1109.43
-   * - row 5, column 5
-     - 1051.20
-     - 1143.45
+   * - row 2, column 0
+     - 56.64
+     - 542.43
+   * - row 1, column 12
+     - 2610.72
+     - 342.09
+   * - row 2, column 12
+     - 2610.72
+     - 542.43
+   * - row 7, column 12
+     - 2610.72
+     - 1540.35
    * - row 8, column 12
      - 2610.72
      - 1740.69

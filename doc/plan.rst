@@ -1189,16 +1189,17 @@ A group stands in one row, 27.84 um long, and takes 105.2 um\ :sup:`2`.
 
 A fix wants its spare close to the logic it changes, because a long new net
 needs buffers that a metal fix cannot add. We aim to have a group within
-about 150 um of every register. A square grid of 200 um pitch puts every
-point within 141 um of a node in a straight line. The grid has 15 columns
-and 11 rows from 100 um inside the core's lower left corner. A node on a
+about 150 um of every register. A grid of 204 by 200 um puts every point
+within 143 um of a node in a straight line. It has 15 columns and 11 rows,
+with the first node 102 um and 100 um inside the core's lower left corner,
+so the outer columns stand 102 um from the west and east edges. A node on a
 macro or in a keep-out (the macro halo, the corridor through every row, the
 west channel and the corridor mouths) moves to the nearest free row within
-half a pitch, or is left out when there is none. That leaves 139 groups.
+half a pitch, or is left out when there is none. That leaves 138 groups.
 
-The 139 groups hold 973 cells and 14,628 um\ :sup:`2`, which is 0.71% of the
-2.07 mm\ :sup:`2` of standard cells at the start of placement and 0.66% of
-the 2.2 mm\ :sup:`2` of the routed design. They are inserted before global
+The 138 groups hold 966 cells and 14,522 um\ :sup:`2`, which is 0.70% of the
+2.07 mm\ :sup:`2` of standard cells at the start of placement and 0.63% of
+the 2.31 mm\ :sup:`2` of the routed design. They are inserted before global
 placement, so utilization at the start of placement rises from 62.19% to
 62.41% of the rows. A Manhattan reach of 150 um would need a grid of about
 150 um, nearly twice the groups, for little gain.
@@ -1213,19 +1214,21 @@ from its 17,171 registers to the nearest group.
      - straight line
      - Manhattan
    * - 99th percentile
-     - 151 um
-     - 200 um
+     - 134 um
+     - 187 um
    * - maximum
-     - 234 um
+     - 229 um
      - 302 um
 
-The registers beyond 150 um stand where groups may not: in the corridor
-through lanes 0 and 3's rows, and along the core's east edge, 160 um east of
-the last column.
+The farthest registers stand in the corridor through lanes 0 and 3's rows,
+where groups may not stand. A 200 um grid, tried first, left the core's east
+edge 160 um beyond its last column, and its 99th percentile was 151 um in a
+straight line.
 
 Every input of a spare is tied to a tie cell of its group and every output is
 left open. The flip-flop's clock, reset and data are tied low. The cells are
 placed FIRM on legal sites and marked dont_touch, so that no later repair,
 buffer removal, legalization or fill step moves, resizes or removes them, and
 they stay out of the scan chains. The placement stage checks that every group
-is still in place, with its masters and ties.
+is still in place, with its masters and ties, and the routed design
+(``make eco``) holds every spare cell where it was placed.

@@ -73,8 +73,8 @@ set macro_stripe_offset 6.0
 # A group of spare cells stands at every node of a grid of spare_pitch from
 # spare_origin (from the core's lower left corner), or on the free row nearest to the
 # node within half a pitch. A group holds the kinds below, west to east in one row.
-set spare_pitch {200.0 200.0}
-set spare_origin {100.0 100.0}
+set spare_pitch {204.0 200.0}
+set spare_origin {102.0 100.0}
 set spare_cells {
     tielo  sg13g2_tielo
     dfrbpq sg13g2_dfrbpq_1
