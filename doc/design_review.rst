@@ -246,3 +246,86 @@ specification.
        drop a channel, and the twiddle table ends 10 um west of the corridor.
      - ``make check-floorplan`` (rows, west channel, corridor kept open) and
        the clock tree's placed spine. Passed in run F6
+
+Review of the job clock gates
+-----------------------------
+
+Release 1.2 adds clock gates for the transform engines between jobs and for the
+sequencer's job pipeline, gives every register region its own copy of its
+gate, and sizes the clusters from their loads. One reviewer who had no part in
+the change read the changed sections of the specification against the
+requirements and the RTL, and worked the enable's timing, hold between gated
+and free branches, scan shift and ``test_mode``, each reset alone in mid-job, a
+job in the cycle after a gate opens, the insertion, skew and offset budgets,
+and the sizing rule. It found no fault in function, hold, scan or resets. Its
+four findings are fixed in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The enable budget counted only the region buffer and cluster levels as
+       the copy's early clock. The balancing delay buffers stand between the
+       copy and its region buffer too, so a copy near the corridor is up to
+       2 ns early. The path still passes, with about 3.3 ns of slack.
+     - low
+     - The enable timing is stated with up to 2.0 ns of early gate clock and
+       4.8 ns left for the wire.
+     - sign-off setup at the slow corner on the clock gates' GATE pins
+   * - G2
+     - The engine estimate priced a closed flop at 0.5 uW and left out the
+       data toggling during jobs (about 1.2 uW a flop), which no gate removes.
+       The engines come to about 13 mW, not 11 mW.
+     - low
+     - The estimate is corrected and split into clock and data parts.
+     - sign-off ``power`` on the workload and the power record of release 1.2
+   * - G3
+     - The gate copy with its region buffer takes about 0.42 ns and three
+       ``sg13g2_buf_4`` levels about 0.65 ns, so the budget reads 2.67 ns
+       before derate and about 2.80 ns with it, close to the 2.85 ns aim, while
+       the fallback waited for 3.0 ns.
+     - low
+     - The budget rows are corrected, the latest regions get larger cluster
+       cells before balancing, and the fallback starts above 2.85 ns.
+     - ``make clock-report`` on the signed-off database at both corners
+   * - G4
+     - The sizing rule sized everything above the leaves in one pass, so a top
+       buffer could see its old ``sg13g2_buf_16`` loads and stay large, and a
+       cell per buffer could spread a cluster's leaf delays by 0.05 ns.
+     - low
+     - Sizing goes level by level from the sinks, with one cell for a whole
+       level of a cluster.
+     - the tree stage's cell count by level and the skew figures of
+       ``make clock-report``
+
+Review of release 1.1
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R16
+     - The static drop of 0.085% (VDD) and 0.087% (VSS) was computed with every
+       TopMetal2 strap of the block held at the ideal supply over its whole
+       length. TopMetal2 is the top layer, so the controller's grid joins the
+       block's straps only at its edges, and the block's share of the 3% rail
+       budget was not known.
+     - medium
+     - Sign-off is fed only at the ends of the TopMetal2 straps on the west
+       and east core edges, where the integration notes place the
+       controller's joints. On release 1.1's database that reads 0.386% (VDD)
+       and 0.375% (VSS), well inside a 1% share, so the grid stays as it is.
+     - sign-off ``ir`` with those sources, on release 1.1's database and on
+       release 1.2's

@@ -359,9 +359,11 @@ Job clock gates
 A transform engine works only while a job runs: the excision's 2,816 cycles
 and its pass turnarounds in every period, and the survey in a dwell's first two
 periods. In release 1.1 its registers still took every clock edge outside the
-stream slots, so its 1,088 flops per lane burned about 24.9 mW of the 128.3 mW
-on the workload in sign-off run F6, at about 5.7 uW a flop. A flop behind a
-closed gate costs about 0.5 uW there. We therefore stop each engine, and the
+stream slots, so the 4,352 engine flops of the four lanes (1,088 a lane)
+burned about 24.9 mW of the 128.3 mW on the workload in sign-off run F6, about
+5.7 uW a flop. A flop behind a closed gate costs almost nothing there (the mask
+banks' 4,096 flops, clocked in 1.6% of the cycles, took 0.37 mW). We therefore
+stop each engine, and the
 sequencer's job pipeline that feeds it, whenever no job event is in flight.
 
 .. list-table::
@@ -438,19 +440,22 @@ when the gate has been open for at least five lane cycles. The survey and the
 excision of a period run as one job, so the gates stay open from the first
 survey pass to the last inverse pass.
 
-Enable timing. Every group of a gate's registers gets its own copy of the gate
-at the group's centre (see Clock tree and skew schedule), so a copy's clock
-arrives 0.5 to 0.8 ns (its region buffer and cluster levels) before that of its
-registers, and before that of the enable register, which hangs from an
-ordinary tap. The latch must see the enable before the copy's own rising edge.
-At the slow corner the path from the enable register therefore has the
-7.81 ns period less up to 0.8 ns of early gate clock, 0.23 ns of uncertainty,
-about 0.2 ns of OCV on the two clock paths, about 0.4 ns of clock-to-output and
-about 0.1 ns of latch setup, which leaves about 6 ns for the wire. The enable
-net reaches every copy of its gate, up to about 2.5 mm apart where a gate's
-registers spread over several bands, with no logic between register and
-latches. Repair buffers it like any other long net, and even then it needs
-about a nanosecond and a half.
+Enable timing. Every region of a gate's registers gets its own copy of the gate
+at the region's centre (see Clock tree and skew schedule). The balancing delay
+buffers stand between the copy and its region buffer, so a copy's clock
+arrives up to about 2 ns before that of its registers, and before that of the
+enable register, which hangs from an ordinary tap: a copy near the corridor
+sees its clock at about 0.5 to 0.8 ns and its registers at about 2.5 ns. The
+latch must see the enable before the copy's own rising edge. At the slow
+corner the path from the enable register therefore has the 7.81 ns period less
+up to 2.0 ns of early gate clock, 0.23 ns of uncertainty, about 0.25 ns of OCV
+on the two clock paths, about 0.4 ns of clock-to-output and about 0.1 ns of
+latch setup, which leaves about 4.8 ns for the wire. The enable net reaches
+every copy of its gate, up to about 2.5 mm apart where a gate's registers
+spread over several bands, with no logic between register and latches. Repair
+buffers it like any other long net, and then it needs about 1.5 ns, so the
+path keeps about 3.3 ns of slack. Hold at the latch is safe at both corners,
+because the enable register always clocks after the copy.
 
 Shares of ``clk_core`` cycles in the workload run of the testbench
 (``make activity``), measured on release 1.1 with the new enables computed
@@ -488,8 +493,11 @@ from the sequencer's state:
      - 10.36%
      - 10.36%
 
-With the flop figures of run F6 the engines then take about 11 mW instead of
-24.9 mW and the job pipeline about 1.6 mW instead of about 3.4 mW. The clock
+About 1.2 uW of an engine flop's 5.7 uW is data toggling during jobs, which no
+gate removes (the twiddle registers, clocked every cycle but loading in 11.6%
+of them, took 4.5 uW a flop in run F6). With the flop figures of run F6 the
+engines then take about 4,352 x (0.39 x 4.5 + 1.2) uW, about 13 mW instead of
+24.9 mW, and the job pipeline about 1.5 mW instead of about 3.4 mW. The clock
 tree below the new gates, which ran on every edge, also runs 39% of the time.
 These are estimates from release 1.1's power report, and the power run of the
 new netlist gives the figure.
@@ -1031,32 +1039,34 @@ Branches and taps
 
 Clock gates
    A gate's registers are grouped by their nearest tap, and a group of fewer
-   than 8 registers joins the nearest other group within 300 um. Every group
-   gets its own copy of the gate (``sg13g2_slgcp_1``, with the gate's enable
-   and ``test_mode``) at the group's centre, and the gate itself serves its
-   largest group. A copy hangs straight from the node nearest it, and a group
-   is halved until it holds at most 512 registers, each half a region with its
-   own region buffer beside the copy. Where a node has more copies than free
+   than 8 registers joins the nearest other group within 300 um. A group is
+   halved until it holds at most 512 registers, and each such region gets its
+   own copy of the gate (``sg13g2_slgcp_1``, with the gate's enable and
+   ``test_mode``) at its centre, with its region buffer beside it. The gate
+   itself serves its largest region. A copy hangs straight from the node
+   nearest it. Where a node has more copies than free
    outputs, further node buffers on the same feed take the rest, so every
    copy stays at the same depth. With the 14 gates of the RTL this comes to
-   about 80 copies.
+   about 95 copies.
 
    Release 1.1 hung each gate from the node nearest its largest group, and the
    gate drove one buffer for all its regions, with repeaters to the far ones.
    Its far regions arrived up to 0.4 ns after the near ones (2.98 ns, against
    a mean of 2.52 ns, in sign-off run F6), and balancing then delayed every
-   tap by up to 11 buffers to meet the near regions. A copy per group takes
+   tap by up to 11 buffers to meet the gated regions. A copy per region takes
    the weak gate output and the long wire out of every gated path.
 
 Cluster sizes
    The tree builder picks its cells for delay and hung eight flops on an
    ``sg13g2_buf_8`` at nearly every leaf, with ``sg13g2_buf_16`` above, which
    took 30 of the 41 mW of clock power in run F6. Once the clusters stand,
-   each of its buffers is swapped for the smallest of ``sg13g2_buf_2``,
-   ``_4``, ``_8`` and ``_16`` whose output slew at the slow corner stays
-   within 0.12 ns, the leaves first, so that each level above sees the final
-   input pins below it. Eight flops and their wire (about 40 fF) then take an
-   ``sg13g2_buf_4`` or ``sg13g2_buf_2``.
+   every level of a cluster (counted from its sinks) gets the smallest of
+   ``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16`` that keeps the output slew of
+   all its buffers within 0.12 ns at the slow corner. The lowest levels go
+   first, so that each level sees the final input pins below it, and one cell
+   for a whole level keeps the skew that the tree builder gave the cluster.
+   Eight flops and their wire (about 40 fF) then take an ``sg13g2_buf_4``, and
+   an ``sg13g2_buf_2`` serves up to about 33 fF.
 
 SRAM branches
    An SRAM hub beside the corridor branch feeds one branch a row, five in all
@@ -1065,16 +1075,18 @@ SRAM branches
    above the clock gates and cluster levels.
 
 Balancing
-   Up to six rounds read the arrivals on global routes at the slow corner. The
+   First the roots are read once on global routes at the slow corner, and
+   every root later than the 80th percentile of the mean arrivals of the roots
+   with at least 200 registers gets one cell size more at every level of its
+   cluster. That brings the latest regions down instead of delaying every other
+   root to meet them. Then up to six rounds read the arrivals again. The
    target is the latest mean arrival of a tap or region of at least 200
    registers in the first round. Every cluster root more than 0.06 ns early
    gets delay buffers in front of it. Every SRAM clock pin then gains or loses
    delay buffers to move towards the mean arrival of the ``clk_core`` registers
    less 0.86 ns, and the last round moves only the SRAM pins. The rounds aim
    0.06 ns early because on extracted parasitics the offsets of run P9 came out
-   that much later on average than the global routes had put them. The gate
-   copies bring the latest regions to the depth of the taps, so the target
-   falls and the taps need far fewer delay buffers than in release 1.1.
+   that much later on average than the global routes had put them.
 
 Trim after routing
    Global routes price the long branches to lanes 0 and 3 low, so their SRAMs
@@ -1102,17 +1114,18 @@ Trim after routing
      - 0.10 ns
    * - spine and branch to the farthest band tap, about 5 mm
      - 1.50 ns
-   * - clock gate and region buffer
-     - 0.40 ns
-   * - cluster levels
-     - 0.60 ns
+   * - clock gate copy and region buffer
+     - 0.42 ns
+   * - cluster levels, three of ``sg13g2_buf_4`` at 40 fF
+     - 0.65 ns
    * - total
-     - 2.60 ns
+     - 2.67 ns
 
-The 5% late derate takes the 2.60 ns to about 2.73 ns, so the margin to 3.0 ns
-is small. If sign-off's parasitics read over 3.0 ns, the spine stages move to
-about every 800 um and the branches to double-width Metal5 before anything
-else.
+The 5% late derate takes the 2.67 ns to about 2.80 ns, inside the 3.0 ns limit
+and the 2.85 ns that release 1.2 aims at, but with little to spare. The latest
+regions therefore get larger cluster cells before balancing (see Balancing). If
+sign-off's parasitics read over 2.85 ns, the spine stages move to about every
+800 um and the branches to double-width Metal5 before anything else.
 
 A 512-word read takes most of the period at the slow corner (see Derived
 margins), and the SRAM inputs need a long hold. From the kit's Liberty, A_DIN

@@ -416,10 +416,14 @@ def check(layout, settings, sizes, check_scan):
 
     # Scan flops
     if check_scan:
-        plain = [name for name, master, *_ in layout.components if re.match(r"sg13g2_dfrbp", master)]
+        # Spare flops stay out of the chains, since they hold no state until a metal fix uses one
+        spares = [name for name, master, *_ in layout.components
+                  if re.fullmatch(r"spare_\d+_\d+_dfrbpq", name) and master == "sg13g2_dfrbpq_1"]
+        plain = [name for name, master, *_ in layout.components
+                 if re.match(r"sg13g2_dfrbp", master) and name not in spares]
         if plain:
             result.fail("scan", f"{len(plain)} flip-flops without scan, such as {plain[0]}")
-        result.note("scan", "every flip-flop is a scan flop")
+        result.note("scan", f"every flip-flop is a scan flop but the {len(spares)} spare flops")
         check_chains(layout, result)
     return result
 
