@@ -200,6 +200,7 @@ module hakea_ier #(
   ier_seq #(.LANES(LANES)) u_seq (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .test_mode        (test_mode),
     .cfg_enable       (cfg_enable),
     .cfg_lane_en      (cfg_lane_en),
     .cfg_hop_lead     (cfg_hop_lead),

@@ -2,7 +2,6 @@
 
 module ier_cmul (
   input  logic        clk,
-  input  logic        advance,
   input  logic        exact,
   input  logic [15:0] a,
   input  logic [15:0] b,
@@ -41,22 +40,20 @@ module ier_cmul (
   assign re_sum    = re_full[31:0];
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      // Products
-      ac      <= 32'($signed(a) * $signed(c));
-      bs      <= 32'($signed(b) * $signed(s));
-      bc      <= 32'($signed(b) * $signed(c));
-      as      <= 32'($signed(a) * $signed(s));
-      exact_q <= exact;
+    // Products
+    ac      <= 32'($signed(a) * $signed(c));
+    bs      <= 32'($signed(b) * $signed(s));
+    bc      <= 32'($signed(b) * $signed(c));
+    as      <= 32'($signed(a) * $signed(s));
+    exact_q <= exact;
 
-      // Sums
-      re_full <= 33'(ac) + 33'(bs) + rounding;
-      im_full <= 33'(bc) - 33'(as) + rounding;
+    // Sums
+    re_full <= 33'(ac) + 33'(bs) + rounding;
+    im_full <= 33'(bc) - 33'(as) + rounding;
 
-      // Scale and saturate
-      re <= saturate(re_scaled);
-      im <= saturate(im_scaled);
-    end
+    // Scale and saturate
+    re <= saturate(re_scaled);
+    im <= saturate(im_scaled);
   end
 
 endmodule

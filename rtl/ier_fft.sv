@@ -6,10 +6,11 @@
 // after the butterfly and inverse passes before it, and survey pass 1 uses the multipliers on
 // both sides, first for the window and then for the twiddles. Radix-2 passes shift each word
 // through the gather, which keeps the read-to-write latency the same as in radix-4 passes.
+// The lane's engine gate clocks every register here only in lane cycles that carry a job event
+// outside the stream slot, so they need no enable of their own for the slot.
 
 module ier_fft (
   input  logic               clk,
-  input  logic               advance,
   /* verilator lint_off UNUSEDSIGNAL */
   input  ier_pkg::lane_ctl_t ctl,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -44,7 +45,6 @@ module ier_fft (
 
   ier_cmul u_cmul_a (
     .clk     (clk),
-    .advance (advance),
     .exact   (ctl.power_square),
     .a       (mult_in[15:0]),
     .b       (mult_in[31:16]),
@@ -57,7 +57,6 @@ module ier_fft (
 
   ier_cmul u_cmul_b (
     .clk     (clk),
-    .advance (advance),
     .exact   (ctl.power_square),
     .a       (mult_in[47:32]),
     .b       (mult_in[63:48]),
@@ -75,11 +74,9 @@ module ier_fft (
   assign gather_in = ctl.gather_mult ? mult_out : captured;
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      gather[0] <= gather_in;
-      gather[1] <= gather[0];
-      gather[2] <= gather[1];
-    end
+    gather[0] <= gather_in;
+    gather[1] <= gather[0];
+    gather[2] <= gather[1];
   end
 
   // Partial sums: t0 = x0 + x2, t1 = x0 - x2, t2 = x1 + x3, t3 = x1 - x3 per component
@@ -90,7 +87,7 @@ module ier_fft (
   endfunction
 
   always_ff @(posedge clk) begin
-    if (advance && ctl.hold_load) begin
+    if (ctl.hold_load) begin
       for (int b = 0; b < 2; b++) begin
         for (int c = 0; c < 2; c++) begin
           if (ctl.radix2) begin
@@ -115,25 +112,23 @@ module ier_fft (
   assign leg[1] = ctl.radix2 ? 2'd2 : ctl.leg;
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int b = 0; b < 2; b++) begin
-        logic               flip;
-        logic signed [16:0] p_re;
-        logic signed [16:0] p_im;
-        logic signed [16:0] q_re;
-        logic signed [16:0] q_im;
-        logic               neg_re;
-        logic               neg_im;
-        flip   = leg[b][1] ^ (leg[b][0] & ctl.inverse);
-        p_re   = leg[b][0] ? partial[b][1][0] : partial[b][0][0];
-        p_im   = leg[b][0] ? partial[b][1][1] : partial[b][0][1];
-        q_re   = leg[b][0] ? partial[b][3][1] : partial[b][2][0];
-        q_im   = leg[b][0] ? partial[b][3][0] : partial[b][2][1];
-        neg_re = flip;
-        neg_im = flip ^ leg[b][0];
-        leg_sum[b][0] <= neg_re ? 18'(p_re) - 18'(q_re) : 18'(p_re) + 18'(q_re);
-        leg_sum[b][1] <= neg_im ? 18'(p_im) - 18'(q_im) : 18'(p_im) + 18'(q_im);
-      end
+    for (int b = 0; b < 2; b++) begin
+      logic               flip;
+      logic signed [16:0] p_re;
+      logic signed [16:0] p_im;
+      logic signed [16:0] q_re;
+      logic signed [16:0] q_im;
+      logic               neg_re;
+      logic               neg_im;
+      flip   = leg[b][1] ^ (leg[b][0] & ctl.inverse);
+      p_re   = leg[b][0] ? partial[b][1][0] : partial[b][0][0];
+      p_im   = leg[b][0] ? partial[b][1][1] : partial[b][0][1];
+      q_re   = leg[b][0] ? partial[b][3][1] : partial[b][2][0];
+      q_im   = leg[b][0] ? partial[b][3][0] : partial[b][2][1];
+      neg_re = flip;
+      neg_im = flip ^ leg[b][0];
+      leg_sum[b][0] <= neg_re ? 18'(p_re) - 18'(q_re) : 18'(p_re) + 18'(q_re);
+      leg_sum[b][1] <= neg_im ? 18'(p_im) - 18'(q_im) : 18'(p_im) + 18'(q_im);
     end
   end
 
@@ -160,11 +155,9 @@ module ier_fft (
   endfunction
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int b = 0; b < 2; b++) begin
-        for (int c = 0; c < 2; c++) begin
-          butterfly_out[32*b + 16*c +: 16] <= scale(leg_sum[b][c], ctl.inverse, ctl.radix2);
-        end
+    for (int b = 0; b < 2; b++) begin
+      for (int c = 0; c < 2; c++) begin
+        butterfly_out[32*b + 16*c +: 16] <= scale(leg_sum[b][c], ctl.inverse, ctl.radix2);
       end
     end
   end
@@ -175,7 +168,7 @@ module ier_fft (
   logic [31:0] power_odd;
 
   always_ff @(posedge clk) begin
-    if (advance && ctl.power_out) begin
+    if (ctl.power_out) begin
       if (ctl.power_high) begin
         lane_pwr <= power_odd;
       end else begin

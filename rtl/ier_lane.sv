@@ -71,6 +71,26 @@ module ier_lane (
 
   assign advance = !ctl.slot;
 
+  // Engine clock, open while a job event is in flight outside the slot. The flag sits on the
+  // free-running clock, because it must fall while the lane clock is stopped.
+  logic engine_on;
+  logic engine_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_on <= 1'b0;
+    end else begin
+      engine_on <= lane_ctl.engine & lane_enable;
+    end
+  end
+
+  ier_clock_gate u_cg_engine (
+    .clk       (clk),
+    .enable    (engine_on),
+    .test_mode (test_mode),
+    .gclk      (engine_clk)
+  );
+
   // Stores
   logic        db_req;
   logic        db_we;
@@ -168,8 +188,7 @@ module ier_lane (
   );
 
   ier_fft u_fft (
-    .clk        (lane_clk),
-    .advance    (advance),
+    .clk        (engine_clk),
     .ctl        (ctl),
     .captured   (captured),
     .write_data (write_data),

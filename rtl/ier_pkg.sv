@@ -8,6 +8,9 @@ package ier_pkg;
   localparam logic [1:0] SRC_DELAY = 2'd2;
 
   typedef struct packed {
+    // Engine clock enable of this lane cycle
+    logic        engine;
+
     // Stream slot
     logic        slot;
     logic        late;

@@ -11,6 +11,7 @@ module ier_seq #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
 
   input  logic                 cfg_enable,
   input  logic [LANES-1:0]     cfg_lane_en,
@@ -432,6 +433,7 @@ module ier_seq #(
   logic [8:0] fetch_exponent_a;
   logic [8:0] fetch_exponent_b;
   logic       tw_set;
+  logic       job_clk;
 
   assign job_start = job_pending && !busy && advance;
 
@@ -705,8 +707,8 @@ module ier_seq #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && fetch_start) begin
+  always_ff @(posedge job_clk) begin
+    if (fetch_start) begin
       fetch_exponent_a <= exponent_a;
       fetch_exponent_b <= exponent_b;
     end
@@ -791,18 +793,16 @@ module ier_seq #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      fetch_slot[1]     <= table_index;
-      fetch_set[1]      <= event_set;
-      fetch_negate[1]   <= table_exponent[8];
-      fetch_identity[1] <= (table_exponent == 9'd0);
-      for (int i = 2; i <= 3; i++) begin
-        fetch_slot[i]     <= fetch_slot[i-1];
-        fetch_set[i]      <= fetch_set[i-1];
-        fetch_negate[i]   <= fetch_negate[i-1];
-        fetch_identity[i] <= fetch_identity[i-1];
-      end
+  always_ff @(posedge job_clk) begin
+    fetch_slot[1]     <= table_index;
+    fetch_set[1]      <= event_set;
+    fetch_negate[1]   <= table_exponent[8];
+    fetch_identity[1] <= (table_exponent == 9'd0);
+    for (int i = 2; i <= 3; i++) begin
+      fetch_slot[i]     <= fetch_slot[i-1];
+      fetch_set[i]      <= fetch_set[i-1];
+      fetch_negate[i]   <= fetch_negate[i-1];
+      fetch_identity[i] <= fetch_identity[i-1];
     end
   end
 
@@ -810,13 +810,14 @@ module ier_seq #(
   // one group's twiddles while the next group fetches, so the sets alternate by fetch.
   logic [33:0] twiddle [2][6];
 
-  always_ff @(posedge clk) begin
-    if (advance && fetch_valid[3]) begin
+  always_ff @(posedge job_clk) begin
+    if (fetch_valid[3]) begin
       twiddle[fetch_set[3]][fetch_slot[3]] <= {fetch_identity[3], fetch_negate[3], table_capture};
     end
   end
 
-  // Event delay line
+  // Event delay line. The payload stands still outside jobs and is read only at taps whose
+  // valid bit is set, so the valid bits stay on the free-running clock to drain.
   logic [TAP_LAST:1] line_valid;
   logic [7:0]        line_word [1:TAP_LAST];
   logic [1:0]        line_leg  [1:TAP_LAST];
@@ -834,22 +835,42 @@ module ier_seq #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      line_word[1] <= event_word;
-      line_leg[1]  <= event_leg;
-      line_set[1]  <= event_set;
-      line_last[1] <= event_last;
-      line_power[1] <= power_pass;
-      for (int i = 2; i <= TAP_LAST; i++) begin
-        line_word[i] <= line_word[i-1];
-        line_leg[i]  <= line_leg[i-1];
-        line_set[i]  <= line_set[i-1];
-        line_last[i] <= line_last[i-1];
-        line_power[i] <= line_power[i-1];
-      end
+  always_ff @(posedge job_clk) begin
+    line_word[1] <= event_word;
+    line_leg[1]  <= event_leg;
+    line_set[1]  <= event_set;
+    line_last[1] <= event_last;
+    line_power[1] <= power_pass;
+    for (int i = 2; i <= TAP_LAST; i++) begin
+      line_word[i] <= line_word[i-1];
+      line_leg[i]  <= line_leg[i-1];
+      line_set[i]  <= line_set[i-1];
+      line_last[i] <= line_last[i-1];
+      line_power[i] <= line_power[i-1];
     end
   end
+
+  // Job clock. Its enable looks one cycle ahead, so the gate is already open in the cycle in
+  // which a job's first event enters the line, and it stays open until the line has drained.
+  logic line_any;
+  logic job_clock_on;
+
+  assign line_any = |line_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_clock_on <= 1'b0;
+    end else begin
+      job_clock_on <= (job_pending || busy || line_any) && (phase != 3'd7);
+    end
+  end
+
+  ier_clock_gate u_cg_job (
+    .clk       (clk),
+    .enable    (job_clock_on),
+    .test_mode (test_mode),
+    .gclk      (job_clk)
+  );
 
   // Coefficients from a table entry, negated for e >= 256. For e = 0 we send (32768, 0), which the
   // 17-bit coefficients hold exactly, so the lanes need no bypass path.
@@ -900,6 +921,7 @@ module ier_seq #(
 
   always_comb begin
     bus              = '0;
+    bus.engine       = (busy || line_any) && advance;
     bus.slot         = (phase == 3'd0);
     bus.late         = late;
     bus.stream_rd    = stream_serve && !stream_odd;
@@ -995,7 +1017,7 @@ module ier_seq #(
 
   // Broadcast register, with reset on the request and strobe bits only
   lane_ctl_t  bus_q;
-  logic [7:0] bus_flags;
+  logic [8:0] bus_flags;
   logic [8:0] shadow_pos_q;
   logic       shadow_last_q;
 
@@ -1007,13 +1029,14 @@ module ier_seq #(
     if (!rst_n) begin
       bus_flags <= '0;
     end else begin
-      bus_flags <= {bus.slot, bus.late, bus.stream_rd, bus.stream_wr, bus.out_load, bus.rd, bus.wr,
-                    bus.power_out};
+      bus_flags <= {bus.engine, bus.slot, bus.late, bus.stream_rd, bus.stream_wr, bus.out_load, bus.rd,
+                    bus.wr, bus.power_out};
     end
   end
 
   always_comb begin
     lane_ctl            = bus_q;
+    lane_ctl.engine     = bus_flags[8];
     lane_ctl.slot       = bus_flags[7];
     lane_ctl.late       = bus_flags[6];
     lane_ctl.stream_rd  = bus_flags[5];
