@@ -57,3 +57,65 @@ way: an idle SRAM request, a request register outside the reset, the histogram
 clock enable, mask writes while the bank clock is gated, two histogram buckets
 above any median that a 12-bit input can reach, and ``apb_prdata`` outside the
 cycle with ``apb_pready`` high, which the interface leaves undefined.
+
+Job clock gates
+---------------
+
+The engines' and the sequencer's job clock gates changed the RTL, so sign-off
+drew new mutants. On the gated RTL (``make function``, folder
+``build/signoff_function``) the bench caught 26 of 30 in the draw over all
+modules and 18 of 20 in control logic, against bars of 26 and 14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all modules
+     - control
+   * - release 1.1, default
+     - 26 of 30
+     - 20 of 20
+   * - job gates, default
+     - 26 of 30
+     - 18 of 20
+
+The four survivors over all modules are the four of release 1.1, read as
+before (number 26 now sits at ``ier_seq.sv`` line 995). One mutant of the new
+logic was drawn, number 31, which inverts the job gate's enable, and the
+``reset_core`` run caught it.
+
+The two control survivors are new draws of logic that the gates did not touch.
+
+* Number 108 (``ier_seq.sv`` line 758) requests the twiddle table in every
+  cycle. It cannot be seen. Outside a fetch the request repeats the last APB
+  access, and APB reaches the table only while ENABLE is 0, so a write
+  rewrites the word just written and a read returns the same word. Within a
+  fetch the extra request in a stream slot reads the next entry early, which
+  the read after the slot reads again.
+* Number 109 (``ier_seq.sv`` line 276) holds bit 0 of ``DWELLS.MERGED`` at 0.
+  This one is observable. The bench accepts a merged count one below the
+  count of strobes that found a request waiting, because the last strobe of a
+  case may still be open when it reads the register, so a count of 1 read as 0
+  passes. It needs a check outside the testbench that counts merges exactly at
+  the ports, which this change did not add. It stays open.
+
+A mutant that holds a new gate wide open is caught, because each gate's
+enable also carries the stream slot, and an engine or a delay line clocked in
+a slot falls out of step with the sequencer. Three narrower mutants are
+unobservable and are listed here:
+
+* the job term of the engine bit (``busy || line_any``) held at 1,
+* the job term of ``job_clock_on`` (``job_pending || busy || line_any``) held
+  at 1,
+* the lane enable dropped from ``engine_on``.
+
+In the first two the registers take the idle edges that release 1.1 gave
+them, and the specification (Job clock gates) shows why the values left in
+them never reach a store or a port. In the third a disabled lane's engine runs
+on its frozen controls, while its store requests, ``dm_valid`` and its part in
+the quality update are masked by the lane enable elsewhere. We ran the
+testbench on patched copies of the RTL to confirm all five cases: with the
+slot term removed from either enable the ``workload`` and ``strobes`` runs
+fail with over 20,000 errors each, and the three narrow mutants pass
+``workload`` and ``strobes`` (the lane enable one also ``lane_disable`` and
+``reset_core``).
