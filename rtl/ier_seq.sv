@@ -816,7 +816,7 @@ module ier_seq #(
     end
   end
 
-  // Event delay line. The payload stands still outside jobs and is read only at taps whose
+  // Event delay line. The payload stands still outside jobs and matters only at taps whose
   // valid bit is set, so the valid bits stay on the free-running clock to drain.
   logic [TAP_LAST:1] line_valid;
   logic [7:0]        line_word [1:TAP_LAST];
