@@ -96,8 +96,7 @@ The two control survivors are new draws of logic that the gates did not touch.
   This one is observable. The bench accepts a merged count one below the
   count of strobes that found a request waiting, because the last strobe of a
   case may still be open when it reads the register, so a count of 1 read as 0
-  passes. It needs a check outside the testbench that counts merges exactly at
-  the ports, which this change did not add. It stays open.
+  passes. The check for it is under Merge count below.
 
 A mutant that holds a new gate wide open is caught, because each gate's
 enable also carries the stream slot, and an engine or a delay line clocked in
@@ -119,3 +118,51 @@ slot term removed from either enable the ``workload`` and ``strobes`` runs
 fail with over 20,000 errors each, and the three narrow mutants pass
 ``workload`` and ``strobes`` (the lane enable one also ``lane_disable`` and
 ``reset_core``).
+
+Merge count
+-----------
+
+Mutant 109 now has a check outside the testbench. A module bound into
+``hakea_ier`` (``tests/monitors/ier_merge_check.sv``) counts merges at the
+ports by the specification's rule (dwells and the hop set): a strobe merges
+when it is registered while a request waits for its ``hop_sync``. The count
+is compared exactly with ``DWELLS.MERGED`` at every read of the register, as
+the register block answers it, and with the register at the end of the run.
+``make merge-count`` runs the ``strobes`` and ``strobes_lead0`` runs with it,
+and fails unless each merges a strobe and checks a read. ``make
+merge-count-fault`` runs both on a copy of the RTL that carries the mutant's
+change (``tests/faults/merged_count_bit0.patch``). Both targets are in CI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - gated RTL
+     - bit 0 held at 0
+   * - ``strobes``
+     - 7 strobes, 1 merged, read as 1, pass
+     - bench passes, read as 0, check fails
+   * - ``strobes_lead0``
+     - 5 strobes, 1 merged, read as 1, pass
+     - bench passes, read as 0, check fails
+
+The runs leave their logs in ``build/merge_count`` and
+``build/merge_count_fault``. The fault run of ``strobes`` prints these lines
+(the errors without the simulator's prefix):
+
+.. code-block:: text
+
+    DWELLS.MERGED read as 0, expected 1 from the ports
+    BENCH PASS
+    DWELLS.MERGED holds 0 at the end, expected 1 from the ports
+    MERGE CHECK strobes 7, merged 1, register reads checked 1
+
+Before relying on the monitor we compared its count with the register in
+every cycle, on a local copy with that comparison added, over all twelve
+bench runs on the gated RTL. No cycle differed. The other ten runs merge no
+strobe, so only the two above are in the target.
+
+Sign-off's own mutant check still counts 109 as a survivor, and the control
+draw stays at 18 of 20. It runs only the testbench, which is locked, and the
+testbench keeps its tolerance of one below the number of strobes that found a
+request waiting.
