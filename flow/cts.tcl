@@ -232,12 +232,12 @@ foreach gate $gates {
 }
 
 # Gate copies
-# Every group gets its own copy of its gate at the group's centre, hung straight from the
-# nearest node, so that no group waits behind the gate's weak output and a long wire. In
-# release 1.1 a gate served all its groups through one buffer and repeaters, and its far
-# groups arrived up to 0.4 ns after the near ones, which every other root was then
-# delayed to meet (run F6). The gate itself serves its largest group, and a copy shares
-# the gate's enable and test enable.
+# Every region gets its own copy of its gate at the region's centre, hung straight from
+# the nearest node, so that no region waits behind the gate's weak output and a long
+# wire. In release 1.1 a gate served all its regions through one buffer and repeaters,
+# and its far regions arrived up to 0.4 ns after the near ones, which every other root
+# was then delayed to meet (run F6). The gate itself serves its largest region, and a
+# copy shares the gate's enable and test enable.
 set gate_master [$db findMaster $clock_gate_cell]
 set gate_copies {}
 set gate_index 0
@@ -249,27 +249,29 @@ foreach plan $gate_plans {
             $iterm disconnect
         }
     }
+    set part 0
     foreach {key count} $order {
-        set loads [dict get $groups $key]
-        lassign [group_centre $loads] x y
-        set y [clear_of_macros $x $y]
-        if {[llength $gate_copies] == 0 || [lindex $gate_copies end 0] ne $gate_index} {
-            set inst $gate
-            set net $gated
-        } else {
-            set name clk_gate_copy_${gate_index}_$key
-            set inst [odb::dbInst_create $block $gate_master $name]
-            foreach pin {GATE SCE} {
-                [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        foreach loads [split_region [dict get $groups $key]] {
+            lassign [group_centre $loads] x y
+            set y [clear_of_macros $x $y]
+            if {[incr part] == 1} {
+                set inst $gate
+                set net $gated
+            } else {
+                set name clk_gate_copy_${gate_index}_${part}_$key
+                set inst [odb::dbInst_create $block $gate_master $name]
+                foreach pin {GATE SCE} {
+                    [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                }
+                set net [odb::dbNet_create $block ${name}_out]
+                $net setSigType CLOCK
+                [$inst findITerm GCLK] connect $net
             }
-            set net [odb::dbNet_create $block ${name}_out]
-            $net setSigType CLOCK
-            [$inst findITerm GCLK] connect $net
+            $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $inst setPlacementStatus PLACED
+            lappend hand_insts $inst
+            lappend gate_copies [list $gate_index $inst $x $y $key $net $loads $part]
         }
-        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-        $inst setPlacementStatus PLACED
-        lappend hand_insts $inst
-        lappend gate_copies [list $gate_index $inst $x $y $key $net [split_region $loads]]
     }
     puts [format "clock gate %d %s: %s" $gate_index [$gate getName] \
         [join [lmap {key count} $order {format "%s %d" $key $count}] {, }]]
@@ -364,23 +366,18 @@ dict for {row pins} $sram_rows {
 }
 
 # Gate regions
-# Each copy drives the region buffers of its group, under which the tree builder grows
-# a cluster.
-set region_count [dict create]
+# Each copy drives the region buffer beside it, under which the tree builder grows a
+# cluster.
 foreach copy $gate_copies {
-    lassign $copy index inst x y key gated regions
-    foreach loads $regions {
-        dict incr region_count $index
-        set name clk_core_gate_${index}_[dict get $region_count $index]_$key
-        lassign [group_centre $loads] region_x region_y
-        set net [clock_buffer $name $region_cell $region_x $region_y $gated]
-        foreach load $loads {
-            [lindex $load 0] connect $net
-        }
-        add_root $net clk_core main [[$block findInst $name] findITerm A]
+    lassign $copy index inst x y key gated loads part
+    set name clk_core_gate_${index}_${part}_$key
+    set net [clock_buffer $name $region_cell $x $y $gated]
+    foreach load $loads {
+        [lindex $load 0] connect $net
     }
+    add_root $net clk_core main [[$block findInst $name] findITerm A]
 }
-puts "clk_core: [llength $gate_copies] gate groups on [llength $gates] clock gates, $extra_nodes further node buffers"
+puts "clk_core: [llength $gate_copies] gate regions on [llength $gates] clock gates, $extra_nodes further node buffers"
 
 # Ungated registers onto the taps
 foreach iterm $sinks {
@@ -389,6 +386,20 @@ foreach iterm $sinks {
     }
     lassign [inst_centre [$iterm getInst]] x y
     $iterm connect [dict get $tap_nets [nearest_tap $x $y]]
+}
+
+# A tap that no ungated register chose is taken out again
+dict for {name net} $tap_nets {
+    if {[llength [$net getITerms]] > 1} {
+        continue
+    }
+    set inst [$block findInst clk_core_tap_$name]
+    set hand_insts [lsearch -all -inline -not -exact $hand_insts $inst]
+    dict unset cluster_roots [$net getName]
+    dict unset tap_nets $name
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    puts "tap $name has no register and is removed"
 }
 puts "clk_core: [llength $sinks] sinks, [llength $sram_pins] SRAM clock pins, [llength $gates] clock gates"
 dict for {name net} $tap_nets {
@@ -475,37 +486,57 @@ foreach name [dict keys $cluster_roots] {
 # Cluster buffer sizes
 # The tree builder picks its cells for delay, and hung eight flops on an sg13g2_buf_8 at
 # nearly every leaf, which took 19 mW of the 41 mW of clock power in release 1.1 (run
-# F6). Each of its buffers now gets the smallest cell whose output slew at the slow
-# corner stays within cluster_slew, the leaves first, so that the levels above see the
-# leaves' final input pins.
+# F6). Every level of a cluster now gets the smallest cell that keeps the output slew
+# of all its buffers at the slow corner within cluster_slew. The lowest levels go
+# first, so that each level sees the final input pins below it, and one cell for a
+# whole level keeps the cluster's skew.
+proc cluster_levels {net height_var} {
+    upvar $height_var heights
+    set height -1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set below [cluster_levels [[$inst findITerm X] getNet] heights]
+        dict set heights $inst $below
+        set height [expr {max($height, $below)}]
+    }
+    return [expr {$height + 1}]
+}
+
 estimate_parasitics -placement
 set cluster_masters [lmap cell $clock_cells {$db findMaster $cell}]
-set cluster_buffers {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]] && ![string match *_leaf [$inst getName]]} {
-        continue
+set levels [dict create]
+foreach name [dict keys $cluster_roots] {
+    set heights [dict create]
+    cluster_levels [$block findNet $name] heights
+    dict for {inst height} $heights {
+        dict lappend levels [list $height $name] $inst
     }
-    set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} { continue }
-        [[$iterm getInst] getMaster] getName
-    }]
-    set level [expr {[llength [lsearch -all -glob $loads sg13g2_buf_*]] > 0 ? 1 : 0}]
-    lappend cluster_buffers [list $inst $level]
 }
 set resized [dict create]
-foreach entry [lsort -integer -index 1 $cluster_buffers] {
-    set inst [lindex $entry 0]
+foreach key [lsort -integer -index 0 [dict keys $levels]] {
+    set insts [dict get $levels $key]
     foreach master $cluster_masters {
-        if {[$master getName] ne [[$inst getMaster] getName]} {
-            replace_cell [get_cells [$inst getName]] [$master getName]
+        foreach inst $insts {
+            if {[[$inst getMaster] getName] ne [$master getName]} {
+                replace_cell [get_cells [$inst getName]] [$master getName]
+            }
         }
-        if {[get_property [sta::db_to_sta_pin [$inst findITerm X]] slew_max] <= $cluster_slew} {
+        set worst [tcl::mathfunc::max {*}[lmap inst $insts {
+            get_property [sta::db_to_sta_pin [$inst findITerm X]] slew_max
+        }]]
+        if {$worst <= $cluster_slew} {
             break
         }
     }
-    dict incr resized [[$inst getMaster] getName]
+    dict incr resized [$master getName] [llength $insts]
 }
-puts "cluster buffers: [llength $cluster_buffers], by cell: $resized"
+puts "cluster buffers by cell: $resized"
 
 set ::clock_tree_built 1
 read_constraints
@@ -577,6 +608,7 @@ proc remove_delay {iterm} {
     set ::hand_insts [lsearch -all -inline -not -exact $::hand_insts $driver]
     $driver setDoNotTouch 0
     $net setDoNotTouch 0
+    $input setDoNotTouch 0
     [$iterm getInst] setDoNotTouch 0
     $iterm disconnect
     odb::dbInst_destroy $driver
@@ -584,6 +616,45 @@ proc remove_delay {iterm} {
     $iterm connect $input
     return 1
 }
+
+# Latest regions
+# Before balancing, every cluster root later than the speedup_quantile of the large
+# roots' mean arrivals gets one cell size more at each level of its cluster, so that
+# the target, and with it the insertion delay, comes down instead of every other root
+# being delayed to meet it. The roots are read once on global routes.
+global_route -allow_congestion
+estimate_parasitics -global_routing
+set root_means [dict create]
+set large_means {}
+dict for {name root} $cluster_roots {
+    if {[dict get $root clock] ne "clk_core"} {
+        continue
+    }
+    set registers [registers_below [$block findNet $name]]
+    set mean [mean_arrival $registers]
+    dict set root_means $name $mean
+    if {[llength $registers] >= $balance_min_registers} {
+        lappend large_means $mean
+    }
+}
+set large_means [lsort -real $large_means]
+set threshold [lindex $large_means [expr {int($speedup_quantile * ([llength $large_means] - 1))}]]
+set faster 0
+dict for {name mean} $root_means {
+    if {$mean <= $threshold} {
+        continue
+    }
+    set heights [dict create]
+    cluster_levels [$block findNet $name] heights
+    foreach inst [dict keys $heights] {
+        set index [lsearch -exact $clock_cells [[$inst getMaster] getName]]
+        if {$index >= 0 && $index < [llength $clock_cells] - 1} {
+            replace_cell [get_cells [$inst getName]] [lindex $clock_cells [incr index]]
+        }
+    }
+    incr faster
+}
+puts [format "latest regions: %d roots later than %.3f ns get larger cluster cells" $faster $threshold]
 
 # Each round reads the arrivals on global routes. The target of a clock is the mean
 # arrival of its latest tap or main gate region of balance_min_registers or more in the
@@ -608,7 +679,13 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     dict for {name root} $cluster_roots {
         set clock [dict get $root clock]
         set registers [registers_below [$block findNet $name]]
+        if {[llength $registers] == 0} {
+            error "cluster root $name drives no register"
+        }
         set mean [mean_arrival $registers]
+        if {![string is double -strict $mean] || abs($mean) > 1e6} {
+            error "no clock arrival below cluster root $name ($mean)"
+        }
         dict set means $name $mean
         if {$round == 1 && [dict get $root kind] eq "main"} {
             set size [expr {[llength $registers] >= $balance_min_registers ? "large" : "small"}]
@@ -640,6 +717,9 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     set sram_offsets {}
     foreach pin $sram_pins {
         set arrival [get_property [sta::db_to_sta_pin $pin] arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            error "no clock arrival at [[$pin getInst] getName]"
+        }
         lappend sram_offsets [format %.3f [expr {$arrival - $core_mean}]]
         set gap [expr {$sram_target - $arrival}]
         if {$gap > $balance_step} {

@@ -136,6 +136,7 @@ set delay_cell sg13g2_buf_2
 set balance_step 0.06
 set balance_rounds 6
 set balance_min_registers 200
+set speedup_quantile 0.8
 
 # Timing repair after the tree
 # hold_uncertainty is the SDC's, restored after the repairs that raise it.
