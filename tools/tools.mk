@@ -32,3 +32,8 @@ EQUIV_REFERENCE = $(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(
 	--findings $(2).findings -o $(2) $(1)
 EQUIV_JOB = python3 tools/equiv_job.py
 EQUIV_RUN = cd $(realpath $(1)) && $(EQCHECK) --config $(2)
+
+# Gate-level simulation of a layout netlist and its bench sources ($(1)) under bench top
+# $(2), writing the toggle counts and duties of every net below instance $(4) to SAIF $(3)
+ACTIVITY_SIM_RUN = $(SIM) sim +define+FUNCTIONAL -nospecify $(1) $(KIT_SRAM_MODELS) $(KIT_CELL_MODELS) \
+	--top $(2) --timescale 1ns/1ps --threads $(THREADS) --activity $(3) --activity-scope $(4)
