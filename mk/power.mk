@@ -1,6 +1,6 @@
 # Power estimate of a layout stage on the workload's own activity
 
-.PHONY: power-estimate power-estimate-fault power-record clean-power
+.PHONY: power-estimate power-estimate-fault power-estimate-bench-fault power-record clean-power
 
 # Stage under test
 # POWER_LAYOUT_DIR may name another build's layout folder, which is only read.
@@ -81,6 +81,20 @@ power-estimate-fault: $(POWER_DIR)/workload.saif $(POWER_DIR)/stage.spef
 	@grep -q "^FAIL annotated" $(POWER_DIR)/fault/power.log \
 		|| { grep -v "^\[WARNING" $(POWER_DIR)/fault/power.log | tail -20; echo "the estimate failed, but not on the annotation"; exit 1; }
 	@echo "the estimate rejects an activity file that misses the netlist"
+
+# The workload run must fail, and leave no activity, on a copy of the stage's netlist in
+# which the output buffers of dm_i[0] and dm_i[1] drive each other's port.
+bench_fault_dir := $(POWER_DIR)/bench_fault
+power-estimate-bench-fault: $(POWER_DIR)/$(TOP).v
+	@rm -rf $(bench_fault_dir) && mkdir -p $(bench_fault_dir)
+	sed 's/\.X(dm_i\[0\])/.X(swap_pending)/; s/\.X(dm_i\[1\])/.X(dm_i[0])/; s/\.X(swap_pending)/.X(dm_i[1])/' $< > $(bench_fault_dir)/$(TOP).v
+	@test "$$(diff $< $(bench_fault_dir)/$(TOP).v | grep -c '^>')" = 2 || { echo "the swap did not take"; exit 1; }
+	@if $(MAKE) --no-print-directory $(bench_fault_dir)/workload.saif POWER_NAME=$(POWER_NAME)/bench_fault \
+		POWER_LAYOUT_DIR=$(POWER_LAYOUT_DIR) > $(bench_fault_dir)/make.log 2>&1; then \
+		echo "the workload run passed a netlist with two outputs swapped"; exit 1; fi
+	@test ! -e $(bench_fault_dir)/workload.saif || { echo "the failing run left its activity"; exit 1; }
+	@grep -m3 "^ERROR\|BENCH" $(bench_fault_dir)/workload.log
+	@echo "the estimate stops on a netlist that fails the bench"
 
 clean: clean-power
 clean-power:

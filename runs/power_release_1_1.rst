@@ -112,7 +112,7 @@ macros, but not the clock tree above its registers, which is a row of its own.
      - 41.08
    * - top-level repair and hold buffers
      - 6.11
-   * - other top-level cells (ties, antenna diodes)
+   * - other top-level cells (logic whose loads name no unit, antenna diodes)
      - 0.05
    * - total
      - 128.26
@@ -304,8 +304,8 @@ at the same place in the tree, and the smaller input pin on the net above it
        clusters, times the share of cycles held (19.7% to 24.6%)
    * - sequencer gating
      - 4.1
-     - 6.62 mW of clock pins and 4.02 mW of clusters, times 38.3%; an upper
-       bound, since the registers that count time must keep running
+     - 6.62 mW of clock pins and 4.02 mW of clusters, times 38.3%, which is
+       an upper bound because the registers that count time must keep running
    * - smaller cluster buffers
      - 8.6
      - 1,781 last-level ``buf_8`` to ``buf_4`` (2.3 uW internal and 0.9 uW on
@@ -385,7 +385,7 @@ unknown.
    * - global route, simulation, power (s)
      - 
      - 32, 594, 97
-     - 28, 654, 105
+     - 28, 403, 96
 
 Both stages come out 0.6 to 0.8 mW above F6. The clock tree is 1.5 mW higher,
 because the global routes price its nets a little higher than F6's extraction
@@ -396,21 +396,31 @@ the table above agrees with F6 to 0.35 mW or better. The 2,070 pins left unannot
 of the SRAMs and the pins on their nets, which the timer leaves unknown with
 sign-off's activity too.
 
-An estimate takes 12 to 13 minutes, with the simulation and the global route
-side by side under ``make -j2`` and other jobs sharing the machine. The
-simulation takes most of it. A two-state trial of the simulator was 17 times
+An estimate takes 8.5 minutes from an empty folder (6_grt above, 508 s of wall
+time), with the simulation and the global route side by side under ``make -j2``
+and one other simulation beside it. With more jobs on the machine the 5_cts run
+took 11.4 minutes. The simulation takes four fifths of the time. A two-state trial of the simulator was 17 times
 slower on the first 0.1 ms of the workload (276 s against 16 s), so the
 four-state run stays.
 
 An estimate fails when the bench fails, when the simulation writes no
 activity, or when fewer than 98% of the pins are annotated (sign-off asks for
-95%). ``make power-estimate-fault`` plants the last fault by reading the
-stage's own activity under a scope that the file lacks, and must see the
-estimate fail on it. On 6_grt of release 1.1 the session printed::
+95%). Two make targets plant a fault and must see the estimate fail on it.
+``make power-estimate-fault`` reads the stage's own activity under a scope that
+the file lacks. On 6_grt of release 1.1 the session printed::
 
     activity file: 0 nets under hakea_ier_tb/lane
     annotated pins 7825 of 508967 (1.54%)
     FAIL annotated 1.54% of pins, under 98%
+
+``make power-estimate-bench-fault`` swaps the output buffers of ``dm_i[0]`` and
+``dm_i[1]`` in a copy of the stage's netlist. On 5_cts of release 1.1 the
+simulator itself exited 0, so it is the bench's verdict that stops the
+estimate, and no activity is left behind::
+
+    ERROR 398630.736 ns, cycle 51029: lane 0 output 0: dm (869, -5550), expected (870, -5550)
+    BENCH FAIL: 3068 errors in run workload
+    the workload run did not pass on build/power/release_1_1_5_cts/bench_fault/hakea_ier.v
 
 Not checked
 -----------
@@ -418,6 +428,6 @@ Not checked
 The savings are worked from F6's tables and have not been tried on a layout.
 The enabled shares rest on the hold condition that the script finds within four
 cells of D, and were not compared with the RTL's enables. The estimate was run
-on release 1.1 only, and not yet on a netlist that fails the bench. Why the
+on release 1.1 only. Why the
 place-and-route tool's power report puts the registers 21.9 mW lower was not
 followed up.
