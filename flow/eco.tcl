@@ -99,6 +99,8 @@ proc add_delay {iterm count} {
     set cell [$::db findMaster $::delay_cell]
     set inst [$iterm getInst]
     lassign [$iterm getAvgXY] found x y
+    set held [$pin_net isDoNotTouch]
+    $pin_net setDoNotTouch 0
     $iterm disconnect
     for {set stage 1} {$stage <= $count} {incr stage} {
         set name clk_delay_eco_$::eco_count
@@ -112,18 +114,22 @@ proc add_delay {iterm count} {
         [$buffer findITerm X] connect $net
     }
     $iterm connect $net
+    $pin_net setDoNotTouch $held
 }
 
 proc remove_delay {iterm driver} {
     set net [$iterm getNet]
     set input [[$driver findITerm A] getNet]
+    set held [$input isDoNotTouch]
     $driver setDoNotTouch 0
     $net setDoNotTouch 0
+    $input setDoNotTouch 0
     [$iterm getInst] setDoNotTouch 0
     $iterm disconnect
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
     $iterm connect $input
+    $input setDoNotTouch $held
 }
 
 foreach iterm $sram_pins {
