@@ -38,7 +38,8 @@ clock-report: $(CLOCK_SPEF_SLOW) $(CLOCK_SPEF_FAST)
 	@mkdir -p $(CLOCK_DIR)
 	CLOCK_OUT=$(CLOCK_DIR) $(clock_report)
 
-# The SRAM clocks planned at +0.50 ns instead of -0.80 ns must fail the offset target.
+# The SRAM clocks planned at +0.50 ns instead of -0.80 ns must fail the offset target, and
+# an insertion goal of 1.0 ns the goal.
 clock-report-fault: $(CLOCK_SPEF_SLOW) $(CLOCK_SPEF_FAST)
 	@mkdir -p $(CLOCK_DIR)_fault
 	@if CLOCK_OUT=$(CLOCK_DIR)_fault SKEW_PLAN="sram_clk 0.50" $(clock_report) > $(CLOCK_DIR)_fault/report.log 2>&1; then \
@@ -46,6 +47,11 @@ clock-report-fault: $(CLOCK_SPEF_SLOW) $(CLOCK_SPEF_FAST)
 	@grep "^FAIL offset_sram_clk_slow_ns" $(CLOCK_DIR)_fault/report.log \
 		|| { tail -40 $(CLOCK_DIR)_fault/report.log; echo "clock_report.tcl failed, but not on the offset"; exit 1; }
 	@echo "clock_report.tcl rejects the shifted plan"
+	@if CLOCK_OUT=$(CLOCK_DIR)_fault CLOCK_INSERTION_GOAL=1.0 $(clock_report) > $(CLOCK_DIR)_fault/goal.log 2>&1; then \
+		tail -40 $(CLOCK_DIR)_fault/goal.log; echo "clock_report.tcl passed an insertion goal of 1.0 ns"; exit 1; fi
+	@grep "^FAIL insertion_goal_clk_core_slow_ns" $(CLOCK_DIR)_fault/goal.log \
+		|| { tail -40 $(CLOCK_DIR)_fault/goal.log; echo "clock_report.tcl failed, but not on the insertion goal"; exit 1; }
+	@echo "clock_report.tcl rejects an insertion goal of 1.0 ns"
 
 # Hold buffers against their share of the standard-cell area
 hold-share:

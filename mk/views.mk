@@ -138,7 +138,7 @@ views-bad:
 # Rebuilds every stage that changed, then runs the whole sign-off command and the
 # project's own checks of what it does not measure. SIGNOFF_FLAGS=--record writes the
 # run's figures to runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars.
-signoff_checks ?= xcheck reenable-flags count-wrap scan-shift clock-report hold-share utilization equiv \
+signoff_checks ?= xcheck reenable-flags count-wrap merge-count scan-shift clock-report hold-share utilization equiv \
 	check-floorplan check-route views-check
 SIGNOFF_FLAGS ?=
 

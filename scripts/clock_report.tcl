@@ -14,6 +14,10 @@ set corners {slow fast}
 # Targets
 set insertion_limit 3.0
 set adc_insertion_limit 1.5
+
+# Release 1.2 keeps 150 ps between the largest clk_core arrival at the slow corner and
+# the limit. CLOCK_INSERTION_GOAL replaces it for the check's planted fault.
+set insertion_goal [expr {[info exists ::env(CLOCK_INSERTION_GOAL)] ? $::env(CLOCK_INSERTION_GOAL) : 2.85}]
 set skew_limit 0.6
 set offset_tolerance 0.15
 
@@ -257,9 +261,9 @@ foreach corner $corners {
 # it, and as FIGURE where it sets none.
 proc judge {name value limit where} {
     if {$value <= $limit} {
-        puts [format "PASS %s %.3f, at most %.1f, %s" $name $value $limit $where]
+        puts [format "PASS %s %.3f, at most %.2f, %s" $name $value $limit $where]
     } else {
-        fail [format "%s %.3f, over %.1f, %s" $name $value $limit $where]
+        fail [format "%s %.3f, over %.2f, %s" $name $value $limit $where]
     }
 }
 proc figure {name value where} {
@@ -281,6 +285,9 @@ foreach corner $corners {
         set slowest [lindex [lsort -real -index 3 $sinks] end]
         set limit [expr {$clock eq "clk_adc" && $corner eq "slow" ? $adc_insertion_limit : $insertion_limit}]
         judge insertion_delay_${clock}_${corner}_ns [lindex $slowest 3] $limit "at [lindex $slowest 0]"
+        if {$clock eq "clk_core" && $corner eq "slow"} {
+            judge insertion_goal_${clock}_${corner}_ns [lindex $slowest 3] $insertion_goal "at [lindex $slowest 0]"
+        }
 
         set flops [lsearch -all -inline -exact -index 2 [lsearch -all -inline -exact -index 1 $sinks flop] -]
         if {$flops eq {}} {
