@@ -489,7 +489,8 @@ foreach name [dict keys $cluster_roots] {
 # F6). Every level of a cluster now gets the smallest cell that keeps the output slew
 # of all its buffers at the slow corner within cluster_slew. The lowest levels go
 # first, so that each level sees the final input pins below it, and one cell for a
-# whole level keeps the cluster's skew.
+# whole level keeps the cluster's skew. The clk_adc cluster keeps the tree builder's cells:
+# it toggles at 8 MHz, and sized down it came to 1.43 ns of its 1.5 ns (run F8a).
 proc cluster_levels {net height_var} {
     upvar $height_var heights
     set height -1
@@ -512,6 +513,9 @@ estimate_parasitics -placement
 set cluster_masters [lmap cell $clock_cells {$db findMaster $cell}]
 set levels [dict create]
 foreach name [dict keys $cluster_roots] {
+    if {[dict get $cluster_roots $name clock] ne "clk_core"} {
+        continue
+    }
     set heights [dict create]
     cluster_levels [$block findNet $name] heights
     dict for {inst height} $heights {

@@ -57,8 +57,9 @@ global_route -start_incremental
 # SRAM clock offsets
 # The offsets are read as the clock report defines them, on nominal arrivals at the slow
 # corner against the mean arrival at the other clk_core registers. An SRAM clock pin
-# later than plan by more than eco_offset_window loses the delay buffer in front of it,
-# and one earlier gets buffers of about eco_delay_stage each. The rounds of the tree read
+# later than eco_offset_aim by more than eco_offset_window loses the delay buffer in front
+# of it, and one earlier by more than eco_add_window gets buffers of about eco_delay_stage
+# each. The rounds of the tree read
 # global routes, on which the far rows' branches came out up to 0.15 ns early (run P11).
 foreach mode {func shift} {
     set_mode $mode
@@ -135,7 +136,7 @@ proc remove_delay {iterm driver} {
 foreach iterm $sram_pins {
     set pin [sta::db_to_sta_pin $iterm]
     set offset [expr {[get_property $pin arrival_max_rise] - $core_mean}]
-    set error [expr {$offset - $sram_offset_plan}]
+    set error [expr {$offset - $eco_offset_aim}]
     set name [[$iterm getInst] getName]
     set driver [delay_driver $iterm]
     set action "kept"
@@ -148,14 +149,14 @@ foreach iterm $sram_pins {
         }
     } elseif {$error > $eco_offset_window} {
         set action "late, no delay buffer in front"
-    } elseif {$error < -$eco_offset_window} {
+    } elseif {$error < -$eco_add_window} {
         set count [expr {int(round(-$error / $eco_delay_stage))}]
         if {$count > 0} {
             add_delay $iterm $count
             set action "$count delay buffers added"
         }
     }
-    puts [format "SRAM %-28s offset %.3f ns, %+.3f ns from plan, %s" $name $offset $error $action]
+    puts [format "SRAM %-28s offset %.3f ns, %+.3f ns from the aim, %s" $name $offset $error $action]
 }
 read_constraints
 

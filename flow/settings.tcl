@@ -164,11 +164,17 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_iterations 64
 
 # Closure on the routed design
-# The SRAM clock offsets are put back within eco_offset_window of plan by taking out or
-# adding delay buffers of about eco_delay_stage. Design repair keeps eco_design_margin
-# in hand, because the stage's own extraction reads about 3% more capacitance than
-# sign-off's.
+# The SRAM clock offsets are put back towards eco_offset_aim by taking out a delay
+# buffer where a pin is more than eco_offset_window late, and adding buffers of about
+# eco_delay_stage where it is more than eco_add_window early. Sign-off read the offsets
+# of the untouched pins 0.02 to 0.08 ns later than this stage, so the aim lies 0.04 ns
+# before plan, and a buffer added right in front of an SRAM clock pin gave 0.07 to
+# 0.22 ns, so a pin must be further off before it gets one (run F8a). Design repair
+# keeps eco_design_margin in hand, because the stage's own extraction reads about 3%
+# more capacitance than sign-off's.
 set eco_offset_window 0.05
+set eco_offset_aim -0.84
+set eco_add_window 0.09
 set eco_delay_stage 0.10
 set eco_design_margin 5
 set eco_hold_margin 0.05

@@ -38,6 +38,15 @@ clock-report: $(CLOCK_SPEF_SLOW) $(CLOCK_SPEF_FAST)
 	@mkdir -p $(CLOCK_DIR)
 	CLOCK_OUT=$(CLOCK_DIR) $(clock_report)
 
+# Skew schedule for the views
+# It is written even where a target is missed, so that sign-off still runs, and
+# clock-report judges the targets.
+$(CLOCK_DIR)/skew_schedule.rpt: $(CLOCK_SPEF_SLOW) $(CLOCK_SPEF_FAST) $(MEASURE_DEF) scripts/clock_report.tcl flow/settings.tcl
+	@mkdir -p $(CLOCK_DIR)
+	@rm -f $@
+	-CLOCK_OUT=$(CLOCK_DIR) $(clock_report) > $(CLOCK_DIR)/schedule.log 2>&1
+	@test -s $@ || { tail -20 $(CLOCK_DIR)/schedule.log; echo "the clock report wrote no skew schedule"; exit 1; }
+
 # The SRAM clocks planned at +0.50 ns instead of -0.80 ns must fail the offset target, and
 # an insertion goal of 1.0 ns the goal.
 clock-report-fault: $(CLOCK_SPEF_SLOW) $(CLOCK_SPEF_FAST)

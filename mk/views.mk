@@ -31,7 +31,7 @@ $(VIEW_DIR)/$(TOP)_%.sdc: $(FINAL_DIR)/$(TOP).def $(FINAL_SPEFS) scripts/resolve
 		$(call view_session,scripts/resolve_sdc.tcl,$(VIEW_WORK)/sdc_$*.log)
 
 views: $(patsubst %,$(VIEW_DIR)/$(TOP)_%.lib,$(VIEW_CORNERS)) $(VIEW_DIR)/$(TOP).lef $(VIEW_SDCS) \
-		$(FINAL_DIR)/$(TOP).gds clock-report
+		$(FINAL_DIR)/$(TOP).gds $(CLOCK_DIR)/skew_schedule.rpt
 	cp $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v $(FINAL_SPEFS) $(VIEW_DIR)/
 	cp $(CLOCK_DIR)/skew_schedule.rpt $(VIEW_DIR)/
 	@ls $(VIEW_DIR)
