@@ -281,7 +281,9 @@ foreach plan $gate_plans {
 # Copy feeds
 # A node feeds its taps and the copies nearest it. Where it has too few free outputs,
 # further node buffers on the same feed take the rest of its copies, split west to east,
-# each at its share's centre, so that every copy stays at the same depth.
+# each at its share's centre, so that every copy stays at the same depth. Where the feed
+# itself has no output left (the east branch and the corridor branch drove 11 and 9 in
+# run F8), a further buffer hangs from the node instead, one stage deeper.
 set node_copies [dict create]
 foreach copy $gate_copies {
     lassign $copy index inst x y
@@ -325,7 +327,11 @@ dict for {node copies} $node_copies {
     for {set first 0} {$first < [llength $rest]} {incr first $size} {
         set share [lrange $rest $first [expr {$first + $size - 1}]]
         set x [median [lmap copy $share {lindex $copy 2}]]
-        set net [spine_buffer ${node}_[incr extra_nodes] $x $node_y [dict get $node_feeds $node]]
+        set feed [dict get $node_feeds $node]
+        if {[llength [$feed getITerms]] > $clock_fanout} {
+            set feed [dict get $node_nets $node]
+        }
+        set net [spine_buffer ${node}_[incr extra_nodes] $x $node_y $feed]
         foreach copy $share {
             [[lindex $copy 1] findITerm CLK] connect $net
         }

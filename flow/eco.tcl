@@ -193,6 +193,22 @@ if {$hold_short} {
 }
 remove_loadless_cells
 
+# Slew and capacitance of the new nets
+# The nets that repair made here have no extracted parasitics. In run F8 one of them
+# crossed lanes 2 and 3's rows, was routed round them and reached 411 fF against 300 fF.
+# They are read again on global routes, which go round the macros, and repaired once more.
+global_route -end_incremental
+estimate_parasitics -global_routing
+global_route -start_incremental
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports {test_mode scan_en}]
+}
+set_mode func
+repair_design -case_ports -slew_margin $eco_design_margin -cap_margin $eco_design_margin
+read_constraints
+remove_loadless_cells
+
 # Legalization of what changed
 foreach inst [$block getInsts] {
     set name [$inst getName]
