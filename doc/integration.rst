@@ -284,6 +284,39 @@ from a feed point. The block's share of the 3% rail budget is therefore
 edges. If the controller can join the straps on one edge only, the drop
 must be computed again with that edge's points alone.
 
+Clock gates
+-----------
+
+The block gates its own ``clk_core`` registers with 14 gates on
+``sg13g2_slgcp_1``, each forced open by ``test_mode``, so the top sees none of
+them and needs nothing for them. Each gate is copied once for every region of
+its registers, and the copies (named ``clk_gate_copy_<gate>_<region>_<tap>``)
+share the gate's enable. The routed block holds 98 gate cells in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - open while
+   * - ``u_lane[k].u_lane.u_cg_lane`` (four)
+     - the lane's registers outside its engine and mask banks
+     - the lane is enabled
+   * - ``u_lane[k].u_lane.u_cg_engine`` (four)
+     - the lane's transform engine, 1,088 registers
+     - a job event is in flight, outside the stream slot, and the lane is
+       enabled (39% of the cycles in the workload run)
+   * - ``u_lane[k].u_lane.u_mask.u_cg_bank`` (four)
+     - the lane's two mask banks
+     - a mask pass writes the lane's idle bank
+   * - ``u_seq.u_cg_job``
+     - the sequencer's job pipeline and twiddle registers, 698 registers
+     - a job is pending or running, outside the stream slot (39% of the
+       cycles)
+   * - ``u_survey.u_cg_hist``
+     - the survey's histograms
+     - the survey fills or searches them (10% of the cycles)
+
 Test
 ----
 
