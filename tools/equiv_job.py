@@ -54,9 +54,10 @@ def write_job(path, arguments):
     name = Path(path).stem
     constants = ", ".join(f"{signal}: {value}" for signal, value in
                           (item.split("=") for item in arguments.constant))
+    golden = arguments.golden or arguments.reference
     lines = [
         "input_paths:",
-        f"  - {quoted([arguments.reference, arguments.reference + '.boxes'])}",
+        f"  - {quoted([golden, arguments.reference + '.boxes'])}",
         f"  - {quoted([arguments.candidate, arguments.reference + '.boxes'])}",
         f"verilog_design1_top: '{arguments.top}'",
         f"verilog_design2_top: '{arguments.top}'",
@@ -64,7 +65,8 @@ def write_job(path, arguments):
         "mode: replace",
         # x in the reference comes from mux defaults and indexes out of range alone
         "golden_x: dont_care",
-        "coarse_cells: true",
+        # coarse cells read the RTL reference's word-level cells, which a netlist lacks
+        f"coarse_cells: {'false' if arguments.golden else 'true'}",
         f"clock: {quoted(arguments.clock)}",
         # Several asynchronous clocks: pulses and crossings are left to the crossing check.
         "control_rule: off",
@@ -83,6 +85,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="netlist of the layout")
     parser.add_argument("--folder", required=True, help="folder that eqcheck runs in")
     parser.add_argument("--reference", required=True, help="reference, relative to the folder")
+    parser.add_argument("--golden", help="a netlist, relative to the folder, compared in place of the reference")
     parser.add_argument("--candidate", required=True, help="candidate to write, relative to the folder")
     parser.add_argument("--job", required=True, help="job file to write, relative to the folder")
     parser.add_argument("--lib", action="append", default=[])
