@@ -1,4 +1,8 @@
 # Equivalence of the netlist of the last layout stage with the RTL
+# The proof goes in two steps: the RTL against the synthesized netlist, then that netlist
+# against the layout's. Proved against the RTL in one step, the layout of release 1.2 left
+# four product bits of a complex multiplier undecided after 1,800 s, where repair had
+# restructured its cone, and the layout's clock gate copies had no partner in the RTL.
 
 .PHONY: equiv equiv-fault clean-equiv
 
@@ -17,7 +21,7 @@ EQUIV_BUDGET ?= 1800
 EQUIV_HOLD := scan_en=0 test_mode=0
 EQUIV_LEFT_OUT := scan_out
 
-equiv_job = $(EQUIV_JOB) --top $(TOP) --netlist $(EQUIV_NETLIST) --folder $(EQUIV_BUILD) \
+equiv_job = $(EQUIV_JOB) --top $(TOP) --folder $(EQUIV_BUILD) \
 	--reference ref/$(TOP).v $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --clock ,$(EQUIV_CLOCKS)) \
 	$(addprefix --constant ,$(EQUIV_HOLD)) $(addprefix --remove-port ,$(EQUIV_LEFT_OUT)) \
 	--budget $(EQUIV_BUDGET) --threads $(THREADS)
@@ -32,16 +36,23 @@ $(EQUIV_REF): $(RTL_FILES)
 	$(call EQUIV_REFERENCE,$(RTL_FILES),$@,$(EQUIV_LEFT_OUT)) > $(@D)/reference.log 2>&1 \
 		|| { tail -20 $(@D)/reference.log; exit 1; }
 
-equiv: $(EQUIV_NETLIST) $(EQUIV_REF)
-	$(equiv_job) --candidate net/$(TOP).v --job equiv.yaml
-	@start=$$(date +%s); \
-	($(call EQUIV_RUN,$(EQUIV_BUILD),equiv.yaml)) > $(EQUIV_BUILD)/equiv.out 2>&1; status=$$?; \
-	tail -5 $(EQUIV_BUILD)/equiv.out; echo "equivalence check ended with status $$status after $$(( $$(date +%s) - start )) s"; \
+equiv_step = start=$$(date +%s); \
+	($(call EQUIV_RUN,$(EQUIV_BUILD),$(1).yaml)) > $(EQUIV_BUILD)/$(1).out 2>&1; status=$$?; \
+	tail -3 $(EQUIV_BUILD)/$(1).out; echo "$(2) ended with status $$status after $$(( $$(date +%s) - start )) s"; \
 	test $$status -eq 0
 
-# The check must prove a difference in a copy of the netlist whose hop_sync is inverted.
-equiv-fault: $(EQUIV_NETLIST) $(EQUIV_REF)
-	$(equiv_job) --candidate fault/$(TOP).v --job fault.yaml --invert-output hop_sync
+equiv: $(EQUIV_NETLIST) $(EQUIV_REF) $(NETLIST)
+	$(equiv_job) --netlist $(NETLIST) --candidate synth/$(TOP).v --job rtl.yaml
+	@$(call equiv_step,rtl,RTL against the synthesized netlist)
+	$(equiv_job) --netlist $(EQUIV_NETLIST) --candidate net/$(TOP).v --golden synth/$(TOP).v --job equiv.yaml
+	@$(call equiv_step,equiv,synthesized netlist against the layout's)
+
+# The check must prove a difference in a copy of the layout's netlist whose hop_sync is
+# inverted.
+equiv-fault: $(EQUIV_NETLIST) $(EQUIV_REF) $(NETLIST)
+	$(equiv_job) --netlist $(NETLIST) --candidate synth/$(TOP).v --job rtl.yaml
+	$(equiv_job) --netlist $(EQUIV_NETLIST) --candidate fault/$(TOP).v --golden synth/$(TOP).v --job fault.yaml \
+		--invert-output hop_sync
 	@start=$$(date +%s); \
 	($(call EQUIV_RUN,$(EQUIV_BUILD),fault.yaml)) > $(EQUIV_BUILD)/fault.out 2>&1; status=$$?; \
 	tail -5 $(EQUIV_BUILD)/fault.out; echo "check of the planted fault ended with status $$status after $$(( $$(date +%s) - start )) s"; \
