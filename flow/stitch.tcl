@@ -175,13 +175,32 @@ puts $table "chain\tposition\tclock\tbranch\tx\ty\tinstance"
 foreach {clock first count} $chain_plan {
 
     # Branches in turn, each entered at its end nearer the last flop
+    # The ungated taps follow one another, and a gate's branch shorter than half a chain
+    # is followed by a longer one where any is left, so that a chain changes branch at most
+    # twice (six gates of release 1.2 hold fewer flops than a chain).
     set at [[lindex [[$block findBTerm "scan_in\[$first\]"] getBPins] 0] getBBox]
     set here [list {} [expr {([$at xMin] + [$at xMax]) / 2.0 / $dbu}] [expr {([$at yMin] + [$at yMax]) / 2.0 / $dbu}]]
     set left [dict keys [dict filter $branch_clock value $clock]]
+    set chain_length [expr {[llength [concat {*}[lmap branch $left {dict get $branch_paths $branch}]]] / double($count)}]
     set order {}
+    set last ""
     while {[llength $left] > 0} {
+        set choices $left
+        if {[string match "$clock tap *" $last]} {
+            set taps [lsearch -all -inline -glob $left "$clock tap *"]
+            if {[llength $taps] > 0} {
+                set choices $taps
+            }
+        } elseif {$last ne "" && [llength [dict get $branch_paths $last]] < $chain_length / 2} {
+            set long [lmap branch $left {
+                expr {[llength [dict get $branch_paths $branch]] >= $chain_length / 2 || [string match "$clock tap *" $branch] ? $branch : [continue]}
+            }]
+            if {[llength $long] > 0} {
+                set choices $long
+            }
+        }
         set best ""
-        foreach branch $left {
+        foreach branch $choices {
             set path [dict get $branch_paths $branch]
             foreach end {0 end} {
                 set gap [distance $here [lindex $path $end]]
@@ -198,6 +217,7 @@ foreach {clock first count} $chain_plan {
             lappend order [concat $flop [list $best]]
         }
         set here [lindex $path end]
+        set last $best
         set left [lsearch -all -inline -exact -not $left $best]
     }
 
