@@ -196,18 +196,32 @@ remove_loadless_cells
 # Slew and capacitance of the new nets
 # The nets that repair made here have no extracted parasitics. In run F8 one of them
 # crossed lanes 2 and 3's rows, was routed round them and reached 411 fF against 300 fF.
-# They are read again on global routes, which go round the macros, and repaired once more.
+# They are read again on global routes, which go round the macros, and a new buffer whose
+# output slew then exceeds eco_new_net_slew gets a larger cell. Repairing every net on
+# global routes instead put 87 buffers on old nets and cost 0.17 ns of setup (run F9a).
 global_route -end_incremental
 estimate_parasitics -global_routing
 global_route -start_incremental
-foreach mode {func shift} {
-    set_mode $mode
-    unset_case_analysis [get_ports {test_mode scan_en}]
+set upsized 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $pins_before [$net getName]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set cells [list sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16]
+        set index [lsearch -exact $cells [[$inst getMaster] getName]]
+        while {$index >= 0 && $index < [llength $cells] - 1
+               && [get_property [sta::db_to_sta_pin $iterm] slew_max] > $eco_new_net_slew} {
+            replace_cell [get_cells [$inst getName]] [lindex $cells [incr index]]
+            incr upsized
+        }
+    }
 }
-set_mode func
-repair_design -case_ports -slew_margin $eco_design_margin -cap_margin $eco_design_margin
-read_constraints
-remove_loadless_cells
+puts "new nets: $upsized buffer sizes stepped up"
 
 # Legalization of what changed
 foreach inst [$block getInsts] {

@@ -171,10 +171,13 @@ set route_iterations 64
 # before plan, and a buffer added right in front of an SRAM clock pin gave 0.07 to
 # 0.22 ns, so a pin must be further off before it gets one (run F8a). Design repair
 # keeps eco_design_margin in hand, because the stage's own extraction reads about 3%
-# more capacitance than sign-off's.
+# more capacitance than sign-off's. A buffer that repair adds here is read again on
+# global routes and gets a larger cell while its output slew exceeds eco_new_net_slew,
+# 60% of the slow corner's limit.
 set eco_offset_window 0.05
 set eco_offset_aim -0.84
 set eco_add_window 0.09
+set eco_new_net_slew 1.5
 set eco_delay_stage 0.10
 set eco_design_margin 5
 set eco_hold_margin 0.05
