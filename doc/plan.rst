@@ -339,9 +339,12 @@ lane misses.
 
 The modes are ``func`` and ``shift``. There are 18 scan chains, stitched by
 location after the first global placement: chains 0 to 15 on ``clk_core`` hold
-1,042 or 1,043 flops each, chain 16 on ``clk_adc`` 396 and chain 17 on ``pclk``
+1,043 or 1,044 flops each, chain 16 on ``clk_adc`` 396 and chain 17 on ``pclk``
 90. Flops behind clock gates are in the chains too, and no chain ends on a
-synchronizer's first stage. In ``shift``, ``test_mode`` and
+synchronizer's first stage. A chain takes each clock gate's flops in one run
+and the ungated flops of its clock in one run, and a gate with fewer flops
+than half a chain is followed by a larger branch, so a chain changes clock
+branch at most twice, which keeps the hold-risk links between branches few. In ``shift``, ``test_mode`` and
 ``scan_en`` are 1 and every clock runs at 40 ns. ``test_mode`` enables every
 clock gate and takes the resets straight from the reset ports.
 
@@ -1046,7 +1049,8 @@ Clock gates
    itself serves its largest region. A copy hangs straight from the node
    nearest it. Where a node has more copies than free
    outputs, further node buffers on the same feed take the rest, so every
-   copy stays at the same depth. With the 14 gates of the RTL this comes to
+   copy stays at the same depth, unless the feed itself has no output left,
+   where a further buffer hangs from the node, one stage deeper. With the 14 gates of the RTL this comes to
    about 95 copies.
 
    Release 1.1 hung each gate from the node nearest its largest group, and the
@@ -1092,13 +1096,19 @@ Trim after routing
    Global routes price the long branches to lanes 0 and 3 low, so their SRAMs
    came out up to 0.16 ns late once extracted (runs P11 and P13). The closure
    stage after detailed routing therefore reads the offsets again on
-   parasitics extracted as sign-off does it. An SRAM clock pin more than
-   0.05 ns later than plan loses the delay buffer in front of it (about
-   0.10 ns), and one more than 0.05 ns early gains buffers. The same stage
-   repairs slew and capacitance with ``test_mode`` and ``scan_en`` free,
-   repairs any setup miss, and repairs hold up to 0.05 ns, because its
-   extraction reads fast-corner hold 15 to 25 ps better than sign-off's
-   (run F5). Only the changed nets are routed again.
+   parasitics extracted as sign-off does it, and aims at -0.84 ns, because
+   sign-off read the untouched pins 0.02 to 0.08 ns later than the stage
+   (run F8a). An SRAM clock pin more than 0.05 ns later than that loses the
+   delay buffer in front of it (about 0.10 ns). A buffer added right in front
+   of an SRAM clock pin gave 0.07 to 0.22 ns there, so a pin gains one only
+   when it is more than 0.09 ns early. The same stage repairs slew and
+   capacitance with ``test_mode`` and ``scan_en`` free, repairs any setup
+   miss, and repairs hold up to 0.05 ns, because its extraction reads
+   fast-corner hold 15 to 25 ps better than sign-off's (run F5). The buffers
+   that its repairs add have no extracted wires yet, so they are read again on
+   global routes, which go round the macro rows, and one whose output slew
+   exceeds 1.5 ns gets a larger cell (run F8 saw such a net reach 411 fF
+   against 300 fF). Only the changed nets are routed again.
 
 ``clk_adc``
    A root buffer at the pin on the east edge feeds one tap at the middle of the
