@@ -5,8 +5,9 @@ Hakea-IER is delivered as one hard block, ``hakea_ier``, for the controller
 top: a die of 3,140 x 2,243 um in IHP SG13G2 with 15 SRAMs inside. This page
 gives the chip team what they need to place and time it. The ports and
 registers are specified in the interface document, and the function in the
-specification. Figures here come from release 1.1 (see the README for its
-commit and sign-off run) unless a row names another run.
+specification. Figures here come from release 1.2's sign-off run F9 (see the
+README for its commit and for what is still open) unless a row names another
+run.
 
 Views
 -----
@@ -126,25 +127,27 @@ to, and the port budgets of the timing model count from it.
      - mean arrival, fast
      - largest arrival, slow (with 5% derate)
    * - ``clk_core``
-     - 2.524 ns
-     - 1.657 ns
-     - 1.157 ns
-     - 2.982 ns
+     - 2.350 ns
+     - 1.535 ns
+     - 1.068 ns
+     - 2.614 ns
    * - ``clk_adc``
-     - 0.892 ns
-     - 0.574 ns
-     - 0.399 ns
-     - 0.960 ns
+     - 0.943 ns
+     - 0.599 ns
+     - 0.408 ns
+     - 1.015 ns
    * - ``pclk``
-     - 0.763 ns
-     - 0.485 ns
-     - 0.331 ns
-     - 0.808 ns
+     - 0.953 ns
+     - 0.607 ns
+     - 0.408 ns
+     - 1.020 ns
 
 Mean arrivals are sign-off's, on its own parasitics, and the largest arrivals
-are from ``make clock-report`` on the same parasitics, both from run F6. Skew among the
-unscheduled ``clk_core`` flops is 0.433 ns at the slow corner and 0.343 ns at
-the fast one.
+are from ``make clock-report`` on the same parasitics, both from run F9. Skew
+among the unscheduled ``clk_core`` flops is 0.258 ns at the slow corner and
+0.205 ns at the fast one. Release 1.1 had 2.524 ns of mean and 2.982 ns of
+largest ``clk_core`` arrival at the slow corner, so a top balanced to it must
+be balanced again.
 
 The 15 SRAM clock pins run about 0.80 ns ahead of the other ``clk_core``
 registers (the skew schedule). This is internal to the block and needs nothing
@@ -227,21 +230,21 @@ pins.
    * - figure
      - value
      - run
-   * - static IR drop, ``VDD``
-     - 0.085% (1.02 mV)
-     - sign-off ``ir``, run F6
-   * - static IR drop, ``VSS``
-     - 0.087% (1.04 mV)
-     - sign-off ``ir``, run F6
+   * - static IR drop, ``VDD``, fed at the strap ends
+     - 0.300% (3.6 mV)
+     - sign-off ``ir``, run F9
+   * - static IR drop, ``VSS``, fed at the strap ends
+     - 0.322% (3.87 mV)
+     - sign-off ``ir``, run F9
    * - power on the workload
-     - 128.3 mW at the typical corner, 41.1 mW of it in the clock network
-     - sign-off ``power``, run F6
+     - 94.0 mW at the typical corner, 23.1 mW of it in the clock network
+       (128.3 mW and 41.1 mW in release 1.1)
+     - sign-off ``power``, run F9
 
-The drop was computed with every TopMetal2 strap shape of the block held at
-the ideal supply (28 for VDD, 29 for VSS), as the top's grid will join them,
-so it leaves out the top's own grid. In the controller the drops of the two
-levels add, so the top must keep its own share of the 3% rail budget below
-the remainder, about 2.9%. The power comes from the testbench's sustained
+The drop was computed with the supply fed only at the ends of the block's
+TopMetal2 straps (next section), so it leaves out the top's own grid. In the
+controller the drops of the two levels add, so the top must keep its own
+share of the 3% rail budget below the remainder, about 2.7%. The power comes from the testbench's sustained
 workload at the specified rates, without cell delays, so glitch power is left
 out.
 
@@ -258,31 +261,35 @@ one point on each end of every strap, half a strap width in from the end, 56
 points on ``VDD`` and 58 on ``VSS``. ``scripts/supply_feeds.py`` writes them
 from the final DEF.
 
-With the supply fed at the strap ends, the static drop on the final database
-of run F6 (sign-off ``ir`` alone, on the workload's 128 mW) is about four
-times the drop with every strap held at the ideal supply.
+With the supply fed at the strap ends, the static drop is about four times
+the drop with every strap held at the ideal supply. Release 1.1's database was
+run with both (sign-off ``ir`` alone on run F6's database, 128 mW), and release
+1.2's with the feed points (run F9, 94 mW).
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - every strap ideal (run F6)
-     - fed at the strap ends
-     - worst point (x, y in um)
+     - release 1.1, every strap ideal
+     - release 1.1, fed at the strap ends
+     - release 1.2, fed at the strap ends
+     - worst point in release 1.2 (x, y in um)
    * - ``VDD``
      - 0.085% (1.02 mV)
      - 0.386% (4.63 mV)
-     - 1,579, 763, in lane 1's band
+     - 0.300% (3.60 mV)
+     - 1,056, 1,133, in the shared band
    * - ``VSS``
      - 0.087% (1.04 mV)
      - 0.375% (4.49 mV)
-     - 1,540, 2,060, in lane 3's band
+     - 0.322% (3.87 mV)
+     - 937, 1,024, in the shared band
 
-Both worst points lie midway between the two edges, as far as a cell can be
-from a feed point. The block's share of the 3% rail budget is therefore
-0.39%, which leaves the controller's grid about 2.6% up to the block's
-edges. If the controller can join the straps on one edge only, the drop
-must be computed again with that edge's points alone.
+The worst points lie far from both edges, as far as a cell can be from a feed
+point. The block's share of the 3% rail budget is therefore 0.33%, which
+leaves the controller's grid about 2.7% up to the block's edges, so the grid
+stays as it is. If the controller can join the straps on one edge only, the
+drop must be computed again with that edge's points alone.
 
 Clock gates
 -----------
@@ -473,7 +480,10 @@ It did not check:
   over an hour on one core at this die size (``[decks] extra_rules = false``),
 - density, because the block is not filled; the top's fill must cover it,
 - the inside of the SRAMs, which DRC and LVS take as black boxes,
-- the complex multipliers exhaustively: the ``rtl`` check compares them with
-  the RTL over random cycles where its proof is incomplete,
+- the complex multipliers exhaustively: the ``rtl`` check compares 832 of
+  55,704 points (their products) with the RTL over 20,000 random cycles where
+  its proof is incomplete. The project's own equivalence check proved the
+  same routed netlist equal to the RTL in two steps, through the synthesized
+  netlist, both ending EQUIVALENT (run F9),
 - hold at the top across the block's boundary, which the top must time with
   the views.

@@ -29,3 +29,12 @@ F4,8f169d3,122747,17170,release sign-off,0.212,0.000,0.040,239,0,62.1,2.27,signo
 F5,871a4e1,123396,17171,sign-off,0.109,0.000,0.000,555,0,62.2,2.28,signoff_release_1_1.rst
 F6,871a4e1 (flow 343049f),123396,17171,sign-off,0.110,0.000,0.107,555,0,62.2,2.28,signoff_release_1_1.rst
 F7,871a4e1 (flow 343049f),123396,17171,release sign-off,0.110,0.000,0.107,555,0,62.2,2.28,signoff_release_1_1.rst
+K1,871a4e1 (flow ff187bb draft),123396,17171,clock tree,0.071,0.000,0.078,,,62.2,,clock_tree_1_2.rst
+K2,871a4e1 (flow ff187bb),123396,17171,clock tree,-0.472,-4.589,0.070,,,62.2,,clock_tree_1_2.rst
+K3,648209b (flow draft),114875,17177,clock tree,0.370,0.000,0.093,,,,,clock_tree_1_2.rst
+K4,648209b (flow 8a56311),114875,17177,clock tree,0.515,0.000,0.091,,,,,clock_tree_1_2.rst
+K5,648209b (flow e207e0d),114875,17177,closure,0.031,0.000,0.104,,0,62.4,,clock_tree_1_2.rst
+F8a,648209b (flow e207e0d),114875,17177,clock report,0.109,0.000,0.083,,,62.4,,signoff_release_1_2.rst
+F8,648209b (flow d2fc0a0),114875,17177,sign-off,0.159,0.000,0.104,207,0,61.4,2.20,signoff_release_1_2.rst
+F9a,648209b (flow e519ad5),114875,17177,sign-off slack,0.048,0.000,0.096,,0,61.4,,signoff_release_1_2.rst
+F9,648209b (flow 303be92),114860,17177,sign-off,0.160,0.000,0.096,,0,61.4,2.19,signoff_release_1_2.rst

@@ -8,7 +8,7 @@ by a programmed threshold, and streams the excised samples to the
 demodulators, 2,048 samples later. The surveys also score the channels in a
 quality table, from which the block offers the next hop set to the radio
 sequencer. It is one flat level, `hakea_ier`, in IHP SG13G2 at 128 MHz, with 15
-SRAMs and 123,396 synthesized cells, and its SRAM clocks run 0.80 ns early by a
+SRAMs and 114,875 synthesized cells, and its SRAM clocks run 0.80 ns early by a
 scheduled skew.
 
 <img src="doc/layout.png" alt="routed layout" width="480">
@@ -20,58 +20,70 @@ integration are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.1, signed off. Every figure below comes from commit 343049f, on
-which one `make signoff` in a fresh clone (run F6 in
-[runs/signoff_release_1_1.rst](runs/signoff_release_1_1.rst)) rebuilt the
-design from the RTL to GDS and gave SIGNOFF PASS, with all eleven of the
-project's own checks passing. The release run of the sign-off command on the
-same database (run F7) also gave SIGNOFF PASS, with its figures within 2% of
-those that F6 recorded in [runs/signoff.csv](runs/signoff.csv). Later commits
-change only documents and records.
+Release 1.2 is built but not signed off. Every figure below comes from commit
+303be92, on which one `make signoff` in a fresh clone (run F9 in
+[runs/signoff_release_1_2.rst](runs/signoff_release_1_2.rst)) rebuilt the
+design from the RTL to GDS. Sign-off passed 28 checks, the power goal among
+them, and failed `electrical` on three clock buffers over the fanout limit of 8
+and one repair buffer at 389 fF against 300 fF, both listed in
+`signoff/pending`. All twelve of the project's own checks passed. The release
+run was not made. Later commits change only documents and records. Release
+1.1 (tag `release-1.1`, commit 343049f) stays the signed-off design.
 
-Release 1.1 mends two faults of the sequencer that release 1.0 carried: when
-the 25-bit sample count wrapped, every 4.2 s at 8 MS/s, the block restarted
-dwell 0 and dropped a period's jobs, and a strobe that came 2.1 to 4.2 s after
-the last dwell start waited for the next wrap
-([runs/count_wrap.rst](runs/count_wrap.rst)). The closure stage now also
-repairs hold to a margin of 0.05 ns. Release 1.0's record is
-[runs/signoff_release_1_0.rst](runs/signoff_release_1_0.rst).
+Release 1.2 brings the workload power from 128.3 to 94.0 mW and the largest
+`clk_core` arrival from 2.982 to 2.614 ns. The transform engines and the
+sequencer's job pipeline stop between jobs behind new clock gates, every
+region of a gate's registers has its own copy of the gate, the clusters of the
+tree are sized from their loads, and the latest regions are sped up before
+balancing ([runs/clock_tree_1_2.rst](runs/clock_tree_1_2.rst),
+[runs/power_release_1_1.rst](runs/power_release_1_1.rst)). The base layers
+carry 138 groups of spare cells for metal-only fixes, and the static drop is
+computed from supply feed points at the ends of the TopMetal2 straps.
 
-| target | limit | measured (run F6) | source |
+| release | commit | runs | verdict | power | largest `clk_core` arrival | setup / hold slack |
+|---|---|---|---|---|---|---|
+| 1.2 | 303be92 | F9 | SIGNOFF FAIL (`electrical`, pending) | 94.0 mW | 2.614 ns | +0.160 / +0.096 ns |
+| 1.1 | 343049f | F6, F7 | SIGNOFF PASS | 128.3 mW | 2.982 ns | +0.110 / +0.107 ns |
+
+| target | limit | measured (run F9) | source |
 |---|---|---|---|
-| setup, slow corner, 5% OCV | slack 0 or more | +0.110 ns `func`, +5.258 ns `shift` | sign-off `slack` |
-| hold, slow and fast corners | slack 0 or more | +0.107 ns (fast), +0.361 ns (slow), both modes | sign-off `slack` |
-| insertion delay | 3.0 ns or less | 2.982 ns `clk_core` slow (1.464 ns fast), 0.960 ns `clk_adc` (limit 1.5 ns) | `make clock-report` |
-| skew among unscheduled flops | 0.6 ns or less | 0.433 ns slow, 0.343 ns fast | `make clock-report` |
-| SRAM clock offsets, slow corner | -0.80 ns within 0.15 ns | -0.844 to -0.711 ns (farthest 0.089 ns from plan); fast corner -0.405 to -0.282 ns | `make clock-report` |
-| hold buffers | under 2% of cell area | 1.302% | `make hold-share` |
-| utilization at the start of placement | 62% | 62.19% | `make utilization` |
-| static IR drop | 3% per rail | 0.085% VDD, 0.087% VSS | sign-off `ir` |
-| slew, capacitance, fanout | kit and SDC limits | met | sign-off `electrical` |
+| setup, slow corner, 5% OCV | slack 0 or more | +0.160 ns `func`, +3.714 ns `shift` | sign-off `slack` |
+| hold, slow and fast corners | slack 0 or more | +0.096 ns (fast), +0.358 ns (slow), both modes | sign-off `slack` |
+| insertion delay | 3.0 ns or less (release goal 2.85 ns) | 2.614 ns `clk_core` slow (1.230 ns fast), 1.015 ns `clk_adc` (limit 1.5 ns) | `make clock-report` |
+| skew among unscheduled flops | 0.6 ns or less | 0.258 ns slow, 0.205 ns fast | `make clock-report` |
+| SRAM clock offsets, slow corner | -0.80 ns within 0.15 ns | -0.857 to -0.760 ns (farthest 0.057 ns from plan); fast corner -0.365 to -0.233 ns | `make clock-report` |
+| hold buffers | under 2% of cell area | 1.123% | `make hold-share` |
+| utilization at the start of placement | 62% within 2 points | 61.42% | `make utilization` |
+| static IR drop, fed at the strap ends | 3% per rail | 0.300% VDD, 0.322% VSS | sign-off `ir` |
+| power on the workload, typical corner | 110 mW or less (aim 105 mW) | 94.0 mW (clock network 23.1 mW) | sign-off `power`, `goals` |
+| slew, capacitance, fanout | kit and SDC limits | 3 fanout misses (10 and 9 of 8), 1 capacitance miss (389 fF of 300) | sign-off `electrical` (pending) |
 | DRC, LVS, antennas, router | clean | 0 violations | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| power on the workload | | 128.3 mW (typical corner) | sign-off `power` |
-| cells | about 103,000 (ceiling 206,000) | 123,396 synthesized (117,662 logic cells), 145,293 placed | sign-off `size`, final DEF |
+| cells | about 103,000 (ceiling 206,000) | 114,860 synthesized, 136,405 placed | sign-off `size`, final DEF |
 
-The cell count stands 20% over the estimate of 103,000, as it has since RTL
-freeze, and under the ceiling. Global routing ends with 555 edges over the
-adjusted capacity, all within their free tracks, and detailed routing is
-clean. The largest `clk_core` arrival is only 18 ps inside its target (221 ps
-in release 1.0), at lane 1's delay-buffer read registers.
+The cell count stands 12% over the estimate of 103,000, 7% fewer cells than
+in release 1.1, because the engines' registers lost their hold multiplexers
+behind the new gates. It is reported, not changed.
 
-Closed: specification, model and review tables (the floorplan review R11 to
-R15 included); RTL with its testbench, the pass-all flag check (R8) and the
-count-wrap runs;
-constraints by mode; synthesis; the row floorplan at 62%, its clock tree,
-routing and the closure stage on the routed design; sign-off of the whole
-design; the hand-off views with their comparisons; the integration notes.
+Closed: specification with the review of the job clock gates (G1 to G4) and
+of the supply feed (R16); RTL with the new gates, its testbench, the pass-all
+flag check, the count-wrap runs and the merge count check; constraints by
+mode; synthesis; the row floorplan at 62% with its spare cells, the clock tree
+with gate copies and sized clusters, routing and the closure stage; the power
+record and the stage power estimate; the integration notes.
 
-Open: nothing is listed in `signoff/pending`. What sign-off leaves out (the
-kit's extra DRC rules, density, the inside of the SRAMs, the complex
-multipliers' products, which its `rtl` check compares over random cycles) is
-listed in the integration notes. Four mutants of the default draw survive,
-each read as unobservable at the ports ([runs/mutants.rst](runs/mutants.rst)).
-The count-wrap runs move the sequencer's count ahead inside a bench run, and
-no run goes through 2^25 samples.
+Open: the two `electrical` items in `signoff/pending` (their causes are in
+the F9 record), so release 1.2 is not signed off and has no release run yet.
+What sign-off leaves out (the kit's extra DRC rules, density, the inside of
+the SRAMs, and 832 of 55,704 compare points of its `rtl` check, the complex
+multipliers' products, which rest on random cycles) is listed in the
+integration notes. For those products the project's own equivalence check
+proved the same routed netlist equal to the RTL, through the synthesized
+netlist, with both steps EQUIVALENT. Four mutants of the default draw survive,
+read as unobservable, and two of the control draw, one unobservable and one
+(109) caught only by the project's merge count check, since the testbench is
+locked ([runs/mutants.rst](runs/mutants.rst)). The count-wrap runs move the
+sequencer's count ahead inside a bench run, and no run goes through 2^25
+samples.
 
 ## Building and testing
 
@@ -80,16 +92,20 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model's tests, the four-state reset check, the pass-all flag
-check and the count-wrap runs, each with its planted fault, the testbench with coverage and mutants under the sign-off command, the flow
+check, the count-wrap runs and the merge count check, each with its planted
+fault, the testbench with coverage and mutants under the sign-off command, the flow
 at full size through detailed routing and the closure stage (about ten
 minutes on eight threads), the floorplan and route checks with their planted
 faults, the early sign-off run on the placed design, the scan shift
-simulation and the equivalence check on the routed netlist, and closes with a
+simulation and the two-step equivalence check of the routed netlist, and
+closes with a
 count of passed and failed steps.
 
 `make signoff` rebuilds whatever changed, builds the hand-off views, runs the
-whole sign-off command and then the project's own checks (about 50 minutes on
-eight threads from an empty `build/`). `SIGNOFF_FLAGS=--record` writes the
+whole sign-off command and then the project's own checks (about 47 minutes on
+eight threads from an empty `build/`). `make power-estimate POWER_STAGE=6_grt`
+gives the typical-corner power of a layout stage on the workload's own
+activity (about 9 minutes). `SIGNOFF_FLAGS=--record` writes the
 run's figures to `runs/signoff.csv`, and a release run is
 `signoff run signoff/hakea_ier.toml --release` on the same database.
 
