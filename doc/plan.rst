@@ -1049,9 +1049,11 @@ Clock gates
    itself serves its largest region. A copy hangs straight from the node
    nearest it. Where a node has more copies than free
    outputs, further node buffers on the same feed take the rest, so every
-   copy stays at the same depth, unless the feed itself has no output left,
-   where a further buffer hangs from the node, one stage deeper. With the 14 gates of the RTL this comes to
-   about 95 copies.
+   copy stays at the same depth. A feed counts every load it will drive,
+   the east strip's taps included, and one with no output left gets a twin
+   beside its driver, on the same input, which takes the further buffers.
+   No clock buffer drives more than 8 loads, the kit's fanout limit. With
+   the 14 gates of the RTL this comes to about 95 copies.
 
    Release 1.1 hung each gate from the node nearest its largest group, and the
    gate drove one buffer for all its regions, with repeaters to the far ones.
@@ -1104,11 +1106,16 @@ Trim after routing
    when it is more than 0.09 ns early. The same stage repairs slew and
    capacitance with ``test_mode`` and ``scan_en`` free, repairs any setup
    miss, and repairs hold up to 0.05 ns, because its extraction reads
-   fast-corner hold 15 to 25 ps better than sign-off's (run F5). The buffers
-   that its repairs add have no extracted wires yet, so they are read again on
-   global routes, which go round the macro rows, and one whose output slew
-   exceeds 1.5 ns gets a larger cell (run F8 saw such a net reach 411 fF
-   against 300 fF). Only the changed nets are routed again.
+   fast-corner hold 15 to 25 ps better than sign-off's (run F5). The nets
+   that its repairs add or change have no extracted wires yet, so they are
+   read again on global routes, which go round the macro rows, and a buffer or
+   inverter whose output slew there exceeds 1.5 ns gets a larger cell (run F8
+   saw such a net reach 411 fF against 300 fF). Only the changed nets are
+   routed again. The stage then extracts, and while the extraction shows a pin
+   over its slew or capacitance limit it repairs and routes again, up to three
+   rounds in all. In run F9 a net that repair had split was routed round a row
+   of macros and came out at 389 fF on an ``sg13g2_inv_1``, whose limit is
+   300 fF.
 
 ``clk_adc``
    A root buffer at the pin on the east edge feeds one tap at the middle of the

@@ -280,10 +280,12 @@ foreach plan $gate_plans {
 
 # Copy feeds
 # A node feeds its taps and the copies nearest it. Where it has too few free outputs,
-# further node buffers on the same feed take the rest of its copies, split west to east,
-# each at its share's centre, so that every copy stays at the same depth. Where the feed
-# itself has no output left (the east branch and the corridor branch drove 11 and 9 in
-# run F8), a further buffer hangs from the node instead, one stage deeper.
+# further node buffers take the rest of its copies, split west to east, each at its
+# share's centre. They hang from the node's feed, so that every copy stays at the same
+# depth. A feed counts the east strip's taps, which join the east branch later, and one
+# with no output left gets a twin: a buffer of its driver's cell beside the driver, on
+# the same input. In run F9 the east branch drove 10 and two nodes 9, because the strip
+# taps came after the count and further buffers hung from a full feed's node.
 set node_copies [dict create]
 foreach copy $gate_copies {
     lassign $copy index inst x y
@@ -299,13 +301,54 @@ foreach copy $gate_copies {
     dict lappend node_copies $nearest $copy
 }
 set node_taps [dict create]
+set strip_taps 0
 foreach tap $taps {
     lassign $tap name x y band
     if {$band eq "strip"} {
+        incr strip_taps
         continue
     }
     set column [lindex [split $name _] end]
     dict lappend node_taps clk_core_node_${band}_[expr {$column < 3 ? "west" : "east"}] $name
+}
+
+set feed_reserved [dict create [$east_branch getName] $strip_taps]
+proc feed_loads {net} {
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {[dict exists $::feed_reserved [$net getName]]} {
+        incr loads [dict get $::feed_reserved [$net getName]]
+    }
+    return $loads
+}
+
+set feed_twins [dict create]
+proc open_feed {feed} {
+    set candidates [list $feed]
+    if {[dict exists $::feed_twins [$feed getName]]} {
+        lappend candidates {*}[dict get $::feed_twins [$feed getName]]
+    }
+    foreach net $candidates {
+        if {[feed_loads $net] < $::clock_fanout} {
+            return $net
+        }
+    }
+    foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    set input [[$driver findITerm A] getNet]
+    if {[feed_loads $input] >= $::clock_fanout} {
+        error "[$driver getName] has no free output on its feed [$input getName] for a twin"
+    }
+    lassign [inst_centre $driver] x
+    lassign [$driver getLocation] left bottom
+    set name [$driver getName]_twin_[llength $candidates]
+    set net [clock_buffer $name [[$driver getMaster] getName] $x [expr {$bottom / double($::dbu)}] $input]
+    lappend ::hand_nets $net
+    dict lappend ::feed_twins [$feed getName] $net
+    puts "[$feed getName] is full: twin $name"
+    return $net
 }
 
 set extra_nodes 0
@@ -327,10 +370,7 @@ dict for {node copies} $node_copies {
     for {set first 0} {$first < [llength $rest]} {incr first $size} {
         set share [lrange $rest $first [expr {$first + $size - 1}]]
         set x [median [lmap copy $share {lindex $copy 2}]]
-        set feed [dict get $node_feeds $node]
-        if {[llength [$feed getITerms]] > $clock_fanout} {
-            set feed [dict get $node_nets $node]
-        }
+        set feed [open_feed [dict get $node_feeds $node]]
         set net [spine_buffer ${node}_[incr extra_nodes] $x $node_y $feed]
         foreach copy $share {
             [[lindex $copy 1] findITerm CLK] connect $net

@@ -181,3 +181,12 @@ set eco_new_net_slew 1.5
 set eco_delay_stage 0.10
 set eco_design_margin 5
 set eco_hold_margin 0.05
+
+# Closure rounds
+# Every round repairs slew and capacitance, and setup up to eco_setup_margin, reroutes
+# and extracts. A round ends the stage once its extraction shows no pin over the
+# limits. Sign-off read the worst setup path 0.055 ns better than this stage in run F9,
+# and the margin keeps a path that the stage reads near zero clear of a difference the
+# other way. The first build of these rounds read +0.002 ns without it.
+set eco_rounds 3
+set eco_setup_margin 0.04
