@@ -173,6 +173,7 @@ def main():
 
     units = collections.defaultdict(float)
     kinds = collections.defaultdict(float)
+    kind_cells = collections.Counter()
     fed = collections.defaultdict(float)
     clock_pins = collections.defaultdict(float)
     total = 0.0
@@ -209,6 +210,7 @@ def main():
                 kind = "other logic"
         units[unit] += float(row["total_w"])
         kinds[kind] += watts
+        kind_cells[kind] += 1
 
     def ordered_units(name):
         lane = re.match(r"u_lane\[(\d)\](.*)", name)
@@ -232,7 +234,11 @@ def main():
     rows += [(f"kind {name}", kinds[name]) for name in sorted(kinds, key=ordered_kinds)]
     print(f"{args.title}: {total * 1e3:.1f} mW in {len(power)} instances")
     for name, watts in rows:
-        print(f"  {name:<52} {watts * 1e3:8.2f} mW {100 * watts / total:6.1f} %")
+        cells = ""
+        kind = name[len("kind "):]
+        if kind.startswith(("clock tree", "clock gate", "balancing", "repair")):
+            cells = f" {kind_cells[kind]:7d} cells"
+        print(f"  {name:<52} {watts * 1e3:8.2f} mW {100 * watts / total:6.1f} %{cells}")
     if clock_pins:
         print("register clock pins by unit")
         for name in sorted(clock_pins, key=ordered_units):
