@@ -278,14 +278,14 @@ four findings are fixed in the specification.
      - The enable timing is stated with up to 2.0 ns of early gate clock and
        4.8 ns left for the wire.
      - sign-off setup at the slow corner on the clock gates' GATE pins (run
-       F9: setup passes, +0.160 ns worst of all paths)
+       F11: setup passes, +0.127 ns worst of all paths)
    * - G2
      - The engine estimate priced a closed flop at 0.5 uW and left out the
        data toggling during jobs (about 1.2 uW a flop), which no gate removes.
        The engines come to about 13 mW, not 11 mW.
      - low
      - The estimate is corrected and split into clock and data parts.
-     - sign-off ``power`` on the workload: engine flops 13.4 mW in run F9
+     - sign-off ``power`` on the workload: engine flops 13.4 mW in run F11
    * - G3
      - The gate copy with its region buffer takes about 0.42 ns and three
        ``sg13g2_buf_4`` levels about 0.65 ns, so the budget reads 2.67 ns
@@ -294,7 +294,7 @@ four findings are fixed in the specification.
      - low
      - The budget rows are corrected, the latest regions get larger cluster
        cells before balancing, and the fallback starts above 2.85 ns.
-     - ``make clock-report`` at both corners: 2.614 ns with derate in run F9
+     - ``make clock-report`` at both corners: 2.602 ns with derate in run F11
    * - G4
      - The sizing rule sized everything above the leaves in one pass, so a top
        buffer could see its old ``sg13g2_buf_16`` loads and stay large, and a
@@ -329,4 +329,4 @@ Review of release 1.1
        controller's joints. On release 1.1's database that reads 0.386% (VDD)
        and 0.375% (VSS), well inside a 1% share, so the grid stays as it is.
      - sign-off ``ir`` with those sources: 0.386% / 0.375% on release 1.1's
-       database, 0.300% / 0.322% on release 1.2's (run F9)
+       database, 0.305% / 0.308% on release 1.2's (run F11)

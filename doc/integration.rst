@@ -5,7 +5,7 @@ Hakea-IER is delivered as one hard block, ``hakea_ier``, for the controller
 top: a die of 3,140 x 2,243 um in IHP SG13G2 with 15 SRAMs inside. This page
 gives the chip team what they need to place and time it. The ports and
 registers are specified in the interface document, and the function in the
-specification. Figures here come from release 1.2's sign-off run F9 (see the
+specification. Figures here come from release 1.2's sign-off run F11 (see the
 README for its commit and for what is still open) unless a row names another
 run.
 
@@ -127,25 +127,25 @@ to, and the port budgets of the timing model count from it.
      - mean arrival, fast
      - largest arrival, slow (with 5% derate)
    * - ``clk_core``
-     - 2.350 ns
-     - 1.535 ns
-     - 1.068 ns
-     - 2.614 ns
+     - 2.342 ns
+     - 1.538 ns
+     - 1.074 ns
+     - 2.602 ns
    * - ``clk_adc``
-     - 0.943 ns
-     - 0.599 ns
-     - 0.408 ns
-     - 1.015 ns
+     - 0.945 ns
+     - 0.601 ns
+     - 0.410 ns
+     - 1.011 ns
    * - ``pclk``
-     - 0.953 ns
-     - 0.607 ns
-     - 0.408 ns
-     - 1.020 ns
+     - 0.951 ns
+     - 0.604 ns
+     - 0.406 ns
+     - 1.012 ns
 
 Mean arrivals are sign-off's, on its own parasitics, and the largest arrivals
-are from ``make clock-report`` on the same parasitics, both from run F9. Skew
-among the unscheduled ``clk_core`` flops is 0.258 ns at the slow corner and
-0.205 ns at the fast one. Release 1.1 had 2.524 ns of mean and 2.982 ns of
+are from ``make clock-report`` on the same parasitics, both from run F11. Skew
+among the unscheduled ``clk_core`` flops is 0.233 ns at the slow corner and
+0.176 ns at the fast one. Release 1.1 had 2.524 ns of mean and 2.982 ns of
 largest ``clk_core`` arrival at the slow corner, so a top balanced to it must
 be balanced again.
 
@@ -231,15 +231,15 @@ pins.
      - value
      - run
    * - static IR drop, ``VDD``, fed at the strap ends
-     - 0.300% (3.6 mV)
-     - sign-off ``ir``, run F9
+     - 0.305% (3.67 mV)
+     - sign-off ``ir``, run F11
    * - static IR drop, ``VSS``, fed at the strap ends
-     - 0.322% (3.87 mV)
-     - sign-off ``ir``, run F9
+     - 0.308% (3.70 mV)
+     - sign-off ``ir``, run F11
    * - power on the workload
-     - 94.0 mW at the typical corner, 23.1 mW of it in the clock network
+     - 94.1 mW at the typical corner, 23.1 mW of it in the clock network
        (128.3 mW and 41.1 mW in release 1.1)
-     - sign-off ``power``, run F9
+     - sign-off ``power``, run F11
 
 The drop was computed with the supply fed only at the ends of the block's
 TopMetal2 straps (next section), so it leaves out the top's own grid. In the
@@ -264,7 +264,7 @@ from the final DEF.
 With the supply fed at the strap ends, the static drop is about four times
 the drop with every strap held at the ideal supply. Release 1.1's database was
 run with both (sign-off ``ir`` alone on run F6's database, 128 mW), and release
-1.2's with the feed points (run F9, 94 mW).
+1.2's with the feed points (run F11, 94 mW).
 
 .. list-table::
    :header-rows: 1
@@ -277,16 +277,16 @@ run with both (sign-off ``ir`` alone on run F6's database, 128 mW), and release
    * - ``VDD``
      - 0.085% (1.02 mV)
      - 0.386% (4.63 mV)
-     - 0.300% (3.60 mV)
-     - 1,056, 1,133, in the shared band
+     - 0.305% (3.67 mV)
+     - 1,064, 1,134, in the shared band
    * - ``VSS``
      - 0.087% (1.04 mV)
      - 0.375% (4.49 mV)
-     - 0.322% (3.87 mV)
+     - 0.308% (3.70 mV)
      - 937, 1,024, in the shared band
 
 The worst points lie far from both edges, as far as a cell can be from a feed
-point. The block's share of the 3% rail budget is therefore 0.33%, which
+point. The block's share of the 3% rail budget is therefore 0.31%, which
 leaves the controller's grid about 2.7% up to the block's edges, so the grid
 stays as it is. If the controller can join the straps on one edge only, the
 drop must be computed again with that edge's points alone.
@@ -482,8 +482,10 @@ It did not check:
 - the inside of the SRAMs, which DRC and LVS take as black boxes,
 - the complex multipliers exhaustively: the ``rtl`` check compares 832 of
   55,704 points (their products) with the RTL over 20,000 random cycles where
-  its proof is incomplete. The project's own equivalence check proved the
-  same routed netlist equal to the RTL in two steps, through the synthesized
-  netlist, both ending EQUIVALENT (run F9),
+  its proof is incomplete. On the same layout run F10 left 1,112 points
+  undecided, 216 of them outside the multipliers, so the share that it
+  proves varies between runs. The project's own equivalence check proved
+  the same routed netlist equal to the RTL in two steps, through the
+  synthesized netlist, both ending EQUIVALENT (run F11),
 - hold at the top across the block's boundary, which the top must time with
   the views.

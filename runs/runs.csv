@@ -38,3 +38,6 @@ F8a,648209b (flow e207e0d),114875,17177,clock report,0.109,0.000,0.083,,,62.4,,s
 F8,648209b (flow d2fc0a0),114875,17177,sign-off,0.159,0.000,0.104,207,0,61.4,2.20,signoff_release_1_2.rst
 F9a,648209b (flow e519ad5),114875,17177,sign-off slack,0.048,0.000,0.096,,0,61.4,,signoff_release_1_2.rst
 F9,648209b (flow 303be92),114860,17177,sign-off,0.160,0.000,0.096,,0,61.4,2.19,signoff_release_1_2.rst
+F10,648209b (flow b3fb341),114860,17177,sign-off,0.127,0.000,0.105,,0,61.4,2.20,signoff_release_1_2.rst
+F11,648209b (flow bb0da20),114860,17177,sign-off,0.127,0.000,0.105,,0,61.4,2.20,signoff_release_1_2.rst
+F12,648209b (flow bb0da20),114860,17177,release sign-off,0.127,0.000,0.105,,0,61.4,2.20,signoff_release_1_2.rst

@@ -1,16 +1,16 @@
 name,figure,value
 hakea_ier,bench_hop_latency_max,4116
 hakea_ier,bench_out_interval_max,16
-hakea_ier,cell_area_um2,2.28458e+06
+hakea_ier,cell_area_um2,2.20204e+06
 hakea_ier,core_area_um2,6.60361e+06
 hakea_ier,die_area_um2,7.04302e+06
-hakea_ier,excepted_endpoints,1942
+hakea_ier,excepted_endpoints,1954
 hakea_ier,exceptions,10
-hakea_ier,hold_slack_ns,0.107008
+hakea_ier,hold_slack_ns,0.104738
 hakea_ier,max_delays_ns,27.8125
 hakea_ier,period_ns,7.8125
-hakea_ier,power_mw,128.304
-hakea_ier,setup_slack_ns,0.109517
-hakea_ier,synth_cells,123396
-hakea_ier,timed_endpoints,72376
-hakea_ier,wire_length_um,9.4073e+06
+hakea_ier,power_mw,94.1204
+hakea_ier,setup_slack_ns,0.127104
+hakea_ier,synth_cells,114860
+hakea_ier,timed_endpoints,72590
+hakea_ier,wire_length_um,9.40851e+06

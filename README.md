@@ -20,18 +20,16 @@ integration are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.2 is built but not signed off. Every figure below comes from commit
-303be92, on which one `make signoff` in a fresh clone (run F9 in
+Release 1.2 is signed off. Every figure below comes from commit bb0da20, on
+which one `make signoff` in a fresh clone (run F11 in
 [runs/signoff_release_1_2.rst](runs/signoff_release_1_2.rst)) rebuilt the
-design from the RTL to GDS. Sign-off passed 28 checks, the power goal among
-them, and failed `electrical` on three clock buffers over the fanout limit of 8
-and one repair buffer at 389 fF against 300 fF, both listed in
-`signoff/pending`. All twelve of the project's own checks passed. The release
-run was not made. Later commits change only documents and records. Release
-1.1 (tag `release-1.1`, commit 343049f) stays the signed-off design.
+design from the RTL to GDS and gave SIGNOFF PASS, with all twelve of the
+project's own checks passing, and the release run on the same database (F12)
+passed. Later commits change only documents and records. Release 1.1 (tag
+`release-1.1`, commit 343049f) is the release before it.
 
-Release 1.2 brings the workload power from 128.3 to 94.0 mW and the largest
-`clk_core` arrival from 2.982 to 2.614 ns. The transform engines and the
+Release 1.2 brings the workload power from 128.3 to 94.1 mW and the largest
+`clk_core` arrival from 2.982 to 2.602 ns. The transform engines and the
 sequencer's job pipeline stop between jobs behind new clock gates, every
 region of a gate's registers has its own copy of the gate, the clusters of the
 tree are sized from their loads, and the latest regions are sped up before
@@ -42,23 +40,23 @@ computed from supply feed points at the ends of the TopMetal2 straps.
 
 | release | commit | runs | verdict | power | largest `clk_core` arrival | setup / hold slack |
 |---|---|---|---|---|---|---|
-| 1.2 | 303be92 | F9 | SIGNOFF FAIL (`electrical`, pending) | 94.0 mW | 2.614 ns | +0.160 / +0.096 ns |
+| 1.2 | bb0da20 | F11, F12 | SIGNOFF PASS | 94.1 mW | 2.602 ns | +0.127 / +0.105 ns |
 | 1.1 | 343049f | F6, F7 | SIGNOFF PASS | 128.3 mW | 2.982 ns | +0.110 / +0.107 ns |
 
-| target | limit | measured (run F9) | source |
+| target | limit | measured (run F11) | source |
 |---|---|---|---|
-| setup, slow corner, 5% OCV | slack 0 or more | +0.160 ns `func`, +3.714 ns `shift` | sign-off `slack` |
-| hold, slow and fast corners | slack 0 or more | +0.096 ns (fast), +0.358 ns (slow), both modes | sign-off `slack` |
-| insertion delay | 3.0 ns or less (release goal 2.85 ns) | 2.614 ns `clk_core` slow (1.230 ns fast), 1.015 ns `clk_adc` (limit 1.5 ns) | `make clock-report` |
-| skew among unscheduled flops | 0.6 ns or less | 0.258 ns slow, 0.205 ns fast | `make clock-report` |
-| SRAM clock offsets, slow corner | -0.80 ns within 0.15 ns | -0.857 to -0.760 ns (farthest 0.057 ns from plan); fast corner -0.365 to -0.233 ns | `make clock-report` |
-| hold buffers | under 2% of cell area | 1.123% | `make hold-share` |
+| setup, slow corner, 5% OCV | slack 0 or more | +0.127 ns `func`, +3.926 ns `shift` | sign-off `slack` |
+| hold, slow and fast corners | slack 0 or more | +0.105 ns (fast), +0.359 ns (slow), both modes | sign-off `slack` |
+| insertion delay | 3.0 ns or less (release goal 2.85 ns) | 2.602 ns `clk_core` slow (1.214 ns fast), 1.011 ns `clk_adc` (limit 1.5 ns) | `make clock-report` |
+| skew among unscheduled flops | 0.6 ns or less | 0.233 ns slow, 0.176 ns fast | `make clock-report` |
+| SRAM clock offsets, slow corner | -0.80 ns within 0.15 ns | -0.889 to -0.768 ns (farthest 0.089 ns from plan); fast corner -0.409 to -0.272 ns | `make clock-report` |
+| hold buffers | under 2% of cell area | 1.165% | `make hold-share` |
 | utilization at the start of placement | 62% within 2 points | 61.42% | `make utilization` |
-| static IR drop, fed at the strap ends | 3% per rail | 0.300% VDD, 0.322% VSS | sign-off `ir` |
-| power on the workload, typical corner | 110 mW or less (aim 105 mW) | 94.0 mW (clock network 23.1 mW) | sign-off `power`, `goals` |
-| slew, capacitance, fanout | kit and SDC limits | 3 fanout misses (10 and 9 of 8), 1 capacitance miss (389 fF of 300) | sign-off `electrical` (pending) |
+| static IR drop, fed at the strap ends | 3% per rail | 0.305% VDD, 0.308% VSS | sign-off `ir` |
+| power on the workload, typical corner | 110 mW or less (aim 105 mW) | 94.1 mW (clock network 23.1 mW) | sign-off `power`, `goals` |
+| slew, capacitance, fanout | kit and SDC limits | met | sign-off `electrical` |
 | DRC, LVS, antennas, router | clean | 0 violations | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| cells | about 103,000 (ceiling 206,000) | 114,860 synthesized, 136,405 placed | sign-off `size`, final DEF |
+| cells | about 103,000 (ceiling 206,000) | 114,860 synthesized, 137,537 placed | sign-off `size`, final DEF |
 
 The cell count stands 12% over the estimate of 103,000, 7% fewer cells than
 in release 1.1, because the engines' registers lost their hold multiplexers
@@ -69,19 +67,19 @@ of the supply feed (R16); RTL with the new gates, its testbench, the pass-all
 flag check, the count-wrap runs and the merge count check; constraints by
 mode; synthesis; the row floorplan at 62% with its spare cells, the clock tree
 with gate copies and sized clusters, routing and the closure stage; the power
-record and the stage power estimate; the integration notes.
+record and the stage power estimate; sign-off of release 1.2 with its release
+run; the integration notes.
 
-Open: the two `electrical` items in `signoff/pending` (their causes are in
-the F9 record), so release 1.2 is not signed off and has no release run yet.
-What sign-off leaves out (the kit's extra DRC rules, density, the inside of
-the SRAMs, and 832 of 55,704 compare points of its `rtl` check, the complex
-multipliers' products, which rest on random cycles) is listed in the
-integration notes. For those products the project's own equivalence check
-proved the same routed netlist equal to the RTL, through the synthesized
-netlist, with both steps EQUIVALENT. Four mutants of the default draw survive,
-read as unobservable, and two of the control draw, one unobservable and one
-(109) caught only by the project's merge count check, since the testbench is
-locked ([runs/mutants.rst](runs/mutants.rst)). The count-wrap runs move the
+Open: nothing stands in `signoff/pending`. What sign-off leaves out (the
+kit's extra DRC rules, density, the inside of the SRAMs, and 832 of 55,704
+compare points of its `rtl` check, the complex multipliers' products, which
+rest on random cycles) is listed in the integration notes. For those points the
+project's own equivalence check proved the same routed netlist equal to the
+RTL, through the synthesized netlist, with both steps EQUIVALENT. Four
+mutants of the default draw survive, read as unobservable, and two of the
+control draw, one unobservable and one (109) caught only by the project's
+merge count check, since the testbench is locked
+([runs/mutants.rst](runs/mutants.rst)). The count-wrap runs move the
 sequencer's count ahead inside a bench run, and no run goes through 2^25
 samples.
 
