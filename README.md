@@ -25,7 +25,8 @@ which one `make signoff` in a fresh clone (run F11 in
 [runs/signoff_release_1_2.rst](runs/signoff_release_1_2.rst)) rebuilt the
 design from the RTL to GDS and gave SIGNOFF PASS, with all twelve of the
 project's own checks passing, and the release run on the same database (F12)
-passed. Later commits change only documents and records. Release 1.1 (tag
+passed. Later commits change only documents, records and the script that
+sorts sign-off's power table into the records' groups. Release 1.1 (tag
 `release-1.1`, commit 343049f) is the release before it.
 
 Release 1.2 brings the workload power from 128.3 to 94.1 mW and the largest
