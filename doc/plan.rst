@@ -1104,8 +1104,8 @@ Trim after routing
    delay buffer in front of it (about 0.10 ns). A buffer added right in front
    of an SRAM clock pin gave 0.07 to 0.22 ns there, so a pin gains one only
    when it is more than 0.09 ns early. The same stage repairs slew and
-   capacitance with ``test_mode`` and ``scan_en`` free, repairs any setup
-   miss, and repairs hold up to 0.05 ns, because its extraction reads
+   capacitance with ``test_mode`` and ``scan_en`` free, repairs setup up to
+   0.04 ns, and repairs hold up to 0.05 ns, because its extraction reads
    fast-corner hold 15 to 25 ps better than sign-off's (run F5). The nets
    that its repairs add or change have no extracted wires yet, so they are
    read again on global routes, which go round the macro rows, and a buffer or
