@@ -330,3 +330,93 @@ Review of release 1.1
        and 0.375% (VSS), well inside a 1% share, so the grid stays as it is.
      - sign-off ``ir`` with those sources: 0.386% / 0.375% on release 1.1's
        database, 0.305% / 0.308% on release 1.2's (run F11)
+
+Review of release 1.2 and of ECO 1
+----------------------------------
+
+Release 1.2 was accepted with three points for the metal-only change that
+follows it (R17 to R19). The plan's section on ECO 1 was then reviewed before
+the patch was applied to the layout. The reviewer worked the take and the
+replacement in one cycle, ENABLE falling and rising around an offer, each
+reset alone, a STATUS read in the first ``pclk`` cycle after each reset, the
+flag's clock leaf and its hold beside the SRAM offsets, the new nets against
+the spares' drive, the unscanned register in shift and test mode, and the
+four-state check. It found the four faults below and none in the other cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R17
+     - A new net longer than an ``sg13g2_inv_1`` or ``mux2_1`` can drive at
+       the slow corner, or a new path that fails hold beside the -0.80 ns
+       SRAM offsets, finds no buffer or delay cell among the spares.
+     - low
+     - The plan derives each driver's reach and each new net's length from
+       the chosen groups, repeats the long enable edge with a spare inverter,
+       and times the new paths at the fast corner before routing.
+     - the edit session's timing report, and sign-off's slack and
+       electrical items on the ECO's database
+   * - R18
+     - The spare ``sg13g2_dfrbpq_1`` has no scan input, so a register added
+       by a metal fix stays outside the 18 chains and scan does not test its
+       fan-in.
+     - low
+     - The integration notes list the register, and the scan shift runs
+       through all 18 chains on the ECO's netlist.
+     - ``make eco1-scan-shift`` on the ECO's netlist
+   * - R19
+     - ``make eco`` and ``flow/eco.tcl`` are the base flow's closure stage, so
+       a functional ECO under the same name would be confused with it.
+     - low
+     - The functional change is named ``eco1`` in its targets, folders and
+       sign-off configuration.
+     - none needed
+   * - E1
+     - The flag's set term was mapped on one ``a21oi`` as
+       NOT((load AND hop_valid) OR hop_ready), which is
+       NOT(load AND hop_valid) AND NOT hop_ready. After ``rst_core_n`` with
+       ENABLE, ``hop_valid`` and ``hop_ready`` low, the flag would be set on
+       the first edge with no set ever offered.
+     - high
+     - The cone is mapped again with every ``a21oi`` as a NOR (A2 on the
+       high tie): NOR(NOT load, NOT(cfg_enable AND hop_valid)) gives the
+       offer, the ``mux2`` gates it with ``hop_ready``, and the ``o21ai`` and
+       ``inv`` give (set OR flag) AND NOT rise.
+     - eqcheck of the ECO's netlist against the patched RTL, and the patched
+       testbench on the ECO's netlist (sign-off ``gatesim``)
+   * - E2
+     - The STATUS term was mapped on one ``a21oi`` as
+       NOT((index 5 AND flag) OR not in decode), which is 1 for every other
+       register read, so CTRL would read 0x0000_0F10 after reset and STATUS
+       bit 4 would be inverted.
+     - high
+     - The read group's ``inv`` and ``a21oi`` give index 5 AND in decode as
+       a NOR, and its ``mux2`` selects the flag there and the old read data,
+       which is 0 at index 5, elsewhere.
+     - as E1, with the testbench's reads of every register
+   * - E3
+     - ``rise`` and ``hop_valid`` each gain a pin, and the edit took their
+       wires off, so the router laid them again on Metal1 to Metal4 and their
+       34 um and 198 um of Metal5 with 3 and 4 Via4 went away.
+     - medium
+     - A tap may have no wire on Metal5 or above, so the cone takes the
+       ``nand2b`` of ``cfg_enable`` and ``hop_valid`` and an inverted copy
+       of ``rise``. A held net with wires on Metal5 is never freed for the
+       router.
+     - sign-off's frozen check with Metal5 and Via4 held
+   * - E4
+     - The four-state check runs on the RTL with ``hop_ready`` driven low, so
+       a netlist with E1 and E2 would still read STATUS as 0x0000_0002 after
+       reset.
+     - medium
+     - No change to the check, which the requirements ask for on the RTL.
+       The mapping is proved by equivalence, and the patched testbench,
+       which reads every register after reset and checks REPLACED, runs on
+       the ECO's netlist.
+     - eqcheck of the ECO's netlist, sign-off ``gatesim`` on it

@@ -226,7 +226,8 @@ Registers
      - RO
      - 0x0000_0002
      - 0 RUNNING (reads CTRL.ENABLE); 1 CLEARING (quality table clear in progress); 2 NOSET
-       (last scan found fewer than LANES allowed channels); 3 HOP_VALID
+       (last scan found fewer than LANES allowed channels); 3 HOP_VALID; 4 REPLACED (an offered
+       set was replaced before it was taken, from release 1.3)
    * - 0x018
      - DWELLS
      - RO
@@ -273,6 +274,14 @@ Rules of access:
   (``apb_pready`` low) while the hardware clear, a quality update or a
   selector scan runs, so each access sees the table before or after such a
   job, never in between.
+- STATUS.REPLACED (release 1.3) is set at the end of a core cycle in which
+  a new set is loaded onto ``hop_ch`` while ``hop_valid`` is high and
+  ``hop_ready`` is low, so that the offered set is replaced without being
+  taken. A set taken in the same cycle as the load (``hop_valid`` and
+  ``hop_ready`` both high) does not set it, and neither does a set withdrawn
+  because ENABLE falls. The bit stays set until ENABLE rises, which clears it
+  together with DWELLS, or until ``rst_core_n`` is asserted. ``presetn`` alone
+  leaves it. Release 1.2 reads 0 in this bit.
 - Writes to read-only registers end with PSLVERR.
 
 Where requests meet
@@ -300,7 +309,7 @@ Where requests meet
      - one job at a time by the schedule; no APB access
    * - hop set
      - new set before the old one is taken
-     - the new set replaces the old one
+     - the new set replaces the old one, and STATUS.REPLACED is set (release 1.3)
    * - dwell strobe
      - strobe while a request waits for its ``hop_sync``
      - merged, counted in DWELLS.MERGED

@@ -267,7 +267,8 @@ in ``hop_ch`` slot 0. A tie goes to the channel met first in the scan, so
 channels of equal score are offered in turn. With fewer than LANES allowed
 channels no set is offered and ``STATUS.NOSET`` is set. The set is held on
 ``hop_ch`` with ``hop_valid`` high until ``hop_ready`` is high. A newer set
-replaces one that was not taken.
+replaces one that was not taken, and from release 1.3 the replacement sets
+``STATUS.REPLACED`` (ECO 1).
 
 Timing of the hop set: for a dwell that starts at block D the set is offered
 after sample 512(D+2) is counted, and within 4,200 core cycles of the
@@ -1262,3 +1263,245 @@ buffer removal, legalization or fill step moves, resizes or removes them, and
 they stay out of the scan chains. The placement stage checks that every group
 is still in place, with its masters and ties, and the routed design
 (``make eco``) holds every spare cell where it was placed.
+
+ECO 1: replaced hop set
+-----------------------
+
+Release 1.2 offers a newer hop set over one that the radio sequencer has not
+taken, and nothing tells the sequencer's firmware that this happened.
+Release 1.3 adds ``STATUS.REPLACED`` (bit 4) as a change in the metal layers
+alone, made with the spare cells of release 1.2. The RTL of release 1.2 stays
+as it is, and the change is a patch (``eco/rtl.patch``) that ``make`` applies
+to a copy.
+
+Function
+~~~~~~~~
+
+With ``load`` the cycle in which the selector loads a set onto ``hop_ch``
+(the offer state, a full set found and ``CTRL.ENABLE`` high) and ``rise`` the
+first cycle with ``CTRL.ENABLE`` high after it was low, the flag's next state
+is::
+
+    set  = load & hop_valid & ~hop_ready
+    next = ~rise & (replaced | set)
+
+``rise`` wins, but it cannot meet ``set``: ``hop_valid`` is cleared in every
+cycle with ``CTRL.ENABLE`` low, so it is low in the cycle of ``rise``. A load
+while ENABLE is low does not happen, so a set withdrawn by ENABLE falling
+leaves the flag alone. ``rst_core_n`` clears the flag through the core
+domain's synchronized reset, and ``presetn`` does not reach it. The flag is a
+register of the quality unit (``u_quality.hop_replaced``), the sequencer
+passes its enable edge out, and the register file reads the flag as bit 4 of
+STATUS. The patched RTL also asserts that a take and a load in one cycle
+leave the flag clear. The testbench reaches that case from the ports by
+raising ``hop_ready`` in the cycle of a load, which shows as ``hop_valid``
+staying high after the take. A load of a set equal to the one held, with
+``hop_ready`` low, changes nothing at the ports, so the testbench then accepts
+either value of the flag until ENABLE rises or the core is reset.
+
+Taps
+~~~~
+
+The cone reads nets that release 1.2 already has. ``scripts/eco1_find.py``
+finds each one in the routed netlist by its function and place, not by its
+generated name, and stops if the structure is not the expected one. A net
+that gains a pin is routed again, and the ECO must leave Metal5 and Via4 as
+they are, so a tap must have no wire on Metal5 or above. ``hop_valid``'s own
+net and the gate output of ``rise`` both run partly on Metal5, so the cone
+takes the gates beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - found as
+     - net in release 1.2, driver
+   * - NOT ``load``
+     - the select that keeps ``hop_ch[0]``, followed up its buffers to the
+       first copy with a free load
+     - ``net40911``, an ``inv_1`` with 7 loads
+   * - NOT(``cfg_enable`` AND ``hop_valid``)
+     - the ``nand2b`` of ``hop_valid`` and the inverted ``cfg_enable``, in
+       ``hop_valid``'s own next state
+     - ``_005614_``, with one load
+   * - ``hop_ready``
+     - output of the input buffer of the port
+     - ``net19699``, a ``buf_1``
+   * - NOT ``rise``
+     - an inverter of the gate that forms ``cfg_enable & ~enable_q``, with a
+       free load and no wire on Metal5, nearest the flag group
+     - ``net25593``, an ``inv_1`` with 5 loads
+   * - index 5
+     - the decode that STATUS bits 2 and 3 both take
+     - ``_014718_``, an ``and4_1``
+   * - register space not in decode
+     - the ``or3`` of the access state and ``access_addr[9:8]``
+     - ``_014573_``
+   * - bit 4 of the read data
+     - the data term of ``rdata_held[4]``'s next state
+     - ``_027797_``, a ``nand4_1`` with one load
+
+``load`` holds only while ``cfg_enable`` is high, so ``load`` AND
+``cfg_enable`` AND ``hop_valid`` equals ``load`` AND ``hop_valid``. STATUS
+bit 4 of release 1.2 reads 0 at index 5, so the new read data is the flag
+where index 5 is read in decode, and the old read data elsewhere.
+
+Spare cells and groups
+~~~~~~~~~~~~~~~~~~~~~~
+
+The cone maps onto two groups. The flag group is the one with the least new
+wire to the offer's drivers and, counted twice, to the read group, among the
+groups that have a clock leaf and a reset buffer with a free load within
+150 um. The read group is the one nearest the STATUS read logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (place of its register, um)
+     - cell
+     - function
+   * - ``spare_6_10`` (2177, 1340)
+     - ``a21oi``, A2 moved to the group's high tie
+     - NOR of NOT ``load`` and NOT(``cfg_enable`` AND ``hop_valid``), the
+       offer
+   * -
+     - ``mux2``, A1 left tied low
+     - set = the offer where ``hop_ready`` is low, else 0
+   * -
+     - ``o21ai``
+     - NOT((set OR flag) AND NOT ``rise``)
+   * -
+     - ``inv``
+     - next = (set OR flag) AND NOT ``rise``
+   * -
+     - ``dfrbpq``
+     - the flag, ``u_quality.hop_replaced``
+   * - ``spare_5_9`` (1973, 1144)
+     - ``inv``
+     - index 5 inverted
+   * -
+     - ``a21oi``, A2 moved to the group's high tie
+     - NOR of NOT index 5 and the register space not in decode, the STATUS
+       select
+   * -
+     - ``mux2``
+     - the flag where the select is high, else the old read data, into the
+       ``a22oi`` that took ``_027797_``
+
+The spare gates are inverting, and an ``a21oi`` gives NOT((A1 AND A2) OR B1),
+so a three-input AND needs two of them. A first mapping that took
+NOT((``load`` AND ``hop_valid``) OR ``hop_ready``) for the set term computed
+NOT(``load`` AND ``hop_valid``) AND NOT ``hop_ready`` instead, and the plan's
+review caught it (E1 of the review table). Each ``a21oi`` here is a NOR with
+A2 on the high tie. The ``o21ai`` beside it then sees its A1 pin, at its west
+edge, next to a tie of its own group or to a net of the same group, which
+keeps the router's access to both pins clear of each other (an ``a21oi`` A2
+and an ``o21ai`` A1 on two signals from afar left a Metal1 spacing fault at
+the shared cell edge in the first trials).
+
+The groups keep, for a later fix, ``spare_5_9``'s ``dfrbpq`` and ``o21ai``,
+and every cell of the other 136 groups.
+
+Nets and their lengths
+~~~~~~~~~~~~~~~~~~~~~~
+
+The spare mix has no buffer, so every new net must be one that its driver
+can take at the slow corner. We count a driver's reach as the wire at which
+its output slew reaches 1.0 ns with 0.5 ns at its input, from the kit's slow
+Liberty tables and 0.173 fF/um of routed wire: about 900 um for ``inv_1``,
+``mux2_1`` and ``dfrbpq_1``, 430 um for ``a21oi_1``, 370 um for ``o21ai_1``
+and 440 um for ``nor2b_1``. That leaves 1.5 ns to the limit of 2.5 ns for
+detours and crossings. Half perimeters of the pins (``build/eco1/find.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - driver
+     - loads after
+     - half perimeter before, after (um)
+   * - ``u_quality.hop_replaced`` (the flag)
+     - ``dfrbpq_1``
+     - 2
+     - new, 407
+   * - ``eco1_status_data``
+     - ``mux2_1``
+     - 1
+     - new, 71
+   * - four nets inside ``spare_6_10`` and two inside ``spare_5_9``
+     - spares
+     - 1
+     - new, 2 to 17
+   * - NOT ``rise`` (``net25593``)
+     - ``inv_1``
+     - 6
+     - 226, 349
+   * - NOT ``load`` (``net40911``)
+     - ``inv_1``
+     - 8
+     - 50, 224
+   * - ``hop_ready`` (``net19699``)
+     - ``buf_1``
+     - 3
+     - 9, 196
+   * - NOT(``cfg_enable`` AND ``hop_valid``) (``_005614_``)
+     - ``nand2b_1``
+     - 2
+     - 227, 227
+   * - clock leaf ``clknet_leaf_14_clk_core_tap_2_3_out``
+     - ``buf_8``
+     - 8
+     - 70, 161
+   * - reset ``net42259``
+     - ``buf_1``
+     - 6
+     - 70, 122
+
+Every new net lies well inside its driver's reach, so no net needs an
+inverter pair. The flag runs 407 um to the read group on a ``dfrbpq_1``, whose
+reach is 910 um. The other changed nets (index 5, the register-space decode,
+the old read data and the four tie nets of the groups) grow by under 30 um.
+
+Clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+The flag hangs on ``clknet_leaf_14_clk_core_tap_2_3_out``, an ungated cluster
+net of the tap that feeds the quality unit, which had 7 loads, about 100 um
+from the group. It is not scheduled, so its arrival must stay within the
+0.6 ns of skew among unscheduled flops. The reset comes from ``net42259``, a
+buffer of the core's synchronized reset tree that drives only ``RESET_B``
+pins, 5 of them before. In test mode that tree carries ``rst_core_n`` past
+the synchronizer, as for every other core register. The spare flop has no
+scan input, so the flag stays outside the 18 chains, and scan does not test
+its fan-in. In shift mode it is clocked and takes its next state like any
+register.
+
+Timing before routing
+~~~~~~~~~~~~~~~~~~~~~
+
+The edit session times the new paths on placement estimates before anything
+is routed (``build/eco1/edit_timing.rpt``). The nearest to a limit is
+``hop_ready`` into the flag, through the ``mux2``, ``o21ai`` and ``inv``: the
+port's 4.3 ns input delay leaves about 1.5 ns of setup at the slow corner, and
+its hold at the fast corner is the one to watch beside the SRAM offsets,
+because the port's minimum input delay is 0. The flag's reset removal and the
+read path into ``rdata_held[4]`` have several tenths of a nanosecond of hold.
+The record of the ECO gives the figures on the routed parasitics.
+
+Routing and layers
+~~~~~~~~~~~~~~~~~~
+
+No cell is added, removed, moved or resized. The edit session connects the
+spares, and every changed net is routed again, on Metal1 to Metal4 alone. A
+scratch session turns every other net special, with the wires of those that
+come within 60 um of the changed cells as fixed shapes, and routes the
+changed nets. A router violation against a held wire frees the held nets
+within 1 um of it, which are routed again with the changed ones, in up to
+three rounds. A net is never freed if it is a clock net, if its wires leave
+the held area or if it has wires on Metal5 or above. The routed nets' wiring
+is spliced into the edited DEF, and every other line of it stays as release
+1.2 has it. Metal5, Via4, TopVia1, TopMetal1, TopVia2 and TopMetal2 stay
+unchanged. Sign-off's frozen check holds them, with the ports, pins, outline,
+placement, base layers and clock tree, and counts the nets routed again
+against twice the 21 nets that the patch connects or disconnects (8 new nets,
+8 nets that gain a pin, the old read data and four tie nets).
