@@ -93,7 +93,8 @@ count-wrap-fault:
 function:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 
-ci_targets ?= model-test xcheck xcheck-fault reenable-flags reenable-flags-fault count-wrap count-wrap-fault merge-count merge-count-fault function synth place check-floorplan check-floorplan-bad early route eco check-route check-route-bad views-bad scan-shift scan-shift-fault equiv equiv-fault
+ci_targets ?= model-test xcheck xcheck-fault reenable-flags reenable-flags-fault count-wrap count-wrap-fault merge-count merge-count-fault function synth place check-floorplan check-floorplan-bad early route eco check-route check-route-bad views-bad scan-shift scan-shift-fault equiv equiv-fault \
+	eco1-function eco1-xcheck eco1-reenable-flags eco1-count-wrap eco1-merge-count eco1-layout eco1-check-route eco1-equiv
 
 ci:
 	scripts/run_checks.sh $(ci_targets)

@@ -8,7 +8,7 @@ VIEW_MODES := func shift
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(mode)_$(corner).sdc))
 FINAL_SPEFS := $(patsubst %,$(FINAL_DIR)/$(TOP)_%.spef,$(VIEW_CORNERS))
 
-.PHONY: views views-check views-abstract views-spef views-slack views-abstract-fault views-spef-fault \
+.PHONY: views base-views views-check views-abstract views-spef views-slack views-abstract-fault views-spef-fault \
 	views-slack-fault views-bad signoff
 
 # The final stage writes the netlist and the parasitics of every corner beside its DEF.
@@ -30,7 +30,10 @@ $(VIEW_DIR)/$(TOP)_%.sdc: $(FINAL_DIR)/$(TOP).def $(FINAL_SPEFS) scripts/resolve
 	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEW_DIR=$(VIEW_DIR) \
 		$(call view_session,scripts/resolve_sdc.tcl,$(VIEW_WORK)/sdc_$*.log)
 
-views: $(patsubst %,$(VIEW_DIR)/$(TOP)_%.lib,$(VIEW_CORNERS)) $(VIEW_DIR)/$(TOP).lef $(VIEW_SDCS) \
+# Release 1.2's views in build/views and release 1.3's, from the ECO, in build/eco1/views
+views: base-views eco1-views
+
+base-views: $(patsubst %,$(VIEW_DIR)/$(TOP)_%.lib,$(VIEW_CORNERS)) $(VIEW_DIR)/$(TOP).lef $(VIEW_SDCS) \
 		$(FINAL_DIR)/$(TOP).gds $(CLOCK_DIR)/skew_schedule.rpt
 	cp $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v $(FINAL_SPEFS) $(VIEW_DIR)/
 	cp $(CLOCK_DIR)/skew_schedule.rpt $(VIEW_DIR)/
@@ -136,13 +139,17 @@ views-bad:
 	@echo "compare_abstract.py and compare_slack.py reject the bad case for its eight faults"
 
 # Rebuilds every stage that changed, then runs the whole sign-off command and the
-# project's own checks of what it does not measure. SIGNOFF_FLAGS=--record writes the
-# run's figures to runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars.
+# project's own checks of what it does not measure, on release 1.2's layout and then on
+# ECO 1's. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, and
+# SIGNOFF_FLAGS=--release applies the release bars.
 signoff_checks ?= xcheck reenable-flags count-wrap merge-count scan-shift clock-report hold-share utilization equiv \
 	check-floorplan check-route views-check
 SIGNOFF_FLAGS ?=
 
 signoff: views
 	-$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) > $(BUILD)/signoff.log 2>&1; tail -40 $(BUILD)/signoff.log
-	scripts/run_checks.sh $(signoff_checks)
-	@grep -q "^SIGNOFF PASS" $(BUILD)/signoff.log || { echo "sign-off is not passed"; exit 1; }
+	-$(SIGNOFF) run signoff/$(TOP)_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_eco1 \
+		> $(BUILD)/signoff_eco1.log 2>&1; tail -40 $(BUILD)/signoff_eco1.log
+	scripts/run_checks.sh $(signoff_checks) $(eco1_signoff_checks)
+	@grep -q "^SIGNOFF PASS" $(BUILD)/signoff.log || { echo "sign-off of $(TOP) is not passed"; exit 1; }
+	@grep -q "^SIGNOFF PASS" $(BUILD)/signoff_eco1.log || { echo "sign-off of $(TOP)_eco1 is not passed"; exit 1; }
