@@ -146,8 +146,10 @@ eco1-equiv: $(ECO1_DIR)/8_eco1.odb $(ECO1_NETLIST)
 	$(eco1_make) equiv EQUIV_LAYOUT=$(ECO1_DIR)/8_eco1.odb EQUIV_BUILD=$(ECO1_DIR)/equiv \
 		RTL_FILES="$(ECO1_RTL_FILES)" NETLIST=$(ECO1_NETLIST) SYNTH_DIR=$(ECO1_SYNTH_DIR)
 
-eco1-check-floorplan: $(ECO1_DEF)
-	$(PYTHON) scripts/check_floorplan.py $(ECO1_DEF)
+# The routed layout holds fill cells, which the check leaves out, and the chains of
+# the base
+eco1-check-floorplan: $(ECO1_DEF) $(SCAN_TABLE)
+	$(PYTHON) scripts/check_floorplan.py $(ECO1_DEF) --chains $(SCAN_TABLE)
 
 eco1-check-route: $(ECO1_DEF)
 	$(PYTHON) scripts/check_route.py $(ECO1_DIR) --stage 8_eco1

@@ -28,6 +28,7 @@ CORE_MARGIN = 40.0
 EAST_STRIP = 450.0
 CORNER_DISTANCE = 150.0
 SLACK = 1.0
+FILL_MASTER = re.compile(r"sg13g2_fill_\d+$")
 GRID = 0.01
 
 RULES = ["outline", "placement", "utilization", "macro_rows", "macro_orientation", "corridor",
@@ -193,7 +194,7 @@ class Check:
                 print(f"FAIL {rule}: the rule could not be checked")
 
 
-def check(layout, settings, sizes, check_scan):
+def check(layout, settings, sizes, check_scan, chains=None):
     result = Check()
     lanes = int(settings["lanes"])
     halo = float(settings["macro_halo"])
@@ -232,6 +233,7 @@ def check(layout, settings, sizes, check_scan):
     macros = {}
     cells = []
     cell_area = 0.0
+    fill_area = 0.0
     for name, master, x, y, orientation in layout.components:
         if master not in sizes:
             result.fail("placement", f"{name} is a {master}, which no kit LEF has")
@@ -249,10 +251,14 @@ def check(layout, settings, sizes, check_scan):
                 result.fail("macro_rows", f"{name} has no place in the floorplan")
                 continue
             macros[(lane, role)] = box
+        elif FILL_MASTER.match(master):
+            fill_area += width * height
         else:
             cells.append(box)
             cell_area += width * height
     result.note("placement", f"{len(layout.components)} instances placed, every master in the kit's LEFs")
+    if fill_area:
+        result.note("utilization", f"fill cells of a routed layout, {fill_area / 1e6:.3f} mm2, are left out")
 
     # Utilization
     macro_area = sum((box.x1 - box.x0) * (box.y1 - box.y0) for box in macros.values())
@@ -424,7 +430,7 @@ def check(layout, settings, sizes, check_scan):
         if plain:
             result.fail("scan", f"{len(plain)} flip-flops without scan, such as {plain[0]}")
         result.note("scan", f"every flip-flop is a scan flop but the {len(spares)} spare flops")
-        check_chains(layout, result)
+        check_chains(layout, result, chains)
     return result
 
 
@@ -442,8 +448,8 @@ def clock_branch(row):
     return f"{row['clock']} ungated" if " tap " in row["branch"] else row["branch"]
 
 
-def check_chains(layout, result):
-    table = Path(layout.path).with_name("scan_chains.tsv")
+def check_chains(layout, result, table=None):
+    table = table or Path(layout.path).with_name("scan_chains.tsv")
     if not table.exists():
         result.fail("chains", f"no chain table {table} beside the layout")
         return
@@ -478,6 +484,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", nargs="+", default=[str(REPO / "flow/kit.tcl"), str(REPO / "flow/settings.tcl")])
     parser.add_argument("--no-scan", action="store_true", help="for a layout from before the scan flop swap")
+    parser.add_argument("--chains", type=Path, help="chain table, if not beside the layout")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -503,7 +510,7 @@ def main():
         print(f"FAIL def: rows of site {', '.join(unknown_sites)}, which no kit LEF has")
         return 1
 
-    result = check(layout, settings, sizes, not args.no_scan)
+    result = check(layout, settings, sizes, not args.no_scan, args.chains)
     result.report(() if not args.no_scan else ("scan", "chains"))
     if result.count():
         print(f"check_floorplan: {result.count()} failures")
