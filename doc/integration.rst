@@ -454,6 +454,55 @@ These groups stand away from their nodes (centre of the group, in um).
      - 2610.72
      - 1740.69
 
+Release 1.3 (ECO 1)
+-------------------
+
+Release 1.3 is release 1.2 with one change in the metal layers: STATUS bit 4,
+REPLACED, which the interface document gives. Every cell stands where release
+1.2 placed it, with the same master, and Metal5, Via4 and the grid layers
+(TopVia1, TopMetal1, TopVia2, TopMetal2) are unchanged. Only nets on Metal1 to
+Metal4 near the quality unit and the register file were routed again. The
+ports, pins, outline, supply pins and clock ports are those of release 1.2,
+so the block drops into the same place at the top.
+
+The flag is the spare register ``spare_6_10_dfrbpq``, whose output net is
+``u_quality.hop_replaced``. It has no scan input, so it is outside the 18
+chains, the chains and their lengths are unchanged, and scan does not test the
+flag or its fan-in (the ``hop_ready`` input buffer's new branch, the offer
+logic of the quality unit and the STATUS read's new select). In shift mode it
+is clocked like any other register and its state is of no use. Its clock is
+the ungated ``clk_core`` leaf ``clknet_leaf_14_clk_core_tap_2_3_out``, and
+``rst_core_n`` clears it through the core's synchronized reset, bypassed in
+test mode as for every other core register.
+
+The ECO used 8 spare cells of two groups. These are left for the next fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - groups with the cell free
+   * - ``dfrbpq``
+     - 137 (all but ``spare_6_10``)
+   * - ``o21ai``
+     - 137 (all but ``spare_6_10``)
+   * - ``mux2``, ``a21oi``, ``inv``
+     - 136 (all but ``spare_6_10`` and ``spare_5_9``)
+
+Every free cell keeps its tied inputs and open output. ``spare_6_10`` has no
+free cell, and ``spare_5_9`` keeps its ``dfrbpq`` and ``o21ai``.
+
+``make views`` builds release 1.3's views into ``build/eco1/views/`` beside
+release 1.2's in ``build/views/``, and ``make eco1-views-check`` compares them
+with the ECO's routed block. Against release 1.2's views, the LEF abstract is
+the same file. The GDS, the netlist and the parasitics change with the new
+wiring. The stand-alone SDCs differ in one line, the mean ``clk_core``
+arrival that the port budgets count from (2.3689 to 2.3690 ns at the slow
+corner), because the flag joins the unscheduled registers. The Liberty models
+are written again from the ECO's layout, with the same pins and pin
+capacitances (``hop_ready`` stays at 0.2226 pF), and their arcs differ in
+table values and in the numbering of one added table template.
+
 Start-up
 --------
 
