@@ -361,7 +361,9 @@ four-state check. It found the four faults below and none in the other cases.
        the chosen groups, repeats the long enable edge with a spare inverter,
        and times the new paths at the fast corner before routing.
      - the edit session's timing report, and sign-off's slack and
-       electrical items on the ECO's database
+       electrical items on the ECO's database (run F13: every new net within
+       its driver's reach, no inverter pair needed, ``hop_ready`` to the
+       flag +0.273 ns of hold at the fast corner)
    * - R18
      - The spare ``sg13g2_dfrbpq_1`` has no scan input, so a register added
        by a metal fix stays outside the 18 chains and scan does not test its
@@ -369,7 +371,8 @@ four-state check. It found the four faults below and none in the other cases.
      - low
      - The integration notes list the register, and the scan shift runs
        through all 18 chains on the ECO's netlist.
-     - ``make eco1-scan-shift`` on the ECO's netlist
+     - ``make eco1-scan-shift`` on the ECO's netlist (run F13: all 18
+       chains shift, the flag outside them)
    * - R19
      - ``make eco`` and ``flow/eco.tcl`` are the base flow's closure stage, so
        a functional ECO under the same name would be confused with it.
@@ -389,7 +392,8 @@ four-state check. It found the four faults below and none in the other cases.
        offer, the ``mux2`` gates it with ``hop_ready``, and the ``o21ai`` and
        ``inv`` give (set OR flag) AND NOT rise.
      - eqcheck of the ECO's netlist against the patched RTL, and the patched
-       testbench on the ECO's netlist (sign-off ``gatesim``)
+       testbench on the ECO's netlist (sign-off ``gatesim``); run F13: both
+       steps EQUIVALENT, ``gatesim`` and ``equiv`` pass
    * - E2
      - The STATUS term was mapped on one ``a21oi`` as
        NOT((index 5 AND flag) OR not in decode), which is 1 for every other
@@ -399,7 +403,7 @@ four-state check. It found the four faults below and none in the other cases.
      - The read group's ``inv`` and ``a21oi`` give index 5 AND in decode as
        a NOR, and its ``mux2`` selects the flag there and the old read data,
        which is 0 at index 5, elsewhere.
-     - as E1, with the testbench's reads of every register
+     - as E1, with the testbench's reads of every register (run F13)
    * - E3
      - ``rise`` and ``hop_valid`` each gain a pin, and the edit took their
        wires off, so the router laid them again on Metal1 to Metal4 and their
@@ -409,7 +413,8 @@ four-state check. It found the four faults below and none in the other cases.
        ``nand2b`` of ``cfg_enable`` and ``hop_valid`` and an inverted copy
        of ``rise``. A held net with wires on Metal5 is never freed for the
        router.
-     - sign-off's frozen check with Metal5 and Via4 held
+     - sign-off's frozen check with Metal5 and Via4 held (run F13: 14 of 14
+       items, 0 changes on Metal5 and Via4)
    * - E4
      - The four-state check runs on the RTL with ``hop_ready`` driven low, so
        a netlist with E1 and E2 would still read STATUS as 0x0000_0002 after
@@ -419,4 +424,4 @@ four-state check. It found the four faults below and none in the other cases.
        The mapping is proved by equivalence, and the patched testbench,
        which reads every register after reset and checks REPLACED, runs on
        the ECO's netlist.
-     - eqcheck of the ECO's netlist, sign-off ``gatesim`` on it
+     - eqcheck of the ECO's netlist, sign-off ``gatesim`` on it (run F13)

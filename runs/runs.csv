@@ -41,3 +41,9 @@ F9,648209b (flow 303be92),114860,17177,sign-off,0.160,0.000,0.096,,0,61.4,2.19,s
 F10,648209b (flow b3fb341),114860,17177,sign-off,0.127,0.000,0.105,,0,61.4,2.20,signoff_release_1_2.rst
 F11,648209b (flow bb0da20),114860,17177,sign-off,0.127,0.000,0.105,,0,61.4,2.20,signoff_release_1_2.rst
 F12,648209b (flow bb0da20),114860,17177,release sign-off,0.127,0.000,0.105,,0,61.4,2.20,signoff_release_1_2.rst
+M1,648209b + eco/rtl.patch (first mapping),,,ECO frozen check,,,,,,,,eco1.rst
+M2,648209b + eco/rtl.patch,,,ECO extraction,,,,,,,,eco1.rst
+M3,648209b + eco/rtl.patch,,,ECO frozen check,,,,,,,,eco1.rst
+M4,648209b + eco/rtl.patch (flow 4fa579a),114770,17178,ECO sign-off,0.127,0.000,0.105,,0,61.4,2.20,eco1.rst
+F13,648209b + eco/rtl.patch (flow a05804f),114770,17178,sign-off of both levels,0.127,0.000,0.105,,0,61.4,2.20,eco1.rst
+F14,648209b + eco/rtl.patch (flow a05804f),114770,17178,release sign-off of ECO 1,0.127,0.000,0.105,,0,61.4,2.20,eco1.rst

@@ -14,3 +14,18 @@ hakea_ier,setup_slack_ns,0.127104
 hakea_ier,synth_cells,114860
 hakea_ier,timed_endpoints,72590
 hakea_ier,wire_length_um,9.40851e+06
+hakea_ier_eco1,bench_hop_latency_max,4116
+hakea_ier_eco1,bench_out_interval_max,16
+hakea_ier_eco1,cell_area_um2,2.20204e+06
+hakea_ier_eco1,core_area_um2,6.60361e+06
+hakea_ier_eco1,die_area_um2,7.04302e+06
+hakea_ier_eco1,excepted_endpoints,1956
+hakea_ier_eco1,exceptions,10
+hakea_ier_eco1,hold_slack_ns,0.104738
+hakea_ier_eco1,max_delays_ns,27.8125
+hakea_ier_eco1,period_ns,7.8125
+hakea_ier_eco1,power_mw,94.1325
+hakea_ier_eco1,setup_slack_ns,0.127104
+hakea_ier_eco1,synth_cells,114770
+hakea_ier_eco1,timed_endpoints,72594
+hakea_ier_eco1,wire_length_um,9.40977e+06

@@ -8,7 +8,7 @@ by a programmed threshold, and streams the excised samples to the
 demodulators, 2,048 samples later. The surveys also score the channels in a
 quality table, from which the block offers the next hop set to the radio
 sequencer. It is one flat level, `hakea_ier`, in IHP SG13G2 at 128 MHz, with 15
-SRAMs and 114,875 synthesized cells, and its SRAM clocks run 0.80 ns early by a
+SRAMs and 114,770 synthesized cells, and its SRAM clocks run 0.80 ns early by a
 scheduled skew.
 
 <img src="doc/layout.png" alt="routed layout" width="480">
@@ -20,69 +20,80 @@ integration are [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Release 1.2 is signed off. Every figure below comes from commit bb0da20, on
-which one `make signoff` in a fresh clone (run F11 in
-[runs/signoff_release_1_2.rst](runs/signoff_release_1_2.rst)) rebuilt the
-design from the RTL to GDS and gave SIGNOFF PASS, with all twelve of the
-project's own checks passing, and the release run on the same database (F12)
-passed. Later commits change only documents, records and the script that
-sorts sign-off's power table into the records' groups. Release 1.1 (tag
-`release-1.1`, commit 343049f) is the release before it.
+Release 1.3 is ECO 1 on release 1.2's base layers: STATUS bit 4, REPLACED,
+tells the radio sequencer's firmware that an offered hop set was replaced
+before it was taken. The change is made in Metal1 to Metal4 alone, with 8 of
+the spare cells that release 1.2 placed; no cell is added, removed, moved or
+resized, and Metal5, Via4 and the grid layers are unchanged
+([runs/eco1.rst](runs/eco1.rst)). The RTL and testbench changes are patches
+in `eco/` that `make` applies to copies, so `make` still rebuilds release
+1.2's database exactly (the same DEF, byte for byte, as run F11's).
 
-Release 1.2 brings the workload power from 128.3 to 94.1 mW and the largest
-`clk_core` arrival from 2.982 to 2.602 ns. The transform engines and the
-sequencer's job pipeline stop between jobs behind new clock gates, every
-region of a gate's registers has its own copy of the gate, the clusters of the
-tree are sized from their loads, and the latest regions are sped up before
-balancing ([runs/clock_tree_1_2.rst](runs/clock_tree_1_2.rst),
-[runs/power_release_1_1.rst](runs/power_release_1_1.rst)). The base layers
-carry 138 groups of spare cells for metal-only fixes, and the static drop is
-computed from supply feed points at the ends of the TopMetal2 straps.
+Figures below come from commit a05804f. One `make signoff` in a fresh
+clone (run F13) rebuilt release 1.2 and signed it off with
+`signoff/hakea_ier.toml`, applied ECO 1 and signed it off with
+`signoff/hakea_ier_eco1.toml`, and ran the project's own checks on both;
+the ECO's release run on the same database (F14) followed. F13 gave SIGNOFF
+PASS for `hakea_ier` (29 checks) and for `hakea_ier_eco1` (30 checks), and
+all 24 own checks passed, 12 on each level (86 minutes). F14 gave SIGNOFF PASS with 31 checks, its record comparison (17 of 17)
+included.
+Later commits change only documents and records.
+The layout picture shows release 1.3.
 
 | release | commit | runs | verdict | power | largest `clk_core` arrival | setup / hold slack |
 |---|---|---|---|---|---|---|
+| 1.3 (ECO 1) | a05804f | F13, F14 | SIGNOFF PASS | 94.1 mW | 2.602 ns | +0.127 / +0.105 ns |
 | 1.2 | bb0da20 | F11, F12 | SIGNOFF PASS | 94.1 mW | 2.602 ns | +0.127 / +0.105 ns |
 | 1.1 | 343049f | F6, F7 | SIGNOFF PASS | 128.3 mW | 2.982 ns | +0.110 / +0.107 ns |
 
-| target | limit | measured (run F11) | source |
+| target | limit | measured on release 1.3 (run F13) | source |
 |---|---|---|---|
 | setup, slow corner, 5% OCV | slack 0 or more | +0.127 ns `func`, +3.926 ns `shift` | sign-off `slack` |
 | hold, slow and fast corners | slack 0 or more | +0.105 ns (fast), +0.359 ns (slow), both modes | sign-off `slack` |
-| insertion delay | 3.0 ns or less (release goal 2.85 ns) | 2.602 ns `clk_core` slow (1.214 ns fast), 1.011 ns `clk_adc` (limit 1.5 ns) | `make clock-report` |
-| skew among unscheduled flops | 0.6 ns or less | 0.233 ns slow, 0.176 ns fast | `make clock-report` |
-| SRAM clock offsets, slow corner | -0.80 ns within 0.15 ns | -0.889 to -0.768 ns (farthest 0.089 ns from plan); fast corner -0.409 to -0.272 ns | `make clock-report` |
-| hold buffers | under 2% of cell area | 1.165% | `make hold-share` |
-| utilization at the start of placement | 62% within 2 points | 61.42% | `make utilization` |
-| static IR drop, fed at the strap ends | 3% per rail | 0.305% VDD, 0.308% VSS | sign-off `ir` |
+| insertion delay | 3.0 ns or less (release goal 2.85 ns) | 2.602 ns `clk_core` slow (1.214 ns fast), 1.011 ns `clk_adc` (limit 1.5 ns) | `make eco1-clock-report` |
+| skew among unscheduled flops | 0.6 ns or less | 0.233 ns slow, 0.176 ns fast | `make eco1-clock-report` |
+| SRAM clock offsets, slow corner | -0.80 ns within 0.15 ns | -0.889 to -0.769 ns (farthest 0.089 ns from plan); fast corner -0.409 to -0.272 ns | `make eco1-clock-report` |
+| hold buffers | under 2% of cell area | 1.165% | `make eco1-hold-share` |
+| utilization at the start of placement | 62% within 2 points | 61.42% (release 1.2's placement) | `make utilization` |
+| static IR drop, fed at the strap ends | 3% per rail | 0.306% VDD, 0.308% VSS | sign-off `ir` |
 | power on the workload, typical corner | 110 mW or less (aim 105 mW) | 94.1 mW (clock network 23.1 mW) | sign-off `power`, `goals` |
+| ECO: cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 | sign-off `frozen`, `goals` |
+| ECO: nets routed again | twice the 21 nets the patch changes, 42 | 25 | sign-off `frozen`, `goals` |
+| ECO: layers held | Metal5, Via4, TopVia1, TopMetal1, TopVia2, TopMetal2 | unchanged | sign-off `frozen` |
 | slew, capacitance, fanout | kit and SDC limits | met | sign-off `electrical` |
 | DRC, LVS, antennas, router | clean | 0 violations | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| cells | about 103,000 (ceiling 206,000) | 114,860 synthesized, 137,537 placed | sign-off `size`, final DEF |
+| cells | about 103,000 (ceiling 206,000) | 114,770 in the resynthesized patched RTL, 137,537 placed (release 1.2's) | sign-off `size`, final DEF |
 
-The cell count stands 12% over the estimate of 103,000, 7% fewer cells than
-in release 1.1, because the engines' registers lost their hold multiplexers
-behind the new gates. It is reported, not changed.
+The cell count stands 11% over the estimate of 103,000. It is reported, not
+changed.
 
-Closed: specification with the review of the job clock gates (G1 to G4) and
-of the supply feed (R16); RTL with the new gates, its testbench, the pass-all
-flag check, the count-wrap runs and the merge count check; constraints by
-mode; synthesis; the row floorplan at 62% with its spare cells, the clock tree
-with gate copies and sized clusters, routing and the closure stage; the power
-record and the stage power estimate; sign-off of release 1.2 with its release
-run; the integration notes.
+Closed: ECO 1 (STATUS.REPLACED): its interface and plan section with their
+review (E1 to E4, and R17 to R19 of release 1.2's), the RTL and testbench
+patches, the ECO script on release 1.2's final database (taps and spares
+found by query, held routing, splice), its sign-off configuration with the
+frozen table and goals, the own checks on the ECO, release 1.3's views and
+integration notes. Release 1.2 and everything before it, as the table shows.
 
-Open: nothing stands in `signoff/pending`. What sign-off leaves out (the
-kit's extra DRC rules, density, the inside of the SRAMs, and 832 of 55,704
-compare points of its `rtl` check, the complex multipliers' products, which
-rest on random cycles) is listed in the integration notes. For those points the
-project's own equivalence check proved the same routed netlist equal to the
-RTL, through the synthesized netlist, with both steps EQUIVALENT. Four
-mutants of the default draw survive, read as unobservable, and two of the
-control draw, one unobservable and one (109) caught only by the project's
-merge count check, since the testbench is locked
-([runs/mutants.rst](runs/mutants.rst)). The count-wrap runs move the
-sequencer's count ahead inside a bench run, and no run goes through 2^25
-samples.
+Open: nothing stands in `signoff/pending`. The flag register has no scan
+input, so scan does not test it or its fan-in. The testbench cannot aim a
+CTRL write at the one cycle after ENABLE falls, so a fault that drops
+`cfg_enable` from the flag's load term passes it (the load already holds
+only while ENABLE is high in the design, and equivalence proves the layout
+equal to the patched RTL). The default mutant draw put no mutant in the new
+logic. What sign-off leaves out (the kit's extra DRC rules, density, the
+inside of the SRAMs, and about 830 of 55,707 compare points of its `rtl`
+check, the complex multipliers' products, which rest on random cycles) is
+listed in the integration notes; the project's own equivalence check proved
+the ECO's routed netlist equal to the patched RTL, through its synthesized
+netlist, with both steps EQUIVALENT. The survivors of the mutant draws are
+release 1.2's ([runs/mutants.rst](runs/mutants.rst)), and no run goes through
+2^25 samples.
+
+Release 1.2 ([runs/signoff_release_1_2.rst](runs/signoff_release_1_2.rst))
+brought the workload power from 128.3 to 94.1 mW and the largest `clk_core`
+arrival from 2.982 to 2.602 ns with new clock gates, gate copies by region
+and sized clusters ([runs/clock_tree_1_2.rst](runs/clock_tree_1_2.rst)), and
+placed the 138 spare groups that ECO 1 uses.
 
 ## Building and testing
 
@@ -93,26 +104,33 @@ The test command, which CI runs through `.ci/run`, is
 It runs the model's tests, the four-state reset check, the pass-all flag
 check, the count-wrap runs and the merge count check, each with its planted
 fault, the testbench with coverage and mutants under the sign-off command, the flow
-at full size through detailed routing and the closure stage (about ten
-minutes on eight threads), the floorplan and route checks with their planted
-faults, the early sign-off run on the placed design, the scan shift
-simulation and the two-step equivalence check of the routed netlist, and
-closes with a
-count of passed and failed steps.
+at full size through detailed routing and the closure stage, the floorplan
+and route checks with their planted faults, the early sign-off run on the
+placed design, the scan shift simulation and the two-step equivalence check
+of the routed netlist. For ECO 1 it runs the patched testbench with coverage
+and mutants, the four-state, pass-all flag, count-wrap and merge count checks
+on the patched RTL, the ECO on the routed base, the route check and the
+two-step equivalence of the ECO's netlist against the patched RTL, and closes
+with a count of passed and failed steps (32 steps, about 20 minutes on eight
+threads).
 
-`make signoff` rebuilds whatever changed, builds the hand-off views, runs the
-whole sign-off command and then the project's own checks (about 47 minutes on
-eight threads from an empty `build/`). `make power-estimate POWER_STAGE=6_grt`
-gives the typical-corner power of a layout stage on the workload's own
-activity (about 9 minutes). `SIGNOFF_FLAGS=--record` writes the
-run's figures to `runs/signoff.csv`, and a release run is
-`signoff run signoff/hakea_ier.toml --release` on the same database.
+`make signoff` rebuilds whatever changed, builds the hand-off views of both
+releases, runs the whole sign-off command on release 1.2 and then on ECO 1,
+and then the project's own checks on both (about 86 minutes on
+eight threads from an empty `build/`). `make eco1` alone takes the ECO from
+release 1.2's final DEF to its GDS and synthesizes the patched RTL.
+`make power-estimate POWER_STAGE=6_grt` gives the typical-corner power of a
+layout stage on the workload's own activity (about 9 minutes).
+`SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv`, and
+a release run is `signoff run signoff/hakea_ier_eco1.toml --release` on the
+same database.
 
 ## Hand-off views
 
-`make views` builds every view into `build/views` from a clean checkout, and
-`make views-check` compares them with the routed block. The integration notes
-describe them.
+`make views` builds release 1.3's views into `build/eco1/views` and release
+1.2's into `build/views` from a clean checkout, and `make eco1-views-check`
+and `make views-check` compare them with the routed blocks. The integration
+notes describe them and say which changed.
 
 | view | files | make target |
 |---|---|---|
@@ -138,7 +156,8 @@ with NumPy and pytest. `build/` holds every product.
 | `tb/` | self-checking testbench, four-state reset check, scan shift bench |
 | `model/` | bit-exact Python model and the generator of `tests/cases/` |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | floorplan, macros, pins, power grid, scan, placement, clock tree, routing, closure and views |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `flow/` | floorplan, macros, pins, power grid, scan, placement, clock tree, routing, closure, views and ECO 1 |
+| `signoff/` | sign-off configurations of release 1.2 and ECO 1, locked limits and open items |
+| `eco/` | ECO 1's RTL and testbench patches |
 | `scripts/` | floorplan, route, clock, hold-buffer and utilization checks, GDS merge |
 | `runs/` | table of runs and a record of each run that decided something |
