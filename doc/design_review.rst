@@ -391,7 +391,7 @@ four-state check. It found the four faults below and none in the other cases.
        high tie): NOR(NOT load, NOT(cfg_enable AND hop_valid)) gives the
        offer, the ``mux2`` gates it with ``hop_ready``, and the ``o21ai`` and
        ``inv`` give (set OR flag) AND NOT rise.
-     - eqcheck of the ECO's netlist against the patched RTL, and the patched
+     - the equivalence check of the ECO's netlist against the patched RTL, and the patched
        testbench on the ECO's netlist (sign-off ``gatesim``); run F13: both
        steps EQUIVALENT, ``gatesim`` and ``equiv`` pass
    * - E2
@@ -424,4 +424,4 @@ four-state check. It found the four faults below and none in the other cases.
        The mapping is proved by equivalence, and the patched testbench,
        which reads every register after reset and checks REPLACED, runs on
        the ECO's netlist.
-     - eqcheck of the ECO's netlist, sign-off ``gatesim`` on it (run F13)
+     - the equivalence check of the ECO's netlist, sign-off ``gatesim`` on it (run F13)
