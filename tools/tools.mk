@@ -13,8 +13,7 @@ PNR_RUN = $(PNR) $(PNR_FLAGS) -log
 SIM := poppy
 SIGNOFF := signoff
 KIT_SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,\
-	RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-	RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+	$(addsuffix .v,$(SRAM_MASTERS)) RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 KIT_CELL_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,\
 	sg13g2_stdcell.v sg13g2_udp.v)
 # Four-state simulation of a bench top ($(1)) over the given sources ($(2))
