@@ -33,13 +33,15 @@ final: $(FINAL_DIR)/$(TOP).def
 gds: $(FINAL_DIR)/$(TOP).gds
 
 # Stage inputs
-layout_common := $(SDC_FILES) flow/kit.tcl flow/settings.tcl flow/repair.tcl flow/load.tcl tools/tools.mk
+# LEVEL_FILES are the settings and floorplan scripts of another level, given by its make include.
+LEVEL_FILES ?=
+layout_common := $(SDC_FILES) flow/kit.tcl flow/settings.tcl flow/repair.tcl flow/load.tcl tools/tools.mk $(LEVEL_FILES)
 synth_inputs := $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) flow/kit.tcl tools/tools.mk
 floorplan_inputs := $(NETLIST) $(layout_common) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl
 scan_inputs := $(LAYOUT_DIR)/1_floorplan.odb $(layout_common) flow/scan.tcl
 pdn_inputs := $(LAYOUT_DIR)/2_scan.odb $(layout_common) flow/pdn.tcl flow/spares.tcl
 place_inputs := $(LAYOUT_DIR)/3_pdn.odb $(layout_common) flow/place.tcl flow/stitch.tcl flow/taps.tcl flow/spares.tcl
-timed_common := $(SDC_FILES) flow/kit.tcl flow/settings.tcl flow/repair.tcl flow/load_corners.tcl tools/tools.mk
+timed_common := $(SDC_FILES) flow/kit.tcl flow/settings.tcl flow/repair.tcl flow/load_corners.tcl tools/tools.mk $(LEVEL_FILES)
 cts_inputs := $(LAYOUT_DIR)/4_place.odb $(timed_common) flow/cts.tcl flow/taps.tcl
 grt_inputs := $(LAYOUT_DIR)/5_cts.odb $(timed_common) flow/grt.tcl
 route_inputs := $(LAYOUT_DIR)/6_grt.odb $(timed_common) flow/route.tcl flow/extract.tcl flow/route_checks.tcl

@@ -2,7 +2,7 @@
 
 source flow/load_corners.tcl
 set db [ord::get_db]
-source flow/taps.tcl
+source $taps_script
 
 proc inst_centre {inst} {
     set box [$inst getBBox]

@@ -20,7 +20,7 @@ foreach {layer offset pitch} $supply_tracks {
 }
 set_routing_layers -signal $signal_layers
 
-source flow/macros.tcl
+source $macro_script
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 source flow/pins.tcl

@@ -9,7 +9,12 @@ set sram_dir [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_sram]
 set tech_lef [file join $platform_dir lef sg13g2_tech.lef]
 set cell_lef [file join $platform_dir lef sg13g2_stdcell.lef]
 
-set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+# The dual-lane derivative adds the 512x32 of its power store.
+if {[info exists ::env(SRAM_MASTERS)]} {
+    set sram_masters $::env(SRAM_MASTERS)
+} else {
+    set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+}
 set sram_lefs [lmap master $sram_masters {file join $sram_dir lef $master.lef}]
 
 # Liberty by corner, the standard cells first

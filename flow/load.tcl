@@ -1,7 +1,13 @@
 # Views, constraints and helpers shared by the layout stages
 
 source flow/kit.tcl
-source flow/settings.tcl
+# Settings of the level: the four-lane block's, unless the make include of another
+# level names its own file
+if {[info exists ::env(LEVEL_SETTINGS)]} {
+    source $::env(LEVEL_SETTINGS)
+} else {
+    source flow/settings.tcl
+}
 source flow/repair.tcl
 
 set out $::env(STAGE_DIR)

@@ -1,7 +1,13 @@
 # Views at the slow and the fast corner, for the stages from the clock tree on
 
 source flow/kit.tcl
-source flow/settings.tcl
+# Settings of the level: the four-lane block's, unless the make include of another
+# level names its own file
+if {[info exists ::env(LEVEL_SETTINGS)]} {
+    source $::env(LEVEL_SETTINGS)
+} else {
+    source flow/settings.tcl
+}
 source flow/repair.tcl
 
 set out $::env(STAGE_DIR)

@@ -35,6 +35,9 @@ set table_spacing 200.0
 set mouth_depth 50.0
 set macro_halo 10
 set min_channel 40
+set macro_script flow/macros.tcl
+set taps_script flow/taps.tcl
+set spine_channel_lanes {2 3}
 
 # Pins
 # Ranges along the west and east edges in um from the die bottom, and along the south

@@ -54,7 +54,7 @@ proc spare_keepouts {} {
         lassign [dict get $row tstore1] west_x0 y0 corridor_x0 y1
         set corridor_x1 [lindex [dict get $row tstore0] 0]
         lappend boxes [list [expr {$corridor_x0 - $halo}] [expr {$y0 - $halo}] [expr {$corridor_x1 + $halo}] [expr {$y1 + $halo}]]
-        if {$lane >= 2} {
+        if {$lane in $::spine_channel_lanes} {
             lappend boxes [list [$core xMin] [expr {$y0 - $halo}] $west_x0 [expr {$y1 + $halo}]]
         }
     }

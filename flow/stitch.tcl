@@ -1,6 +1,6 @@
 # Scan chain stitching by location, after the first global placement
 
-source flow/taps.tcl
+source $taps_script
 
 proc driver_of {net} {
     foreach iterm [$net getITerms] {

@@ -1,7 +1,13 @@
 # Hand-off views of the routed block: Liberty model of one corner, LEF abstract
 
 source flow/kit.tcl
-source flow/settings.tcl
+# Settings of the level: the four-lane block's, unless the make include of another
+# level names its own file
+if {[info exists ::env(LEVEL_SETTINGS)]} {
+    source $::env(LEVEL_SETTINGS)
+} else {
+    source flow/settings.tcl
+}
 
 set corner $::env(VIEW_CORNER)
 set kit_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]

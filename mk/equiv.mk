@@ -11,9 +11,8 @@ EQUIV_BUILD := $(BUILD)/equiv
 EQUIV_NETLIST := $(EQUIV_BUILD)/layout.v
 EQUIV_REF := $(EQUIV_BUILD)/ref/$(TOP).v
 
-EQUIV_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/,\
-	RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib)
+EQUIV_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(patsubst %,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/%_slow_1p08V_125C.lib,$(SRAM_MASTERS))
 EQUIV_CLOCKS := clk_core clk_adc pclk
 EQUIV_BUDGET ?= 1800
 
