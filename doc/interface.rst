@@ -341,3 +341,46 @@ waits and completes normally or ends with PSLVERR, while the release is still
 in the synchronizers. It never returns data or has an effect from before the
 reset. Accesses that start 8 ``pclk`` cycles or more after the last release
 complete normally.
+
+Dual-lane derivative
+--------------------
+
+``hakea_ier_dual`` is the same block with ``LANES`` 2. Everything in this
+document holds for it with the values below, and STATUS.REPLACED is part of
+its function from the start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``hakea_ier``
+     - ``hakea_ier_dual``
+   * - ``adc_i``, ``adc_q``
+     - 48 bits each, lanes 0 to 3
+     - 24 bits each, lanes 0 and 1
+   * - ``dm_valid``; ``dm_i``, ``dm_q``
+     - 4 bits; 64 bits each
+     - 2 bits; 32 bits each
+   * - hop set ``hop_ch``
+     - four channels, 32 bits
+     - two channels, 16 bits; the selector offers the two allowed channels
+       with the lowest score
+   * - CTRL reset value; LANE_EN
+     - 0x0000_0F00; bits 11:8
+     - 0x0000_0300; bits 9:8, and bits 11:10 read 0
+   * - CHAN reset value; fields
+     - 0x0302_0100; four channels
+     - 0x0000_0100; bits 15:0 hold lanes 0 and 1, bits 31:16 read 0 and
+       ignore writes
+   * - STATUS.NOSET
+     - fewer than four allowed channels
+     - fewer than two allowed channels
+   * - ID reset value
+     - 0x4945_0004
+     - 0x4945_0002
+   * - STATUS.REPLACED
+     - from release 1.3
+     - always
+   * - scan chains
+     - ``scan_in[17:0]``, ``scan_out[17:0]``
+     - the same ports and clocks

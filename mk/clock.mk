@@ -11,6 +11,7 @@ CLOCK_DIR := $(BUILD)/clock
 # the report takes sign-off's. Another DEF in MEASURE_DEF needs its own CLOCK_SPEF_*, or
 # empty ones for the placement estimate.
 SIGNOFF_SLACK := $(BUILD)/signoff_slack
+SIGNOFF_DEF ?= build/final/$(TOP).def
 CLOCK_SPEF_SLOW ?= $(SIGNOFF_SLACK)/parasitics/slow_1p08V_125C.spef
 CLOCK_SPEF_FAST ?= $(SIGNOFF_SLACK)/parasitics/fast_1p32V_m40C.spef
 AREA_BAD := tests/cases/area_bad/placed.def
@@ -25,8 +26,8 @@ clock_report = CLOCK_DEF=$(MEASURE_DEF) CLOCK_SPEF_SLOW=$(CLOCK_SPEF_SLOW) CLOCK
 signoff-slack: $(SIGNOFF_SLACK)/report.json
 
 $(SIGNOFF_SLACK)/report.json: $(FINAL_DIR)/$(TOP).def $(SDC_FILES) signoff/$(TOP).toml signoff/$(TOP).limits.toml
-	@test "$$(realpath $(FINAL_DIR)/$(TOP).def)" = "$$(realpath build/final/$(TOP).def)" \
-		|| { echo "sign-off times build/final/$(TOP).def, not $(FINAL_DIR)/$(TOP).def"; exit 1; }
+	@test "$$(realpath $(FINAL_DIR)/$(TOP).def)" = "$$(realpath $(SIGNOFF_DEF))" \
+		|| { echo "sign-off times $(SIGNOFF_DEF), not $(FINAL_DIR)/$(TOP).def"; exit 1; }
 	$(SIGNOFF) run signoff/$(TOP).toml --only slack --out $(SIGNOFF_SLACK) -j $(THREADS) > $(SIGNOFF_SLACK).log 2>&1; \
 		tail -4 $(SIGNOFF_SLACK).log
 	@test -s $@ || { echo "sign-off wrote no $@"; exit 1; }
@@ -41,7 +42,7 @@ clock-report: $(CLOCK_SPEF_SLOW) $(CLOCK_SPEF_FAST)
 # Skew schedule for the views
 # It is written even where a target is missed, so that sign-off still runs, and
 # clock-report judges the targets.
-$(CLOCK_DIR)/skew_schedule.rpt: $(CLOCK_SPEF_SLOW) $(CLOCK_SPEF_FAST) $(MEASURE_DEF) scripts/clock_report.tcl flow/settings.tcl
+$(CLOCK_DIR)/skew_schedule.rpt: $(CLOCK_SPEF_SLOW) $(CLOCK_SPEF_FAST) $(MEASURE_DEF) scripts/clock_report.tcl flow/settings.tcl $(LEVEL_FILES)
 	@mkdir -p $(CLOCK_DIR)
 	@rm -f $@
 	-CLOCK_OUT=$(CLOCK_DIR) $(clock_report) > $(CLOCK_DIR)/schedule.log 2>&1

@@ -25,9 +25,13 @@ set offset_tolerance 0.15
 # One row a group: its clock, a filter on the cells whose clock pins it holds, and the
 # planned offset at the slow corner from the mean arrival at unscheduled flops. The
 # plan values are the clock tree's own settings.
-source flow/settings.tcl
+if {[info exists ::env(LEVEL_SETTINGS)]} {
+    source $::env(LEVEL_SETTINGS)
+} else {
+    source flow/settings.tcl
+}
 if {![info exists sram_offset_plan]} {
-    puts "FAIL plan: flow/settings.tcl sets no sram_offset_plan"
+    puts "FAIL plan: the settings set no sram_offset_plan"
     exit 1
 }
 set schedule [list \

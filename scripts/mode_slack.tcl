@@ -1,7 +1,11 @@
 # Worst setup and hold slack of the routed block in one mode at one corner
 
 source flow/kit.tcl
-source flow/settings.tcl
+if {[info exists ::env(LEVEL_SETTINGS)]} {
+    source $::env(LEVEL_SETTINGS)
+} else {
+    source flow/settings.tcl
+}
 
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)

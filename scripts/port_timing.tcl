@@ -1,7 +1,11 @@
 # Slack at every port of hakea_ier at one corner, timed flat or through the Liberty model
 
 source flow/kit.tcl
-source flow/settings.tcl
+if {[info exists ::env(LEVEL_SETTINGS)]} {
+    source $::env(LEVEL_SETTINGS)
+} else {
+    source flow/settings.tcl
+}
 
 set side $::env(PORT_SIDE)
 set corner $::env(VIEW_CORNER)

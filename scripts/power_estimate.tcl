@@ -1,7 +1,11 @@
 # Typical-corner power of a layout on the workload's activity, one row an instance
 
 source flow/kit.tcl
-source flow/settings.tcl
+if {[info exists ::env(LEVEL_SETTINGS)]} {
+    source $::env(LEVEL_SETTINGS)
+} else {
+    source flow/settings.tcl
+}
 
 set out $::env(POWER_OUT)
 file mkdir $out

@@ -1,7 +1,11 @@
 # Parasitics of a stage database on its global routes, for the power estimate
 
 source flow/kit.tcl
-source flow/settings.tcl
+if {[info exists ::env(LEVEL_SETTINGS)]} {
+    source $::env(LEVEL_SETTINGS)
+} else {
+    source flow/settings.tcl
+}
 
 foreach lib [dict get $corner_libs typ_1p20V_25C] {
     read_liberty $lib

@@ -1,7 +1,11 @@
 # Stand-alone SDC of one mode at one corner, with the clock arrivals as numbers
 
 source flow/kit.tcl
-source flow/settings.tcl
+if {[info exists ::env(LEVEL_SETTINGS)]} {
+    source $::env(LEVEL_SETTINGS)
+} else {
+    source flow/settings.tcl
+}
 
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)

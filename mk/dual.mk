@@ -1,0 +1,76 @@
+# Dual-lane derivative hakea_ier_dual, built from copies of the four-lane sources
+
+DUAL_TOP := hakea_ier_dual
+DUAL_DIR := $(BUILD)/dual
+DUAL_SRC := $(DUAL_DIR)/src
+DUAL_DESIGN := $(DUAL_DIR)/design.json
+DUAL_NEW_FILES := $(sort $(wildcard dual/rtl/*.sv dual/tb/*.sv))
+DUAL_PATCHES := $(wildcard dual/rtl.patch dual/tb.patch)
+
+.PHONY: dual-sources
+
+# Copies of the RTL and testbench with ECO 1's patches, then the derivative's
+# The top is renamed with its file before the derivative's patches apply.
+$(DUAL_SRC)/.patched: $(RTL_FILES) $(wildcard tb/*.sv) eco/rtl.patch eco/tb.patch $(DUAL_PATCHES) $(DUAL_NEW_FILES)
+	@rm -rf $(DUAL_SRC) && mkdir -p $(DUAL_SRC)
+	cp -r rtl tb $(DUAL_SRC)/
+	patch -s -d $(DUAL_SRC) -p1 < eco/rtl.patch
+	patch -s -d $(DUAL_SRC) -p1 < eco/tb.patch
+	mv $(DUAL_SRC)/rtl/$(TOP).sv $(DUAL_SRC)/rtl/$(DUAL_TOP).sv
+	for file in $(DUAL_NEW_FILES); do cp $$file $(DUAL_SRC)/$${file#dual/}; done
+	for file in $(DUAL_PATCHES); do patch -s -d $(DUAL_SRC) -p1 < $$file || exit 1; done
+	@touch $@
+
+# Design description of the derivative: the four-lane one with the renamed top, the
+# new wrappers after the others and the bench's new files before its top
+$(DUAL_DESIGN): design.json $(DUAL_SRC)/.patched
+	$(PYTHON) -c "import json, os; d = json.load(open('design.json')); \
+		src = '$(DUAL_SRC)/'; top = '$(DUAL_TOP)'; \
+		new = [f[len('dual/'):] for f in '$(DUAL_NEW_FILES)'.split()]; \
+		files = [f.replace('rtl/$(TOP).sv', 'rtl/' + top + '.sv') for f in d['files']]; \
+		wrappers = [f for f in new if f.startswith('rtl/') and f not in files]; \
+		last = max(i for i, f in enumerate(files) if os.path.basename(f).startswith('ier_sram_')); \
+		files = files[:last + 1] + wrappers + files[last + 1:]; \
+		bench = [f for f in new if f.startswith('tb/') and f not in d['bench']['files']]; \
+		bench_files = d['bench']['files'][:-1] + bench + d['bench']['files'][-1:]; \
+		d['top'] = top; d['files'] = [src + f for f in files]; \
+		d['bench']['files'] = [src + f for f in bench_files]; \
+		d['macros'] = d['macros'] + ['RM_IHPSG13_1P_512x32_c2_bm_bist']; \
+		json.dump(d, open('$@', 'w'), indent=2)"
+
+dual-sources: $(DUAL_DESIGN)
+
+# The derivative's flow
+# The four-lane stage rules run again in the derivative's build folder, with its top,
+# sources, memories and settings.
+DUAL_SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+DUAL_RTL_FILES := $(addprefix $(DUAL_SRC)/,$(patsubst rtl/$(TOP).sv,rtl/$(DUAL_TOP).sv,$(RTL_FILES)) \
+	$(patsubst dual/%,%,$(filter dual/rtl/%,$(DUAL_NEW_FILES))))
+DUAL_LEVEL_FILES := $(sort $(wildcard flow/dual/*.tcl))
+dual_make = $(MAKE) --no-print-directory BUILD=$(DUAL_DIR) TOP=$(DUAL_TOP) RTL_FILES="$(DUAL_RTL_FILES)" \
+	SRAM_MASTERS="$(DUAL_SRAM_MASTERS)" LEVEL_SETTINGS=flow/dual/settings.tcl LEVEL_FILES="$(DUAL_LEVEL_FILES)"
+
+.PHONY: dual-synth dual-floorplan dual-place dual-cts dual-grt dual-route dual-eco dual-final dual-gds dual-early
+
+dual-synth dual-floorplan dual-place dual-cts dual-grt dual-route dual-eco dual-final dual-gds dual-early: dual-%: $(DUAL_DESIGN)
+	$(dual_make) $*
+
+# The derivative's own checks on its RTL and bench
+dual_json = $$($(PYTHON) -c "import json; d = json.load(open('$(DUAL_DESIGN)')); print(' '.join($(1)))")
+DUAL_VERIFY_VARS = DESIGN_FILES="$(call dual_json,d['files'])" BENCH_FILES="$(call dual_json,d['bench']['files'])" \
+	XCHECK_BENCH=$(DUAL_SRC)/tb/hakea_ier_xcheck_tb.sv FLAG_CHECK=$(DUAL_SRC)/tb/ier_mask_flags_check.sv \
+	TIME_SHIFT=$(DUAL_SRC)/tb/ier_seq_time_shift.sv
+
+.PHONY: dual-xcheck dual-reenable-flags dual-count-wrap dual-merge-count dual-function
+
+dual-xcheck dual-reenable-flags dual-count-wrap dual-merge-count: dual-%: $(DUAL_DESIGN)
+	$(dual_make) $* $(DUAL_VERIFY_VARS)
+
+# Bench, coverage and mutants on the derivative's RTL
+dual-function: $(DUAL_DESIGN)
+	$(SIGNOFF) run signoff/$(DUAL_TOP).toml --only lock,design,bench,coverage,mutants --out $(DUAL_DIR)/signoff_function
+
+# Proofs on the quality unit's ENABLE handling and the REPLACED flag
+.PHONY: dual-flag-proof
+dual-flag-proof:
+	dual/formal/run.sh $(BUILD)
