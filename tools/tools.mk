@@ -20,7 +20,9 @@ KIT_CELL_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/ver
 FOURSTATE_RUN = $(SIM) sim +define+FUNCTIONAL $(2) $(KIT_SRAM_MODELS) $(KIT_CELL_MODELS) --top $(1)
 
 # Scan shift simulation of a layout netlist ($(1)), with the chain view from folder $(2)
-SCAN_SIM_RUN = $(SIM) sim +define+FUNCTIONAL -nospecify +incdir+$(2) $(1) tb/scan_shift_tb.sv \
+# and the level's shift bench SCAN_BENCH
+SCAN_BENCH ?= tb/scan_shift_tb.sv
+SCAN_SIM_RUN = $(SIM) sim +define+FUNCTIONAL -nospecify +incdir+$(2) $(1) $(SCAN_BENCH) \
 	$(KIT_SRAM_MODELS) $(KIT_CELL_MODELS) --top scan_shift_tb --timescale 1ns/10ps --threads $(THREADS)
 
 # Equivalence check. EQUIV_REFERENCE writes the RTL ($(1)) as the reference ($(2)) without
