@@ -367,7 +367,8 @@ its function from the start.
        with the lowest score
    * - CTRL reset value; LANE_EN
      - 0x0000_0F00; bits 11:8
-     - 0x0000_0300; bits 9:8, and bits 11:10 read 0
+     - 0x0000_0300; bits 9:8. Bits 11:10 read 0, ignore writes and take
+       no part in the check of a LANE_EN change while ENABLE is 1
    * - CHAN reset value; fields
      - 0x0302_0100; four channels
      - 0x0000_0100; bits 15:0 hold lanes 0 and 1, bits 31:16 read 0 and

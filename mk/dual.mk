@@ -23,7 +23,7 @@ $(DUAL_SRC)/.patched: $(RTL_FILES) $(wildcard tb/*.sv) eco/rtl.patch eco/tb.patc
 
 # Design description of the derivative: the four-lane one with the renamed top, the
 # new wrappers after the others and the bench's new files before its top
-$(DUAL_DESIGN): design.json $(DUAL_SRC)/.patched
+$(DUAL_DESIGN): design.json mk/dual.mk $(DUAL_SRC)/.patched
 	$(PYTHON) -c "import json, os; d = json.load(open('design.json')); \
 		src = '$(DUAL_SRC)/'; top = '$(DUAL_TOP)'; \
 		new = [f[len('dual/'):] for f in '$(DUAL_NEW_FILES)'.split()]; \
@@ -36,6 +36,7 @@ $(DUAL_DESIGN): design.json $(DUAL_SRC)/.patched
 		d['top'] = top; d['files'] = [src + f for f in files]; \
 		d['bench']['files'] = [src + f for f in bench_files]; \
 		d['macros'] = d['macros'] + ['RM_IHPSG13_1P_512x32_c2_bm_bist']; \
+		d['flow']['config'] = 'flow/dual/settings.tcl'; \
 		json.dump(d, open('$@', 'w'), indent=2)"
 
 dual-sources: $(DUAL_DESIGN)
@@ -74,3 +75,38 @@ dual-function: $(DUAL_DESIGN)
 .PHONY: dual-flag-proof
 dual-flag-proof:
 	dual/formal/run.sh $(BUILD)
+
+# The derivative's layout checks and measurements
+# They are the four-lane targets, run again in the derivative's build folder. Its keys
+# in the pending list start with dual_.
+DUAL_SIGNOFF_DEF := build/dual/final/$(DUAL_TOP).def
+
+.PHONY: dual-check-route dual-equiv dual-scan-shift dual-clock-report dual-hold-share dual-utilization \
+	dual-signoff-slack dual-views
+
+dual-check-route: $(DUAL_DESIGN)
+	$(dual_make) check-route CHECK_ROUTE_FLAGS="--settings flow/dual/settings.tcl --key-prefix dual_"
+
+dual-equiv: $(DUAL_DESIGN)
+	$(dual_make) equiv
+
+dual-scan-shift: $(DUAL_DESIGN)
+	$(dual_make) scan-shift SCAN_BENCH=$(DUAL_SRC)/tb/scan_shift_tb.sv
+
+dual-clock-report dual-signoff-slack: dual-%: $(DUAL_DESIGN)
+	$(dual_make) $* SIGNOFF_DEF=$(DUAL_SIGNOFF_DEF)
+
+dual-hold-share dual-utilization: dual-%: $(DUAL_DESIGN)
+	$(dual_make) $*
+
+dual_signoff_checks ?= dual-xcheck dual-reenable-flags dual-count-wrap dual-merge-count dual-scan-shift \
+	dual-clock-report dual-hold-share dual-utilization dual-equiv dual-check-floorplan dual-check-route
+
+# The whole sign-off of the derivative and its own checks
+.PHONY: dual-signoff
+dual-signoff: $(DUAL_DESIGN)
+	$(dual_make) gds
+	-$(SIGNOFF) run signoff/$(DUAL_TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DUAL_TOP) -j $(THREADS) \
+		> $(BUILD)/signoff_dual.log 2>&1; tail -40 $(BUILD)/signoff_dual.log
+	scripts/run_checks.sh $(dual_signoff_checks)
+	@grep -q "^SIGNOFF PASS" $(BUILD)/signoff_dual.log || { echo "sign-off of $(DUAL_TOP) is not passed"; exit 1; }

@@ -9,9 +9,11 @@ model-test:
 	OMP_NUM_THREADS=1 $(PYTHON) -m pytest -q model
 
 # No control output may be unknown after any reset, in four-state simulation
+XCHECK_BENCH = tb/hakea_ier_xcheck_tb.sv
+
 xcheck:
 	@mkdir -p $(BUILD)/xcheck
-	$(call FOURSTATE_RUN,hakea_ier_xcheck_tb,$(DESIGN_FILES) tb/hakea_ier_xcheck_tb.sv) \
+	$(call FOURSTATE_RUN,hakea_ier_xcheck_tb,$(DESIGN_FILES) $(XCHECK_BENCH)) \
 		> $(BUILD)/xcheck/xcheck.log 2>&1 || { grep -v warning $(BUILD)/xcheck/xcheck.log | tail -20; exit 1; }
 	@grep -q "^XCHECK PASS" $(BUILD)/xcheck/xcheck.log
 	@echo "four-state reset check passed"
@@ -21,7 +23,7 @@ xcheck-fault:
 	@rm -rf $(BUILD)/xcheck_fault && mkdir -p $(BUILD)/xcheck_fault
 	@cp -r rtl $(BUILD)/xcheck_fault/
 	@patch -s -d $(BUILD)/xcheck_fault -p1 < tests/faults/xcheck_hop_valid_reset.patch
-	@if $(call FOURSTATE_RUN,hakea_ier_xcheck_tb,$(addprefix $(BUILD)/xcheck_fault/,$(DESIGN_FILES)) tb/hakea_ier_xcheck_tb.sv) \
+	@if $(call FOURSTATE_RUN,hakea_ier_xcheck_tb,$(addprefix $(BUILD)/xcheck_fault/,$(DESIGN_FILES)) $(XCHECK_BENCH)) \
 		> $(BUILD)/xcheck_fault/xcheck.log 2>&1; then \
 		echo "the reset check passed a design with an unknown hop_valid"; exit 1; fi
 	@grep -q "XCHECK FAIL" $(BUILD)/xcheck_fault/xcheck.log
@@ -93,15 +95,29 @@ count-wrap-fault:
 function:
 	$(SIGNOFF) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 
+# CI runs the four-lane block with ECO 1 and the derivative side by side, each at a
+# pinned thread count, and prints both logs with every step's time.
 ci_targets ?= model-test xcheck xcheck-fault reenable-flags reenable-flags-fault count-wrap count-wrap-fault merge-count merge-count-fault function synth place check-floorplan check-floorplan-bad early route eco check-route check-route-bad views-bad scan-shift scan-shift-fault equiv equiv-fault \
-	eco1-function eco1-xcheck eco1-reenable-flags eco1-count-wrap eco1-merge-count eco1-layout eco1-check-route eco1-equiv
+	eco1-function eco1-xcheck eco1-reenable-flags eco1-count-wrap eco1-merge-count eco1-layout eco1-check-route eco1-equiv \
+	release-defs release-defs-fault tool-names tool-names-fault
+ci_dual_targets ?= dual-function dual-xcheck dual-reenable-flags dual-count-wrap dual-merge-count dual-synth dual-place \
+	dual-check-floorplan dual-check-floorplan-bad dual-early dual-route dual-check-route dual-equiv
+CI_THREADS ?= 8
+CI_DUAL_THREADS ?= 6
 
 ci:
-	scripts/run_checks.sh $(ci_targets)
+	@mkdir -p $(BUILD)
+	@THREADS=$(CI_THREADS) scripts/run_checks.sh $(ci_targets) > $(BUILD)/ci_four_lane.log 2>&1 & four_lane=$$!; \
+	THREADS=$(CI_DUAL_THREADS) scripts/run_checks.sh $(ci_dual_targets) > $(BUILD)/ci_dual.log 2>&1 & dual=$$!; \
+	wait $$four_lane; four_lane_status=$$?; wait $$dual; dual_status=$$?; \
+	echo "===== four-lane block and ECO 1"; cat $(BUILD)/ci_four_lane.log; \
+	echo "===== dual-lane derivative"; cat $(BUILD)/ci_dual.log; \
+	grep -h "^=== .* \(passed in\|FAILED after\)" $(BUILD)/ci_four_lane.log $(BUILD)/ci_dual.log; \
+	[ $$four_lane_status -eq 0 ] && [ $$dual_status -eq 0 ]
 
 # The routed stage against the CI bars, and the same check on a planted bad case
 check-route: $(LAYOUT_DIR)/8_eco.odb
-	$(PYTHON) scripts/check_route.py $(LAYOUT_DIR) --stage 8_eco
+	$(PYTHON) scripts/check_route.py $(LAYOUT_DIR) --stage 8_eco $(CHECK_ROUTE_FLAGS)
 
 check-route-bad:
 	@mkdir -p $(BUILD)

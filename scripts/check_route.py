@@ -43,6 +43,7 @@ def main():
     parser.add_argument("pending", type=Path, nargs="?", default=Path("signoff/pending"))
     parser.add_argument("--stage", default="7_route")
     parser.add_argument("--settings", type=Path, default=REPO / "flow" / "settings.tcl")
+    parser.add_argument("--key-prefix", default="", help="prefix of this level's keys in the pending list")
     args = parser.parse_args()
     layout = args.layout
     stage = args.stage
@@ -93,6 +94,7 @@ def main():
             text += ", such as " + ", ".join(f"{name} ({master})" for name, master in others[:3])
         findings["route_loadless_outputs"] = (len(others) > 0, text)
 
+    findings = {args.key_prefix + key: value for key, value in findings.items()}
     failed = 0
     for key, (bad, text) in sorted(findings.items()):
         if bad and key in pending:

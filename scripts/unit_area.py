@@ -88,16 +88,39 @@ def label_units(components, nets, masters):
     return labels
 
 
-def bands(components, masters):
-    """Bands of the row floorplan, from the lane macros: name, y0, y1."""
+def macro_rows(components, masters, role):
+    """Lane macros of one role by lane: y0, y1."""
     rows = {}
     for name, (master, x, y, orientation) in components.items():
-        match = re.match(r"u_lane\[(\d)\]\..*\bu_tstore1\.u_macro$", name)
+        match = re.match(r"u_lane\[(\d)\]\..*\bu_" + role + r"\.u_macro$", name)
         if match:
             rows[int(match.group(1))] = (y, y + masters[master].height)
+    return rows
+
+
+def bands(components, masters):
+    """Bands of the row floorplan, from the lane macros: name, y0, y1."""
+    rows = macro_rows(components, masters, "tstore1")
     if sorted(rows) != [0, 1, 2, 3]:
         raise LayoutError("the DEF does not hold four lane rows")
     return rows
+
+
+def dual_limits(components, masters, core_y0, core_y1):
+    """Regions of the dual-lane floorplan from south to north: name, y0, y1."""
+    stores = macro_rows(components, masters, "tstore1")
+    delays = macro_rows(components, masters, "delay")
+    if sorted(stores) != [0, 1] or sorted(delays) != [0, 1]:
+        raise LayoutError("the DEF does not hold two lanes' store and delay rows")
+    return [
+        ("lane 0 stores", core_y0, stores[0][1]),
+        ("lane 0 band", stores[0][1], delays[0][0]),
+        ("lane 0 delay", delays[0][0], delays[0][1]),
+        ("shared band", delays[0][1], delays[1][0]),
+        ("lane 1 delay", delays[1][0], delays[1][1]),
+        ("lane 1 band", delays[1][1], stores[1][0]),
+        ("lane 1 stores", stores[1][0], core_y1),
+    ]
 
 
 def main(path, lane_band):
@@ -120,20 +143,14 @@ def main(path, lane_band):
     print(f"  {'total':18s} {total:10.0f} um2")
 
     # Band density: cell area over the band's area less its macros
-    rows = bands(components, masters)
     xs = [x for master, x, *_ in components.values()]
     ys = [y for master, x, y, _ in components.values()]
     core_y0, core_y1 = min(ys), max(y + masters[m].height for m, x, y, _ in components.values())
     core_x0, core_x1 = min(xs), max(x + masters[m].width for m, x, y, _ in components.values())
-    limits = [
-        ("lane 0 band", core_y0, rows[0][0]),
-        ("rows 0 and 1", rows[0][0], rows[1][1]),
-        ("lane 1 band", rows[1][1], rows[1][1] + lane_band),
-        ("shared band", rows[1][1] + lane_band, rows[2][0] - lane_band),
-        ("lane 2 band", rows[2][0] - lane_band, rows[2][0]),
-        ("rows 2 and 3", rows[2][0], rows[3][1]),
-        ("lane 3 band", rows[3][1], core_y1),
-    ]
+    if len(macro_rows(components, masters, "tstore1")) == 2:
+        limits = dual_limits(components, masters, core_y0, core_y1)
+    else:
+        limits = four_lane_limits(components, masters, core_y0, core_y1, lane_band)
     print("band density (standard cells over the band less its macros)")
     for label, y0, y1 in limits:
         free = (core_x1 - core_x0) * (y1 - y0)
@@ -149,6 +166,19 @@ def main(path, lane_band):
             elif not cell.is_filler:
                 used += share
         print(f"  {label:14s} {y0:7.1f} to {y1:7.1f} um {used / 1e6:6.3f} mm2 of {free / 1e6:6.3f} mm2 {100 * used / free:5.1f}%")
+
+
+def four_lane_limits(components, masters, core_y0, core_y1, lane_band):
+    rows = bands(components, masters)
+    return [
+        ("lane 0 band", core_y0, rows[0][0]),
+        ("rows 0 and 1", rows[0][0], rows[1][1]),
+        ("lane 1 band", rows[1][1], rows[1][1] + lane_band),
+        ("shared band", rows[1][1] + lane_band, rows[2][0] - lane_band),
+        ("lane 2 band", rows[2][0] - lane_band, rows[2][0]),
+        ("rows 2 and 3", rows[2][0], rows[3][1]),
+        ("lane 3 band", rows[3][1], core_y1),
+    ]
 
 
 if __name__ == "__main__":

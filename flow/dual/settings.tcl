@@ -4,9 +4,10 @@ set design hakea_ier_dual
 set lanes 2
 
 # Floorplan
-# A 1.4:1 die with the core 40 um inside it.
-set die_area {0 0 2330 1665}
-set core_area {40 40 2290 1625}
+# A 1.4:1 die with the core 40 um inside it, at 62% for the placer's input of the
+# first trial (run D1).
+set die_area {0 0 2310 1650}
+set core_area {40 40 2270 1610}
 
 # Macros
 # From south to north: lane 0's stores (FS, pins north) along the core edge, lane 0's
@@ -34,19 +35,19 @@ set spine_channel_lanes {1}
 # and north edges from the die's west side.
 set pin_layers {Metal3 Metal2}
 set west_pins {
-    {clk_core rst_core_n}                          1572 1622
-    {pclk presetn apb_*}                           700 1030
+    {clk_core rst_core_n}                          1557 1607
+    {pclk presetn apb_*}                           700 950
     {test_mode scan_en scan_in* scan_out*}         450 690
 }
 set east_pins {
-    {clk_adc rst_adc_n adc_valid adc_i* adc_q*}    720 1020
+    {clk_adc rst_adc_n adc_valid adc_i* adc_q*}    700 950
 }
 set north_pins {
-    {hop_* dwell_strobe}                           1720 2250
+    {hop_* dwell_strobe}                           1700 2230
 }
 set south_lane_pins {
-    0 1710 1980
-    1 2010 2280
+    0 1690 1960
+    1 1990 2260
 }
 
 # Power grid

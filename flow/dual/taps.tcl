@@ -1,8 +1,9 @@
 # Clock taps of the dual-lane floorplan, found from the placed macros
 # Every band has a row of taps: over the middle of transform store 1, where the two
 # stores meet, over the middle of transform store 0, and twice in the east strip. The
-# spine runs along the shared band below the shared macros, and the west branch leaves
-# it over transform store 1, where the delay rows are open. A register belongs to its
+# spine runs along the shared band below the shared macros, the west branch leaves it
+# over transform store 1, where the delay rows are open, and the east branch east of the
+# shared macros. A register belongs to its
 # nearest tap, which the scan chains and the clock tree share as its branch.
 
 set block [ord::get_db_block]
@@ -49,7 +50,10 @@ set tap_columns [list \
     [expr {$row_x1 + ($core_x1 - $row_x1) / 4}] \
     [expr {$row_x1 + 3 * ($core_x1 - $row_x1) / 4}]]
 set corridor_x [lindex $tap_columns 0]
-set strip_x [expr {($row_x1 + $core_x1) / 2}]
+
+# The east branch leaves the spine east of the shared macros, which reach into the strip.
+set shared_x1 [tcl::mathfunc::max {*}[lmap box $shared_boxes {lindex $box 2}]]
+set strip_x [expr {(max($row_x1, $shared_x1) + $core_x1) / 2}]
 
 set shared_y0 [tcl::mathfunc::min {*}[lmap box $shared_boxes {lindex $box 1}]]
 set band_y [dict create]
