@@ -5,15 +5,16 @@ DUAL_DIR := $(BUILD)/dual
 DUAL_SRC := $(DUAL_DIR)/src
 DUAL_DESIGN := $(DUAL_DIR)/design.json
 DUAL_NEW_FILES := $(sort $(wildcard dual/rtl/*.sv dual/tb/*.sv))
-DUAL_PATCHES := $(wildcard dual/rtl.patch dual/tb.patch)
+DUAL_PATCHES := $(wildcard dual/rtl.patch dual/tb.patch dual/monitors.patch)
 
 .PHONY: dual-sources
 
 # Copies of the RTL and testbench with ECO 1's patches, then the derivative's
 # The top is renamed with its file before the derivative's patches apply.
-$(DUAL_SRC)/.patched: $(RTL_FILES) $(wildcard tb/*.sv) eco/rtl.patch eco/tb.patch $(DUAL_PATCHES) $(DUAL_NEW_FILES)
+$(DUAL_SRC)/.patched: $(RTL_FILES) $(wildcard tb/*.sv tests/monitors/*.sv) eco/rtl.patch eco/tb.patch $(DUAL_PATCHES) \
+		$(DUAL_NEW_FILES)
 	@rm -rf $(DUAL_SRC) && mkdir -p $(DUAL_SRC)
-	cp -r rtl tb $(DUAL_SRC)/
+	cp -r rtl tb tests/monitors $(DUAL_SRC)/
 	patch -s -d $(DUAL_SRC) -p1 < eco/rtl.patch
 	patch -s -d $(DUAL_SRC) -p1 < eco/tb.patch
 	mv $(DUAL_SRC)/rtl/$(TOP).sv $(DUAL_SRC)/rtl/$(DUAL_TOP).sv
@@ -60,7 +61,7 @@ dual-synth dual-floorplan dual-place dual-cts dual-grt dual-route dual-eco dual-
 dual_json = $$($(PYTHON) -c "import json; d = json.load(open('$(DUAL_DESIGN)')); print(' '.join($(1)))")
 DUAL_VERIFY_VARS = DESIGN_FILES="$(call dual_json,d['files'])" BENCH_FILES="$(call dual_json,d['bench']['files'])" \
 	XCHECK_BENCH=$(DUAL_SRC)/tb/hakea_ier_xcheck_tb.sv FLAG_CHECK=$(DUAL_SRC)/tb/ier_mask_flags_check.sv \
-	TIME_SHIFT=$(DUAL_SRC)/tb/ier_seq_time_shift.sv
+	TIME_SHIFT=$(DUAL_SRC)/tb/ier_seq_time_shift.sv MERGE_CHECK=$(DUAL_SRC)/monitors/ier_merge_check.sv
 
 .PHONY: dual-xcheck dual-reenable-flags dual-count-wrap dual-merge-count dual-function
 

@@ -280,6 +280,16 @@ def test_selector_needs_four_allowed_channels():
     assert hm.select(records, 17) == (None, 17)
 
 
+def test_selector_at_two_lanes():
+    records = [0] * 256
+    records[9] = hm.RECORD_RESET
+    assert hm.select(records, 17, lanes=2) == (None, 17)
+    records[40] = hm.quality_update(hm.RECORD_RESET, 3, 2)
+    records[200] = hm.RECORD_RESET
+    assert hm.select(records, 17, lanes=2) == ((200, 9), 10)
+    assert hm.select(records, 201, lanes=2) == ((9, 200), 201)
+
+
 # Dwell timing
 
 @pytest.mark.parametrize("lead", [200, 0])
@@ -396,6 +406,36 @@ def test_two_lanes_on_one_channel_update_in_turn():
     assert hm.record_fields(result.quality[5])[2] == 2
 
 
+def test_two_lanes_share_a_channel_and_offer_two():
+    rng = np.random.default_rng(8)
+    n = np.arange(3072)
+    busy = gen_cases.quantize(gen_cases.noise(rng, 3072, 100) + 1500 * np.exp(2j * np.pi * 60.2 * n / 512)
+                              + 1500 * np.exp(2j * np.pi * 260.7 * n / 512))
+    quiet = noise_signal(rng, 3072, 100)
+    receiver = hm.Receiver(TABLE, lanes=2)
+    result = receiver.run(lanes_of(quiet, busy), [], hm.Config(lane_en=0x3, shift=3, chan=0x0505))
+    counts = result.dwells[0].counts
+    assert counts[0] == 0 and counts[1] > 0
+    in_turn = hm.quality_update(hm.quality_update(hm.RECORD_RESET, counts[0], 3), counts[1], 3)
+    assert result.quality[5] == in_turn
+    assert hm.record_fields(result.quality[5])[2] == 2
+    assert result.hop_sets == [(0, 1)]
+    assert result.dm.shape == (1024, 2)
+    with pytest.raises(ValueError):
+        receiver.run(lanes_of(quiet, busy, quiet), [], hm.Config(lane_en=0x3, chan=0x0100))
+
+
+def test_disabled_lane_0_of_two():
+    rng = np.random.default_rng(9)
+    n = np.arange(3072)
+    loud = gen_cases.quantize(gen_cases.noise(rng, 3072, 100) + 1500 * np.exp(2j * np.pi * 90.2 * n / 512))
+    result = hm.Receiver(TABLE, lanes=2).run(lanes_of(loud, loud), [], hm.Config(lane_en=0b10, chan=0x0303))
+    assert hm.record_fields(result.quality[3])[2] == 1
+    assert np.all(result.dm[:, 0] == 0)
+    assert np.any(result.dm[:, 1] != 0)
+    assert result.hop_sets[0] == (0, 1)
+
+
 def test_disabled_lane_leaves_its_channel_alone():
     rng = np.random.default_rng(9)
     n = np.arange(3072)
@@ -487,12 +527,15 @@ def test_stop_in_search_needs_a_search_under_way(length):
 
 # Generated cases
 
-def test_cases_are_up_to_date(tmp_path):
-    committed = gen_cases.ROOT / "tests" / "cases"
-    assert committed.is_dir(), "tests/cases is missing: run model/gen_cases.py"
-    gen_cases.main(["--output", str(tmp_path)])
-    generated = sorted(p.relative_to(tmp_path) for p in tmp_path.rglob("*.hex"))
-    assert generated == sorted(p.relative_to(committed) for p in committed.rglob("*.hex"))
+# The four-lane cases lie one folder down and the derivative's two, under dual/
+@pytest.mark.parametrize("lanes", gen_cases.LANE_COUNTS)
+def test_cases_are_up_to_date(tmp_path, lanes):
+    committed = gen_cases.OUTPUT[lanes]
+    assert committed.is_dir(), f"{committed} is missing: run model/gen_cases.py --lanes {lanes}"
+    gen_cases.main(["--lanes", str(lanes), "--output", str(tmp_path)])
+    generated = sorted(p.relative_to(tmp_path) for p in tmp_path.glob("*/*.hex"))
+    assert generated
+    assert generated == sorted(p.relative_to(committed) for p in committed.glob("*/*.hex"))
     for path in generated:
         assert (tmp_path / path).read_bytes() == (committed / path).read_bytes(), str(path)
 
@@ -507,9 +550,9 @@ def test_case_rules_refuse_an_unclear_end():
         gen_cases.run_case(samples, [2500], hm.Config(hop_lead=64), TABLE)
 
 
-def read_hex(path):
+def read_hex(path, header=gen_cases.HEADER):
     lines = Path(path).read_text().splitlines()
-    assert lines[0] == gen_cases.HEADER
+    assert lines[0] == header
     return [int(line, 16) for line in lines[1:]]
 
 
@@ -521,19 +564,21 @@ def unpack(word, width, count):
     return values
 
 
-def test_passthrough_files_hold_input_times_16():
-    folder = gen_cases.ROOT / "tests" / "cases" / "passthrough"
-    config = read_hex(folder / "config.hex")
-    adc = read_hex(folder / "adc.hex")
-    dm = read_hex(folder / "dm.hex")
-    assert len(config) == 16 and config[1] == 255
+@pytest.mark.parametrize("lanes, header", [(4, gen_cases.HEADER), (2, gen_cases.HEADER_DUAL)])
+def test_passthrough_files_hold_input_times_16(lanes, header):
+    folder = gen_cases.OUTPUT[lanes] / "passthrough"
+    config = read_hex(folder / "config.hex", header)
+    adc = read_hex(folder / "adc.hex", header)
+    dm = read_hex(folder / "dm.hex", header)
+    assert len(config) == 16 and config[1] == 255 and config[0] == (1 << lanes) - 1
     assert len(adc) == config[5] and len(dm) == config[9] == config[5] - 2048
-    for k in range(4):
-        i_in = np.array([unpack(w, 12, 4)[k] for w in adc[:len(dm)]])
-        q_in = np.array([unpack(w >> 48, 12, 4)[k] for w in adc[:len(dm)]])
-        i_out = np.array([unpack(w, 16, 4)[k] for w in dm])
-        q_out = np.array([unpack(w >> 64, 16, 4)[k] for w in dm])
+    assert max(adc) >> (24 * lanes) == 0 and max(dm) >> (32 * lanes) == 0
+    for k in range(lanes):
+        i_in = np.array([unpack(w, 12, lanes)[k] for w in adc[:len(dm)]])
+        q_in = np.array([unpack(w >> (12 * lanes), 12, lanes)[k] for w in adc[:len(dm)]])
+        i_out = np.array([unpack(w, 16, lanes)[k] for w in dm])
+        q_out = np.array([unpack(w >> (16 * lanes), 16, lanes)[k] for w in dm])
         error = np.maximum(np.abs(i_out - 16 * i_in), np.abs(q_out - 16 * q_in))
         assert error[::512].max() <= BOUND_FIRST
         assert np.delete(error, np.s_[::512]).max() <= BOUND_REST
-    assert max(np.abs(unpack(w, 12, 4)).max() for w in adc) == 2048
+    assert max(np.abs(unpack(w, 12, lanes)).max() for w in adc) == 2048
