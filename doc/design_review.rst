@@ -425,3 +425,127 @@ four-state check. It found the four faults below and none in the other cases.
        which reads every register after reset and checks REPLACED, runs on
        the ECO's netlist.
      - the equivalence check of the ECO's netlist, sign-off ``gatesim`` on it (run F13)
+
+Review of release 1.3 and of the dual-lane plan
+-----------------------------------------------
+
+Release 1.3 was accepted with two points (R20 and R21), and the plan for the
+dual-lane derivative was reviewed with five findings (D1 to D5) before its
+sources and layout. The plan's section "Dual-lane derivative" was then
+reviewed once more by a reviewer with no part in it, who worked the macros
+and channels against the outline, the pins on each edge, the paths from the
+ADC pins into the delay buffers and from the delay buffers to the ``dm_*``
+pins, clock insertion with the -0.80 ns offset, hold at the fast corner on the
+SRAM inputs, the crossing and the scan hops, the power store's two-lane word,
+each reset alone, and scan shift at 25 MHz. It found V1 to V4 and no fault in
+the power store's arbitration, the resets or scan. The trial floorplan of run
+D1, which settled the power store's macro, was scripted before this review;
+the review's fixes went into the first full pass (run D2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R20
+     - Two rows of this table (E1 and E4) named the equivalence tool in
+       their covering runs, where every file outside ``tools/`` speaks of
+       the equivalence check.
+     - low
+     - The two cells are reworded.
+     - ``make tool-names`` in CI searches the tree outside ``tools/`` for
+       the four tool names, and ``make tool-names-fault`` finds a planted one
+   * - R21
+     - The default mutant draw put no mutant in ECO 1's flag logic, and a
+       planted fault that drops ``cfg_enable`` from the flag's load term
+       passes the testbench.
+     - low
+     - The derivative's records say whether its draw reaches the flag logic.
+       A proof on the quality unit shows that the fault changes an output:
+       in the one cycle in which ENABLE falls while a set is offered and not
+       taken, the faulty flag is set and STATUS.REPLACED reads 1 until
+       ENABLE rises. The same proof shows that the unit offers a set with
+       ENABLE low only in that cycle. The testbench cannot aim a CTRL write
+       at that cycle, so the fault stays listed as a weakness.
+     - ``make dual-flag-proof``: the property without the term fails with a
+       trace, the unit's own properties are proved, and the planted fault
+       fails
+   * - D1
+     - The flow's scripts were to take the lane count, and they also build
+       release 1.2, so a changed order or rounding would move the base DEF
+       and ECO 1 would run on another base, unseen by the RTL lock.
+     - high
+     - Shared scripts take a settings file per level and change only while
+       the four-lane final DEF and ECO 1's final DEF keep release 1.3's
+       SHA-256 (``0a3189684d49...`` and ``bceac7f6f6fb...``, the latter
+       from a build of release 1.3's last commit).
+     - ``make release-defs`` in CI, and ``make release-defs-fault``, which
+       moves one cell of the base DEF by one site and must fail
+   * - D2
+     - The router's passes alone would take most of 30 minutes at both
+       levels in turn, so a level's routed flow would leave CI.
+     - medium
+     - Every level's items stay in CI. The four-lane block with ECO 1 and the
+       derivative run side by side at 8 and 6 threads.
+     - the CI log's step times (README)
+   * - D3
+     - An outline derived with one power store macro and built with the other
+       starts placement at 60.1% or 64.0%, and a 784 um macro may not fit a
+       417 um slot.
+     - medium
+     - The 512x32 was taken through sign-off's ``macros``, ``drc``, ``lvs``
+       and ``slack`` first, and the outline comes from that trial's placer
+       input.
+     - run D1 (all four pass), then ``make dual-utilization`` on run D2
+   * - D4
+     - The plan called 118,000 the ceiling, where sign-off's size check
+       allows 1.5 times the ``cells`` setting.
+     - low
+     - The specification names 118,000 as the setting and the factor.
+     - sign-off ``size`` on run D2
+   * - D5
+     - A die of 2,460 x 1,577 um has nearly the planned area at a ratio of
+       1.56.
+     - low
+     - The locked limits hold the ratio between 1.395 and 1.405.
+     - sign-off ``goals`` on run D2
+   * - V1
+     - The interface said that CTRL bits 11:10 read 0, but not whether they
+       take part in the check of a LANE_EN change while ENABLE is 1, so a
+       write of 0x0000_0F00 with ENABLE 1 and LANE_EN 11 could end with
+       PSLVERR or clear ENABLE.
+     - medium
+     - The interface states that bits 11:10 ignore writes and take no part
+       in the check.
+     - the derivative's ``+test=apb`` run: with ENABLE 1 a write of 0x0F01
+       completes and reads back 0x0000_0301, and a write that changes bits
+       9:8 ends with PSLVERR
+   * - V2
+     - The shared macros reach 466 um into the east strip, so beside them the
+       strip is about 105 um wide, not 612 um, and the spine's end at the
+       strip's middle lay under the quality table, so the east branch to
+       lane 1 had to go round it. The trial's global route overflowed in
+       the gap between the power store and the table.
+     - low
+     - The specification gives the strip's width beside the shared macros,
+       and the east branch leaves the spine east of the shared macros.
+     - the congestion map and the clock report of run D2
+   * - V3
+     - With the spine along the shared band, lane 1's east taps are 3.6 to
+       3.9 mm from the pin, not lane 0's at 3.3 mm, so the budget's margin
+       is about 0.7 ns, not 0.9 ns.
+     - low
+     - The budget row names lane 1's east tap at 3.9 mm.
+     - ``make dual-clock-report`` on run D2 at both corners
+   * - V4
+     - The lane bands alone would hold their logic at 67% and the shared
+       band its logic at 88%, so part of each spills into the delay rows'
+       openings and the east strip, which the plan did not say.
+     - low
+     - The specification gives the density of every region from the placed
+       design.
+     - ``scripts/unit_area.py`` on run D2's placement

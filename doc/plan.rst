@@ -1505,3 +1505,391 @@ unchanged. Sign-off's frozen check holds them, with the ports, pins, outline,
 placement, base layers and clock tree, and counts the nets routed again
 against twice the 21 nets that the patch connects or disconnects (8 new nets,
 8 nets that gain a pin, the old read data and four tie nets).
+
+Dual-lane derivative
+--------------------
+
+``hakea_ier_dual`` is the receiver with two lanes, for the two-receiver
+gateway. It is a product of its own, with its own top module, sign-off
+configuration and layout, and it carries release 1.3's function:
+STATUS.REPLACED is ordinary RTL here, and its register is a scan flop like
+every other. Everything in this specification holds for it, except what this
+section gives. What differs at the ports and registers is listed in the
+interface document (section "Dual-lane derivative").
+
+Sources
+~~~~~~~
+
+The four-lane RTL and testbench stay as release 1.2 has them, so that
+``make`` still rebuilds release 1.2 and ECO 1 exactly. ``make dual-sources``
+copies them, applies ECO 1's patches, renames the top with its file, and
+applies the derivative's patches (``dual/rtl.patch``, ``dual/tb.patch``) and
+new files (``dual/rtl/``). The top is ``hakea_ier_dual`` with ``LANES`` 2 as
+its default, because the testbench cannot override a parameter and two views
+named ``hakea_ier`` would collide at integration.
+
+The power store keeps one 16-bit code a lane for each bin, so at two lanes a
+word is 32 bits, and the kit's ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+(416.64 x 191.34 um) replaces the 512x64. The survey picks the store's
+wrapper by ``LANES``. The store's port sees the same requests as at four
+lanes: the first survey block writes a word for each bin, the second reads
+and writes it back, and the mask pass reads it once more. A write that meets
+a bin's read waits a cycle in its code register, as before.
+
+The flow, constraints, synthesis script and model are shared with the
+four-lane block. A layout stage reads the level's settings file
+(``flow/settings.tcl`` or ``flow/dual/settings.tcl``), which names the
+level's macro and tap scripts, and its memories. CI compares the four-lane
+final DEF and ECO 1's final DEF with release 1.3's checksums at every
+landing (``make release-defs``), so a change to a shared script that moves
+either one fails at once.
+
+Size
+~~~~
+
+The first synthesis of the derivative (run S3, ``make dual-synth``) gave 61,232 cells and 9,510 registers against
+the estimate of 59,000 (22,000 a lane and 15,000 shared), 3.8% over. The
+lanes came in under their estimate and the shared logic over it, because the
+survey's per-lane multipliers and histograms belong to the survey unit. Cells
+that synthesis did not name after a unit take the unit of most of their
+neighbours on small nets (``scripts/unit_cells.py`` on the floorplan's DEF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - area (um\ :sup:`2`)
+     - estimate (cells)
+   * - lane 0
+     - 20,624
+     - 312,469
+     - 22,000
+   * - lane 1
+     - 19,893
+     - 307,249
+     - 22,000
+   * - survey
+     - 11,609
+     - 156,884
+     - 15,000 for all shared logic
+   * - sequencer
+     - 5,406
+     - 102,069
+     -
+   * - quality
+     - 1,546
+     - 25,307
+     -
+   * - sample crossing
+     - 1,138
+     - 21,691
+     -
+   * - APB registers
+     - 987
+     - 17,719
+     -
+   * - not assigned
+     - 20
+     - 145
+     -
+   * - total
+     - 61,223
+     - 943,533
+     - 59,000
+
+The total is 9 cells short of the netlist's count, which the floorplan stage
+removes as ties of unused outputs. The locked ``cells`` setting is 118,000,
+twice the estimate, and sign-off's size check allows 1.5 times the setting.
+
+Outline
+~~~~~~~
+
+The outline comes from the measured placer input of the derivative's first
+trial (run D1, ``make utilization`` on its power grid stage), which already
+holds the 512x32, the scan flops and the spare groups: 1,089,150 um\ :sup:`2`
+of standard cells and 1,079,311 um\ :sup:`2` of macros, 2.168 mm\ :sup:`2` in
+all. At 62% that needs 3.498 mm\ :sup:`2` of rows. A 1.4:1 die with the core
+40 um inside it and rows on the site grid then comes to 2,310 x 1,650 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - size
+   * - die
+     - 2,310 x 1,650 um, 3.81 mm\ :sup:`2`, ratio 1.4000
+   * - core, 40 um inside the die
+     - 2,230 x 1,570 um
+   * - rows on the site grid
+     - 2,229.60 x 1,564.92 um, 3,489,146 um\ :sup:`2`
+   * - utilization at the start of placement (run D2)
+     - 62.14%
+
+This outline went through the first full pass (run D2) and is frozen from
+then on: a die of 2,310 x 1,650 um, 3,811,500 um\ :sup:`2`, which can join the
+locked limits as a goal on ``die_area_um2``.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+A lane's three 784 um macros side by side need 2,353 um, more than this core
+is wide, so the four-lane rows do not carry over. Two of them fit side by
+side with 10 um between them (1,578 um) and leave an east strip of about
+610 um. So each lane's two transform stores stand in a row along the north or
+south edge of the core, and its delay buffer stands in a second row across
+the lane's band from them, under transform store 0. Both rows of a lane face
+its band, and the shared band runs across the middle between the two delay
+rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from south to north
+     - height (um)
+     - contents
+   * - gap
+     - 10
+     - none; the core's edge
+   * - lane 0's store row
+     - 191.34
+     - transform store 1 and 0, FS (pins north)
+   * - lane 0's band
+     - 250
+     - lane 0's engine along the stores, its intake and mask logic towards
+       the delay buffer, its outputs in the east strip
+   * - lane 0's delay row
+     - 191.34
+     - delay buffer under transform store 0, N (pins south); open to the west
+   * - shared band
+     - 284.6
+     - twiddle table, power store and quality table at the top, 10 um below
+       lane 1's delay buffer, pins south, from the openings' east edge
+       eastwards; sequencer, survey, quality, registers and the crossing
+       around them
+   * - lane 1's delay row
+     - 191.34
+     - delay buffer, FS (pins north); open to the west
+   * - lane 1's band
+     - 250
+     - as lane 0's
+   * - lane 1's store row
+     - 191.34
+     - transform store 1 and 0, N (pins south)
+   * - gap
+     - 10
+     - none
+
+No macro is rotated, for the reasons given under "Rows and bands": N and FS
+keep the Metal2 pins along the routing direction and the Metal4 supply pins
+under the Metal5 stripes. The store rows start 40 um east of the core's west
+edge, which keeps a channel beside lane 1's row for the clock spine's drop
+from the northwest pin.
+
+The data flow sets the places. Samples come in from the east at the height
+of the shared band, cross in the east strip and go out to each lane's delay
+buffer, which stands at the east end of its row. The delay buffer's reads
+feed the engine along the stores in the same band. The engine's broadcasts
+(twiddles, the sequencer's shared addresses and job controls) leave the shared
+band through the opening west of each delay buffer, 824 um wide, which is
+the derivative's corridor. Bin power goes from each lane up or down through
+the opening to the survey and the power store in the shared band. The
+outputs of both lanes leave the south edge under the east strip, lane 1's
+coming down the strip past three rows (about 1.2 mm). The hop set leaves the
+north edge over the east strip.
+
+Density by region
+~~~~~~~~~~~~~~~~~
+
+The lane bands alone would hold their lanes at about 67% and the shared band
+its logic at about 88%, so the placer spreads both into the delay rows'
+openings and the east strip, and the store rows' east parts take what lies
+beside them. The first full pass (run D2) placed the standard cells by region
+as follows (``scripts/unit_area.py``; a region's free area leaves out its
+macros).
+
+.. list-table::
+   :header-rows: 1
+
+   * - region, from south to north
+     - y (um)
+     - cells (mm\ :sup:`2`)
+     - free (mm\ :sup:`2`)
+     - density
+   * - lane 0's store row
+     - 41.6 to 243.0
+     - 0.051
+     - 0.149
+     - 34.5%
+   * - lane 0's band
+     - 243.0 to 493.1
+     - 0.274
+     - 0.558
+     - 49.2%
+   * - lane 0's delay row
+     - 493.1 to 684.4
+     - 0.153
+     - 0.277
+     - 55.5%
+   * - shared band
+     - 684.4 to 963.9
+     - 0.197
+     - 0.444
+     - 44.3%
+   * - lane 1's delay row
+     - 963.9 to 1,155.2
+     - 0.143
+     - 0.277
+     - 51.6%
+   * - lane 1's band
+     - 1,155.2 to 1,405.3
+     - 0.289
+     - 0.558
+     - 51.9%
+   * - lane 1's store row
+     - 1,405.3 to 1,606.5
+     - 0.025
+     - 0.148
+     - 16.8%
+
+Channels
+~~~~~~~~
+
+The nets that cross between a lane band and the shared band go through the
+opening (824 um, about 1,700 tracks a layer on Metal2 and Metal4) or the east
+strip (612 um beside the rows). The three shared macros (1,290 um with their
+gaps) reach 505 um into the strip, so beside them, at the top of the shared
+band, the strip is 105 um wide (about 220 tracks a layer). The crossing's
+registers and the ADC pins sit below the quality table, where the band is
+open to the core's east edge. The sequencer's bus to a lane holds 127 nets, a lane's bin
+power 32, and the samples into a delay buffer 24 with their controls, so the
+opening takes under 200 nets a lane and the strip about 100, with lane 1's
+33 outputs. Two transform stores 10 um apart leave no channel, and none is
+needed: no net crosses a store row, because the rows stand at the core's
+edges.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - range (um)
+     - ports
+     - pins
+     - um per pin
+   * - west
+     - 1,557 to 1,607
+     - ``clk_core``, ``rst_core_n``
+     - 2
+     - 25
+   * - west
+     - 700 to 950
+     - ``pclk``, ``presetn``, ``apb_*``
+     - 83
+     - 3.0
+   * - west
+     - 450 to 690
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 38
+     - 6.3
+   * - east
+     - 700 to 950
+     - ``clk_adc``, ``rst_adc_n``, ``adc_*``
+     - 51
+     - 4.9
+   * - north
+     - 1,700 to 2,230
+     - ``hop_*``, ``dwell_strobe``
+     - 20
+     - 26.5
+   * - south
+     - 1,690 to 1,960
+     - lane 0's ``dm_*``
+     - 33
+     - 8.2
+   * - south
+     - 1,990 to 2,260
+     - lane 1's ``dm_*``
+     - 33
+     - 8.2
+   * - all
+     -
+     -
+     - 260
+     -
+
+The APB and ADC pins sit at the height of the shared band (683 to 967 um
+from the die's south side), the test pins below the APB pins, the clock pins
+at the northwest corner, and the outputs and the hop set over the east strip.
+
+Clock tree
+~~~~~~~~~~
+
+The tree keeps the four-lane plan. A root buffer at the pin drives a spine of
+``sg13g2_buf_16`` stages about every 1 mm, down the west channel to the
+shared band and east along it, below the shared macros, to the strip east of
+them: 850 um down and 2,160 um east, three stages. A west branch leaves the
+spine over the middle of transform store 1, where both delay rows are open,
+and an east branch at its end, east of the quality table; each feeds a node
+in every band. Every
+band has five taps: over the middles of transform store 1 and 0, where the
+stores meet, and twice in the east strip. Clock gates hang at the nodes above
+the taps, their registers in regions of at most 512 balanced to the latest,
+and an SRAM hub beside the west branch feeds one branch for each lane's three
+macros and one for the shared macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment, farthest sink
+     - slow corner, before derate
+   * - root buffer
+     - 0.10 ns
+   * - spine and branch to the farthest tap (lane 1's band, west tap of the
+       east strip), about 3.9 mm
+     - 1.19 ns
+   * - clock gate and region buffer
+     - 0.40 ns
+   * - cluster levels
+     - 0.60 ns
+   * - total
+     - 2.29 ns
+
+The farthest tap is 3.9 mm of wire from the pin, against 5 mm at four lanes,
+so the budget has about 0.7 ns to spare under 3.0 ns.
+
+Skew schedule and hold
+~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM offset stays at -0.80 ns at the slow corner, within 0.15 ns, for all
+nine macros, because it comes from the macro's read time and not from the
+die. The 512x32 reads in about the same time as the 512x64 at the slow
+corner (6.38 ns against 6.42 ns at the smallest load, kit Liberty), so the
+power store needs no offset of its own. Everything else
+is unscheduled, and skew among unscheduled flops stays under 0.6 ns.
+
+The SRAM inputs need one delay cell each at the plan value, as at four lanes:
+6 x 73 pins of the 512x64s, 41 of the 512x32 and 2 x 40 of the tables, 559
+cells of 16.3 um\ :sup:`2` (``sg13g2_dlygate4sd3_1``) or about
+9,100 um\ :sup:`2`. With about 1.13 mm\ :sup:`2` of placed
+standard cells the hold-buffer budget of 2% is about 22,600 um\ :sup:`2`, so
+the SRAM inputs take about 40% of it, and the rest covers the crossing's and
+the scan hops' hold, which the four-lane block met with a total share of
+1.17%.
+
+Power grid, scan and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the four-lane one on the new outline: TopMetal1 and TopMetal2
+straps of 4 um at a 75.6 um pitch, Metal1 rails, and Metal5 stripes over
+every macro. The block's supply pins are its TopMetal2 straps, and the IR
+check feeds them at their west and east ends, where the controller's grid
+joins them.
+
+The 18 scan chains keep their ports and clocks: 16 on ``clk_core`` of 576
+flops each, 204 flops on ``clk_adc`` and 90 on ``pclk`` (runs D1 and D2).
+The REPLACED flag is a scan flop in one of the ``clk_core`` chains.
+Spare groups stand on the same 204 x 200 um grid, 69 groups on this
+outline (run D2).

@@ -111,3 +111,11 @@ dual-signoff: $(DUAL_DESIGN)
 		> $(BUILD)/signoff_dual.log 2>&1; tail -40 $(BUILD)/signoff_dual.log
 	scripts/run_checks.sh $(dual_signoff_checks)
 	@grep -q "^SIGNOFF PASS" $(BUILD)/signoff_dual.log || { echo "sign-off of $(DUAL_TOP) is not passed"; exit 1; }
+
+# Layout picture of the derivative, written to doc/layout_dual.png
+.PHONY: dual-layout-image
+dual-layout-image: $(DUAL_DESIGN)
+	$(dual_make) final
+	TOP=$(DUAL_TOP) FINAL_DIR=$(DUAL_DIR)/final SRAM_MASTERS="$(DUAL_SRAM_MASTERS)" IMAGE=doc/layout_dual.png \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_image.tcl > $(DUAL_DIR)/layout_image.log 2>&1 \
+		|| { tail -20 $(DUAL_DIR)/layout_image.log; exit 1; }

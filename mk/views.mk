@@ -139,17 +139,20 @@ views-bad:
 	@echo "compare_abstract.py and compare_slack.py reject the bad case for its eight faults"
 
 # Rebuilds every stage that changed, then runs the whole sign-off command and the
-# project's own checks of what it does not measure, on release 1.2's layout and then on
-# ECO 1's. SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv, and
-# SIGNOFF_FLAGS=--release applies the release bars.
+# project's own checks of what it does not measure, on release 1.2's layout, on ECO 1's
+# and on the dual-lane derivative's. SIGNOFF_FLAGS=--record writes the runs' figures
+# to runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars.
 signoff_checks ?= xcheck reenable-flags count-wrap merge-count scan-shift clock-report hold-share utilization equiv \
 	check-floorplan check-route views-check
 SIGNOFF_FLAGS ?=
 
-signoff: views
+signoff: views dual-gds
 	-$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) > $(BUILD)/signoff.log 2>&1; tail -40 $(BUILD)/signoff.log
 	-$(SIGNOFF) run signoff/$(TOP)_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_eco1 \
 		> $(BUILD)/signoff_eco1.log 2>&1; tail -40 $(BUILD)/signoff_eco1.log
-	scripts/run_checks.sh $(signoff_checks) $(eco1_signoff_checks)
+	-$(SIGNOFF) run signoff/$(DUAL_TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DUAL_TOP) \
+		> $(BUILD)/signoff_dual.log 2>&1; tail -40 $(BUILD)/signoff_dual.log
+	scripts/run_checks.sh $(signoff_checks) $(eco1_signoff_checks) $(dual_signoff_checks)
 	@grep -q "^SIGNOFF PASS" $(BUILD)/signoff.log || { echo "sign-off of $(TOP) is not passed"; exit 1; }
 	@grep -q "^SIGNOFF PASS" $(BUILD)/signoff_eco1.log || { echo "sign-off of $(TOP)_eco1 is not passed"; exit 1; }
+	@grep -q "^SIGNOFF PASS" $(BUILD)/signoff_dual.log || { echo "sign-off of $(DUAL_TOP) is not passed"; exit 1; }

@@ -7,7 +7,7 @@ read_lef $cell_lef
 foreach lef $sram_lefs {
     read_lef $lef
 }
-read_def $::env(FINAL_DIR)/hakea_ier.def
+read_def $::env(FINAL_DIR)/$::env(TOP).def
 
 # The supply grid and the signal wires cover everything else, so the picture shows the
 # cells, the SRAMs and the clock nets alone.

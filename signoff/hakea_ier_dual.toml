@@ -152,89 +152,89 @@ max = 110
 # the TopMetal2 straps' ends on the west and east edges of the core
 sources.VDD = [
     ["TopMetal2", 42.32, 92.98],
-    ["TopMetal2", 2287.60, 92.98],
+    ["TopMetal2", 2267.92, 92.98],
     ["TopMetal2", 42.32, 168.58],
-    ["TopMetal2", 2287.60, 168.58],
+    ["TopMetal2", 2267.92, 168.58],
     ["TopMetal2", 42.32, 244.18],
-    ["TopMetal2", 2287.60, 244.18],
+    ["TopMetal2", 2267.92, 244.18],
     ["TopMetal2", 42.32, 319.78],
-    ["TopMetal2", 2287.60, 319.78],
+    ["TopMetal2", 2267.92, 319.78],
     ["TopMetal2", 42.32, 395.38],
-    ["TopMetal2", 2287.60, 395.38],
+    ["TopMetal2", 2267.92, 395.38],
     ["TopMetal2", 42.32, 470.98],
-    ["TopMetal2", 2287.60, 470.98],
+    ["TopMetal2", 2267.92, 470.98],
     ["TopMetal2", 42.32, 546.58],
-    ["TopMetal2", 2287.60, 546.58],
+    ["TopMetal2", 2267.92, 546.58],
     ["TopMetal2", 42.32, 622.18],
-    ["TopMetal2", 2287.60, 622.18],
+    ["TopMetal2", 2267.92, 622.18],
     ["TopMetal2", 42.32, 697.78],
-    ["TopMetal2", 2287.60, 697.78],
+    ["TopMetal2", 2267.92, 697.78],
     ["TopMetal2", 42.32, 773.38],
-    ["TopMetal2", 2287.60, 773.38],
+    ["TopMetal2", 2267.92, 773.38],
     ["TopMetal2", 42.32, 848.98],
-    ["TopMetal2", 2287.60, 848.98],
+    ["TopMetal2", 2267.92, 848.98],
     ["TopMetal2", 42.32, 924.58],
-    ["TopMetal2", 2287.60, 924.58],
+    ["TopMetal2", 2267.92, 924.58],
     ["TopMetal2", 42.32, 1000.18],
-    ["TopMetal2", 2287.60, 1000.18],
+    ["TopMetal2", 2267.92, 1000.18],
     ["TopMetal2", 42.32, 1075.78],
-    ["TopMetal2", 2287.60, 1075.78],
+    ["TopMetal2", 2267.92, 1075.78],
     ["TopMetal2", 42.32, 1151.38],
-    ["TopMetal2", 2287.60, 1151.38],
+    ["TopMetal2", 2267.92, 1151.38],
     ["TopMetal2", 42.32, 1226.98],
-    ["TopMetal2", 2287.60, 1226.98],
+    ["TopMetal2", 2267.92, 1226.98],
     ["TopMetal2", 42.32, 1302.58],
-    ["TopMetal2", 2287.60, 1302.58],
+    ["TopMetal2", 2267.92, 1302.58],
     ["TopMetal2", 42.32, 1378.18],
-    ["TopMetal2", 2287.60, 1378.18],
+    ["TopMetal2", 2267.92, 1378.18],
     ["TopMetal2", 42.32, 1453.78],
-    ["TopMetal2", 2287.60, 1453.78],
+    ["TopMetal2", 2267.92, 1453.78],
     ["TopMetal2", 42.32, 1529.38],
-    ["TopMetal2", 2287.60, 1529.38],
+    ["TopMetal2", 2267.92, 1529.38],
     ["TopMetal2", 42.32, 1604.98],
-    ["TopMetal2", 2287.60, 1604.98],
+    ["TopMetal2", 2267.92, 1604.98],
 ]
 sources.VSS = [
     ["TopMetal2", 42.32, 55.18],
-    ["TopMetal2", 2287.60, 55.18],
+    ["TopMetal2", 2267.92, 55.18],
     ["TopMetal2", 42.32, 130.78],
-    ["TopMetal2", 2287.60, 130.78],
+    ["TopMetal2", 2267.92, 130.78],
     ["TopMetal2", 42.32, 206.38],
-    ["TopMetal2", 2287.60, 206.38],
+    ["TopMetal2", 2267.92, 206.38],
     ["TopMetal2", 42.32, 281.98],
-    ["TopMetal2", 2287.60, 281.98],
+    ["TopMetal2", 2267.92, 281.98],
     ["TopMetal2", 42.32, 357.58],
-    ["TopMetal2", 2287.60, 357.58],
+    ["TopMetal2", 2267.92, 357.58],
     ["TopMetal2", 42.32, 433.18],
-    ["TopMetal2", 2287.60, 433.18],
+    ["TopMetal2", 2267.92, 433.18],
     ["TopMetal2", 42.32, 508.78],
-    ["TopMetal2", 2287.60, 508.78],
+    ["TopMetal2", 2267.92, 508.78],
     ["TopMetal2", 42.32, 584.38],
-    ["TopMetal2", 2287.60, 584.38],
+    ["TopMetal2", 2267.92, 584.38],
     ["TopMetal2", 42.32, 659.98],
-    ["TopMetal2", 2287.60, 659.98],
+    ["TopMetal2", 2267.92, 659.98],
     ["TopMetal2", 42.32, 735.58],
-    ["TopMetal2", 2287.60, 735.58],
+    ["TopMetal2", 2267.92, 735.58],
     ["TopMetal2", 42.32, 811.18],
-    ["TopMetal2", 2287.60, 811.18],
+    ["TopMetal2", 2267.92, 811.18],
     ["TopMetal2", 42.32, 886.78],
-    ["TopMetal2", 2287.60, 886.78],
+    ["TopMetal2", 2267.92, 886.78],
     ["TopMetal2", 42.32, 962.38],
-    ["TopMetal2", 2287.60, 962.38],
+    ["TopMetal2", 2267.92, 962.38],
     ["TopMetal2", 42.32, 1037.98],
-    ["TopMetal2", 2287.60, 1037.98],
+    ["TopMetal2", 2267.92, 1037.98],
     ["TopMetal2", 42.32, 1113.58],
-    ["TopMetal2", 2287.60, 1113.58],
+    ["TopMetal2", 2267.92, 1113.58],
     ["TopMetal2", 42.32, 1189.18],
-    ["TopMetal2", 2287.60, 1189.18],
+    ["TopMetal2", 2267.92, 1189.18],
     ["TopMetal2", 42.32, 1264.78],
-    ["TopMetal2", 2287.60, 1264.78],
+    ["TopMetal2", 2267.92, 1264.78],
     ["TopMetal2", 42.32, 1340.38],
-    ["TopMetal2", 2287.60, 1340.38],
+    ["TopMetal2", 2267.92, 1340.38],
     ["TopMetal2", 42.32, 1415.98],
-    ["TopMetal2", 2287.60, 1415.98],
+    ["TopMetal2", 2267.92, 1415.98],
     ["TopMetal2", 42.32, 1491.58],
-    ["TopMetal2", 2287.60, 1491.58],
+    ["TopMetal2", 2267.92, 1491.58],
     ["TopMetal2", 42.32, 1567.18],
-    ["TopMetal2", 2287.60, 1567.18],
+    ["TopMetal2", 2267.92, 1567.18],
 ]

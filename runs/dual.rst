@@ -1,0 +1,140 @@
+Dual-lane derivative: first synthesis, macro trial and first full pass
+======================================================================
+
+These runs took ``hakea_ier_dual`` from its first synthesis to its first full
+sign-off run. They were made in this repository's build folder with
+``make dual-synth``, ``make dual-gds`` and ``signoff run
+signoff/hakea_ier_dual.toml``, at eight threads.
+
+First synthesis (S3)
+--------------------
+
+The derivative's RTL (``make dual-sources``: release 1.2's RTL, ECO 1's
+patch and ``dual/rtl.patch``) synthesized to 61,232 cells and 9,510
+registers, 3.8% over the estimate of 59,000. Synthesis's own estimate of the
+layout met the clock with 0.02 ns to spare. The counts by unit are in the
+specification (section "Dual-lane derivative", "Size"): the lanes came in at
+20,624 and 19,893 cells against 22,000, and the shared logic at 20,706 against
+15,000, mostly the survey's per-lane multipliers and histograms. The 512x32
+was mapped once, beside six 512x64 and two 256x32.
+
+Macro trial (D1)
+----------------
+
+The power store's macro was settled first, on a trial outline of
+2,330 x 1,665 um from the plan's estimate. The first route of the trial left
+2,714 router violations, all Metal1 to Metal4 spacing between lane 1's delay
+buffer and the twiddle table and power store, which the macro script had put
+edge to edge with it::
+
+    violation type: Metal Spacing
+        srcs: inst:u_lane\[1\].u_lane.u_delay.u_macro inst:u_seq.u_twiddle.u_macro
+    [WARNING DRT-9910] 2714 violations are left after 3 rounds; this layout does not close.
+
+The shared macros now stand ``macro_spacing`` (10 um) below the delay buffer,
+and the trial routed with no violation. Sign-off's ``macros``, ``drc``,
+``lvs`` and ``slack`` checks then all passed on it
+(``--only macros,drc,lvs,slack``, 9 minutes), so the 512x32 stays and no
+512x64 with half its word unused is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on D1
+   * - ``macros``
+     - 15 of 15 items
+   * - ``drc``
+     - 3 of 3, 0 violations
+   * - ``lvs``
+     - 12 of 12
+   * - ``slack``
+     - 39 of 39; setup +0.152 ns slow, hold +0.071 ns fast
+
+The trial's placer input held 1,089,150 um\ :sup:`2` of standard cells and
+1,079,311 um\ :sup:`2` of macros, 61.0% of its rows. At 62% and 1.4:1 that
+gives the outline of 2,310 x 1,650 um, which the first full pass uses
+(derivation in the specification, "Outline").
+
+Review and first full pass (D2)
+-------------------------------
+
+The plan was reviewed between the two runs (rows V1 to V4 of the review
+table). Before D2 the east clock branch was moved east of the shared macros,
+where the spine's end had stood under the quality table (V2), and the
+interface gave the rule for CTRL bits 11:10 (V1).
+
+D2 ran the whole flow at 2,310 x 1,650 um in 4 minutes and then the whole
+sign-off command (25 minutes): SIGNOFF FAIL with 28 checks passed and two
+failed, ``mutants`` and ``record``, both listed in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - D2
+   * - setup slack, ``func`` slow / typical / fast
+     - +0.164 / +1.721 / +2.262 ns
+   * - setup slack, ``shift`` slow
+     - +5.850 ns
+   * - hold slack, slow / typical / fast (both modes)
+     - +0.369 / +0.222 / +0.114 ns
+   * - TNS, every mode and corner
+     - 0
+   * - largest ``clk_core`` arrival (sign-off), slow / fast
+     - 1.866 / 0.859 ns
+   * - largest ``clk_adc`` / ``pclk`` arrival, slow
+     - 0.865 / 0.724 ns
+   * - clock skew (sign-off's measure)
+     - 0.261 ns
+   * - utilization at the start of placement (``make dual-utilization``)
+     - 62.14%
+   * - hold-buffer share (``make dual-hold-share``)
+     - 1.023%
+   * - global route overflow after the adjustments
+     - 87 gcells, 129 tracks, in the gaps between the shared macros
+   * - router violations, sign-off DRC, LVS, antennas
+     - 0, 0, clean, 0
+   * - static IR drop
+     - 0.191% (2.29 mV)
+   * - power on the workload, typical
+     - 51.8 mW
+   * - cells: synthesized, logic, placed
+     - 61,223, 58,559, 72,967
+   * - bench figures
+     - ``out_interval_max`` 16, ``hop_latency_max`` 4,112
+   * - coverage
+     - 99.1% lines, 98.0% branches
+   * - mutants, all modules / control
+     - 24 of 30 (bar 85%) / 17 of 20
+
+The global route's overflow sits in the 20 um gaps between the twiddle table,
+the power store and the quality table, where the shared band's nets to lane
+1's band and the east strip pass between macros. The router closed it with no
+violation, so the gaps stay for this pass, and closure widens them.
+
+Mutants
+-------
+
+Six mutants of the all-modules draw survive. Four are the four-lane block's
+survivors in the survey and the sequencer, read as unobservable in
+``runs/mutants.rst``. Two are new:
+
+- 7: the delay buffer wrapper's ``read_q`` without reset. It is loaded from
+  the request register, which is reset, on the first clock of the reset, so
+  no read data register ever loads from it.
+- 15: the power store wrapper's read data register loaded in every cycle.
+  The macro holds its output between reads, so the register keeps the same
+  value.
+
+No mutant of either draw lies in the REPLACED flag's logic (``hop_replaced``,
+``offer_load``, ``enable_rise``), so the draw does not reach it. The proof of
+``make dual-flag-proof`` covers the flag's load term instead (review row
+R21).
+
+Not run
+-------
+
+Sign-off's ``record`` has no row for the derivative yet, and its ``faults``
+check has no fault of the derivative's own. The kit's extra DRC rules and
+density were not run, as at four lanes.

@@ -13,6 +13,9 @@ scheduled skew.
 
 <img src="doc/layout.png" alt="routed layout" width="480">
 
+A dual-lane derivative, `hakea_ier_dual`, is on its way to its first release
+(section below).
+
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review of the plan is
 [doc/design_review.rst](doc/design_review.rst), and the notes for chip
@@ -95,6 +98,53 @@ arrival from 2.982 to 2.602 ns with new clock gates, gate copies by region
 and sized clusters ([runs/clock_tree_1_2.rst](runs/clock_tree_1_2.rst)), and
 placed the 138 spare groups that ECO 1 uses.
 
+## Dual-lane derivative
+
+`hakea_ier_dual` is the same receiver with two lanes for the two-receiver
+gateway, a product and sign-off level of its own with release 1.3's function
+(STATUS.REPLACED as ordinary RTL, its register a scan flop). It has nine
+SRAMs, the power store on a 512x32, and its own outline of
+2,310 x 1,650 um, derived from the placer's input of its macro trial and
+frozen after its first full pass. `make dual-sources` builds its sources from
+release 1.2's RTL and testbench with ECO 1's patches and its own (`dual/`),
+and its flow runs the same stage scripts with `flow/dual/settings.tcl`. The
+four-lane final DEF and ECO 1's keep release 1.3's checksums
+(`make release-defs`). Release 1.3 stays the latest release.
+
+<img src="doc/layout_dual.png" alt="routed layout of the derivative" width="400">
+
+Its first full pass (run D2, [runs/dual.rst](runs/dual.rst)) was built and
+signed off from commit @@DUALCOMMIT@@ with `make dual-gds` and
+`signoff run signoff/hakea_ier_dual.toml`: SIGNOFF FAIL with 28 checks
+passed and two failed, both listed in `signoff/pending`, so it is not signed
+off.
+
+| target | limit | measured on run D2 | source |
+|---|---|---|---|
+| setup, slow corner, 5% OCV | slack 0 or more | +0.164 ns `func`, +5.850 ns `shift`, TNS 0 | sign-off `slack` |
+| hold, slow and fast corners | slack 0 or more | +0.114 ns (fast), +0.369 ns (slow), both modes | sign-off `slack` |
+| insertion delay | 3.0 ns or less | 2.080 ns `clk_core` slow (0.981 ns fast), 0.921 ns `clk_adc` | `make dual-clock-report` |
+| skew among unscheduled flops | 0.6 ns or less | 0.261 ns slow, 0.186 ns fast | `make dual-clock-report` |
+| SRAM clock offsets, slow corner | -0.80 ns within 0.15 ns | -0.887 to -0.758 ns, 9 macros; fast corner -0.391 to -0.291 ns | `make dual-clock-report` |
+| hold buffers | under 2% of cell area | 1.023% | `make dual-hold-share` |
+| utilization at the start of placement | 62% | 62.14% | `make dual-utilization` |
+| static IR drop, fed at the strap ends | 3% per rail | 0.191% | sign-off `ir` |
+| die shape | width over height 1.395 to 1.405 | 1.400 (2,310 x 1,650 um) | sign-off `goals` |
+| DRC, LVS, antennas, router | clean | 0 violations | sign-off `drc`, `lvs`, `antenna`, `routing` |
+| throughput and hop latency | 16 cycles, 8,192 cycles | 16, 4,112 | sign-off `bench`, `goals` |
+| cells | about 59,000 (setting 118,000) | 61,232 synthesized (3.8% over), 72,967 placed | sign-off `size` |
+| mutants | 85% of the draw | 24 of 30 (open), control 17 of 20 | sign-off `mutants` |
+
+The floorplan, route, scan shift, four-state, flag, count-wrap and merge
+count checks and the two-step equivalence check pass on it, and so does the
+early sign-off run on its placed design. Open for the derivative: six
+mutants survive (four are the four-lane block's, two sit in SRAM wrappers'
+read registers), sign-off's `record` has no row for it yet, the global route
+overflows by 129 tracks in the gaps between the shared macros (the router
+closes it), and the REPLACED flag's load term without `cfg_enable` changes
+STATUS in one cycle that the testbench cannot reach (a proof shows it,
+`make dual-flag-proof`). Closure and release 1.4 come next.
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is
@@ -110,14 +160,22 @@ placed design, the scan shift simulation and the two-step equivalence check
 of the routed netlist. For ECO 1 it runs the patched testbench with coverage
 and mutants, the four-state, pass-all flag, count-wrap and merge count checks
 on the patched RTL, the ECO on the routed base, the route check and the
-two-step equivalence of the ECO's netlist against the patched RTL, and closes
-with a count of passed and failed steps (32 steps, about 20 minutes on eight
-threads).
+two-step equivalence of the ECO's netlist against the patched RTL, and
+compares the four-lane final DEF and ECO 1's with release 1.3's checksums and
+searches the tree outside `tools/` for tool names, each with its planted
+fault. Beside it, at six threads, it runs the derivative's testbench with
+coverage and mutants, its four-state, flag, count-wrap and merge count
+checks, the proof on the REPLACED flag, its flow at full size through
+detailed routing and the closure stage, its floorplan check with its planted
+faults, its early sign-off run, its route check and its two-step equivalence.
+Both logs close with each step's time and a count of passed and failed steps
+(@@CITIME@@).
 
 `make signoff` rebuilds whatever changed, builds the hand-off views of both
-releases, runs the whole sign-off command on release 1.2 and then on ECO 1,
-and then the project's own checks on both (about 86 minutes on
-eight threads from an empty `build/`). `make eco1` alone takes the ECO from
+releases and the derivative's layout, runs the whole sign-off command on
+release 1.2, on ECO 1 and on the derivative, and then the project's own
+checks on all three (release 1.3's two levels took 86 minutes on eight
+threads from an empty `build/`; the derivative's sign-off run adds about 25). `make eco1` alone takes the ECO from
 release 1.2's final DEF to its GDS and synthesizes the patched RTL.
 `make power-estimate POWER_STAGE=6_grt` gives the typical-corner power of a
 layout stage on the workload's own activity (about 9 minutes).
@@ -156,8 +214,9 @@ with NumPy and pytest. `build/` holds every product.
 | `tb/` | self-checking testbench, four-state reset check, scan shift bench |
 | `model/` | bit-exact Python model and the generator of `tests/cases/` |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | floorplan, macros, pins, power grid, scan, placement, clock tree, routing, closure, views and ECO 1 |
-| `signoff/` | sign-off configurations of release 1.2 and ECO 1, locked limits and open items |
+| `flow/` | floorplan, macros, pins, power grid, scan, placement, clock tree, routing, closure, views and ECO 1; `flow/dual/` the derivative's settings, macros and taps |
+| `signoff/` | sign-off configurations of release 1.2, ECO 1 and the derivative, locked limits and open items |
 | `eco/` | ECO 1's RTL and testbench patches |
+| `dual/` | the derivative's RTL, testbench and monitor patches, its new SRAM wrapper, and the proofs on the REPLACED flag |
 | `scripts/` | floorplan, route, clock, hold-buffer and utilization checks, GDS merge |
 | `runs/` | table of runs and a record of each run that decided something |
