@@ -64,6 +64,13 @@ table). Before D2 the east clock branch was moved east of the shared macros,
 where the spine's end had stood under the quality table (V2), and the
 interface gave the rule for CTRL bits 11:10 (V1).
 
+The placed design of D2, with scan flops, clock gates, 5% OCV and the
+uncertainties, met setup at the slow corner on ideal clocks with +0.317 ns,
+so no long path needed an RTL change. The flow's own timing after each later
+stage, slow corner setup / fast corner hold: clock tree +0.441 / +0.093 ns,
+global route +0.286 / +0.098 ns, detailed route +0.069 / +0.036 ns, closure
++0.069 / +0.123 ns.
+
 D2 ran the whole flow at 2,310 x 1,650 um in 4 minutes and then the whole
 sign-off command (25 minutes): SIGNOFF FAIL with 28 checks passed and two
 failed, ``mutants`` and ``record``, both listed in ``signoff/pending``.
@@ -131,6 +138,19 @@ No mutant of either draw lies in the REPLACED flag's logic (``hop_replaced``,
 ``offer_load``, ``enable_rise``), so the draw does not reach it. The proof of
 ``make dual-flag-proof`` covers the flag's load term instead (review row
 R21).
+
+Release 1.3's checksums
+-----------------------
+
+The derivative shares the flow's scripts with the four-lane block, so the
+four-lane final DEF and ECO 1's final DEF are compared with release 1.3's by
+``make release-defs`` in CI (``tests/cases/release_1_3.sha256``). The base
+checksum is run F11's and F13's. ECO 1's (``bceac7f6...``) was taken from a
+build of release 1.3's last commit in a clean clone, before any script
+changed (13 minutes), and the same two checksums came out of this
+repository's build after the scripts took the settings file per level. The
+comparison fails on a copy of the base DEF with one cell moved by one site
+(``make release-defs-fault``).
 
 Not run
 -------

@@ -113,11 +113,12 @@ four-lane final DEF and ECO 1's keep release 1.3's checksums
 
 <img src="doc/layout_dual.png" alt="routed layout of the derivative" width="400">
 
-Its first full pass (run D2, [runs/dual.rst](runs/dual.rst)) was built and
-signed off from commit @@DUALCOMMIT@@ with `make dual-gds` and
-`signoff run signoff/hakea_ier_dual.toml`: SIGNOFF FAIL with 28 checks
-passed and two failed, both listed in `signoff/pending`, so it is not signed
-off.
+Its first full pass (run D2, [runs/dual.rst](runs/dual.rst)) was built with
+`make dual-gds` from the flow and RTL of commit 3df6383 and checked with
+`signoff run signoff/hakea_ier_dual.toml` as commit cd4efcd has it (whose
+supply feeds come from that layout): SIGNOFF FAIL with 28 checks passed and
+two failed, both listed in `signoff/pending`, so it is not signed off. CI's
+run of cd4efcd gave the same bench figures and mutant score.
 
 | target | limit | measured on run D2 | source |
 |---|---|---|---|
@@ -169,7 +170,8 @@ checks, the proof on the REPLACED flag, its flow at full size through
 detailed routing and the closure stage, its floorplan check with its planted
 faults, its early sign-off run, its route check and its two-step equivalence.
 Both logs close with each step's time and a count of passed and failed steps
-(@@CITIME@@).
+(50 steps; a dry run of commit cd4efcd in a clean clone with an empty HOME took
+28 minutes, 28 on the four-lane side and 14 on the derivative's).
 
 `make signoff` rebuilds whatever changed, builds the hand-off views of both
 releases and the derivative's layout, runs the whole sign-off command on
