@@ -73,7 +73,8 @@ global route +0.286 / +0.098 ns, detailed route +0.069 / +0.036 ns, closure
 
 D2 ran the whole flow at 2,310 x 1,650 um in 4 minutes and then the whole
 sign-off command (25 minutes): SIGNOFF FAIL with 28 checks passed and two
-failed, ``mutants`` and ``record``, both listed in ``signoff/pending``.
+failed, ``mutants`` and ``record``, both listed in ``signoff/pending`` at the
+time.
 
 .. list-table::
    :header-rows: 1
@@ -120,22 +121,68 @@ the power store and the quality table, where the shared band's nets to lane
 1's band and the east strip pass between macros. The router closed it with no
 violation, so the gaps stay for this pass, and closure widens them.
 
+Recorded run from a commit (D3)
+-------------------------------
+
+``make dual-signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clean clone of
+commit cb6473f (28 minutes) rebuilt the derivative from an empty build folder
+and gave the same final DEF as D2, byte for byte, and the same sign-off
+figures. Its sign-off run wrote the derivative's 16 figures to
+``runs/signoff.csv`` and ended with 28 checks passed, ``mutants`` open (24 of
+30, listed) and ``record`` failed only because the pending list still named
+it, which it no longer does. All eleven own checks of ``dual_signoff_checks``
+passed on it: four-state, flags, count wrap, merge count, scan shift (18
+chains, 610 shifts of the longest), clock report, hold share (1.023%),
+utilization (62.14%), the two-step equivalence (both steps EQUIVALENT), and
+the floorplan and route checks.
+
 Mutants
 -------
 
-Six mutants of the all-modules draw survive. Four are the four-lane block's
-survivors in the survey and the sequencer, read as unobservable in
-``runs/mutants.rst``. Two are new:
+Six mutants of the all-modules draw survive D2, and three of the control
+draw. Each was run against the twelve runs with sign-off's own mutated
+netlist. One, control mutant 110 (``u_quality.scan_start`` updated in every
+state but the offer), is visible: after a scan that ends with ENABLE low,
+the enable rise moves SCAN.START. The ``reenable`` run now checks SCAN across
+such a scan and catches it (read 0x0b, expected 0x09), which takes the control
+draw from 17 to 18 of 20 (commit cb6473f; sign-off's function group on a
+copy). The others were read as unobservable at the ports and registers:
 
-- 7: the delay buffer wrapper's ``read_q`` without reset. It is loaded from
-  the request register, which is reset, on the first clock of the reset, so
-  no read data register ever loads from it.
-- 15: the power store wrapper's read data register loaded in every cycle.
-  The macro holds its output between reads, so the register keeps the same
-  value.
+.. list-table::
+   :header-rows: 1
 
-No mutant of either draw lies in the REPLACED flag's logic (``hop_replaced``,
-``offer_load``, ``enable_rise``), so the draw does not reach it. The proof of
+   * - mutant
+     - change
+     - reading
+   * - 7 (all)
+     - the delay buffer wrapper's ``read_q`` without its clear
+     - ``req_q`` is reset, so ``read_q`` is 0 after the first clock of the
+       reset; the extra read data load it allows is overwritten by the next
+       read before the lane uses it
+   * - 15 (all)
+     - the power store wrapper's read data register loaded every cycle
+     - the survey reads it only in the cycle after a read, and the mutant
+       loads the same macro output at that edge
+   * - 17, 18, 20, 27 (all)
+     - survey fine histogram, sequencer first sample, survey sum flag,
+       sequencer twiddle line
+     - the four-lane block's survivors 16, 17, 18 and 26 (``runs/mutants.rst``);
+       for 20, the survey's second-block flag changes only at a job start,
+       thousands of cycles from any bin
+   * - 106 (control)
+     - lane 0's coarse histogram count enable for bucket 17 inverted
+     - the bucket matters only if lane 0's median reaches bucket 18, which
+       needs 256 bins of power of 2^18 or more; a block's bin power sums to
+       about 3.1 million at most, against 67 million
+   * - 108 (control)
+     - twiddle table request held
+     - as at four lanes: the extra requests repeat the last access
+
+These readings come from reading the RTL and from the runs passing under each
+mutant; none was proved. The all-modules draw stays at 24 of 30 against the
+bar of 85%, and stands in ``signoff/pending``. No mutant of either draw lies
+in the REPLACED flag's logic (``hop_replaced``, ``offer_load``,
+``enable_rise``), so the draw does not reach it. The proof of
 ``make dual-flag-proof`` covers the flag's load term instead (review row
 R21).
 
@@ -155,6 +202,5 @@ comparison fails on a copy of the base DEF with one cell moved by one site
 Not run
 -------
 
-Sign-off's ``record`` has no row for the derivative yet, and its ``faults``
-check has no fault of the derivative's own. The kit's extra DRC rules and
+Sign-off's ``faults`` check has no fault of the derivative's own. The kit's extra DRC rules and
 density were not run, as at four lanes.

@@ -50,3 +50,4 @@ F14,648209b + eco/rtl.patch (flow a05804f),114770,17178,release sign-off of ECO 
 S3,648209b + eco/rtl.patch + dual/rtl.patch (LANES=2),61232,9510,synthesis of hakea_ier_dual,,,,,,,,dual.rst
 D1,as S3,61232,9510,macro trial of hakea_ier_dual at 2330 x 1665 um,0.152,0.000,0.071,,0,61.0,,dual.rst
 D2,as S3,61223,9510,first full sign-off run of hakea_ier_dual at 2310 x 1650 um,0.164,0.000,0.114,129,0,62.1,1.19,dual.rst
+D3,as S3 (commit cb6473f),61223,9510,recorded sign-off run of hakea_ier_dual from a clean clone,0.164,0.000,0.114,129,0,62.1,1.19,dual.rst

@@ -113,14 +113,17 @@ four-lane final DEF and ECO 1's keep release 1.3's checksums
 
 <img src="doc/layout_dual.png" alt="routed layout of the derivative" width="400">
 
-Its first full pass (run D2, [runs/dual.rst](runs/dual.rst)) was built with
-`make dual-gds` from the flow and RTL of commit 3df6383 and checked with
-`signoff run signoff/hakea_ier_dual.toml` as commit cd4efcd has it (whose
-supply feeds come from that layout): SIGNOFF FAIL with 28 checks passed and
-two failed, both listed in `signoff/pending`, so it is not signed off. CI's
-run of cd4efcd gave the same bench figures and mutant score.
+Its first full pass (run D2, [runs/dual.rst](runs/dual.rst)) was repeated
+from a clean clone of commit cb6473f with
+`make dual-signoff THREADS=8 SIGNOFF_FLAGS=--record` (run D3, 28 minutes),
+which gave the same final DEF byte for byte and the figures below. Sign-off
+passed 28 checks, left `mutants` open (listed in `signoff/pending`) and
+failed `record` only on the pending row that named it before the figures
+were recorded; that row is gone and the figures are in `runs/signoff.csv`.
+All eleven of the project's own checks on the derivative passed. It is not
+signed off while the mutant score stands below its bar.
 
-| target | limit | measured on run D2 | source |
+| target | limit | measured on run D3 (commit cb6473f) | source |
 |---|---|---|---|
 | setup, slow corner, 5% OCV | slack 0 or more | +0.164 ns `func`, +5.850 ns `shift`, TNS 0 | sign-off `slack` |
 | hold, slow and fast corners | slack 0 or more | +0.114 ns (fast), +0.369 ns (slow), both modes | sign-off `slack` |
@@ -134,14 +137,14 @@ run of cd4efcd gave the same bench figures and mutant score.
 | DRC, LVS, antennas, router | clean | 0 violations | sign-off `drc`, `lvs`, `antenna`, `routing` |
 | throughput and hop latency | 16 cycles, 8,192 cycles | 16, 4,112 | sign-off `bench`, `goals` |
 | cells | about 59,000 (setting 118,000) | 61,232 synthesized (3.8% over), 72,967 placed | sign-off `size` |
-| mutants | 85% of the draw | 24 of 30 (open), control 17 of 20 | sign-off `mutants` |
+| mutants | 85% of the draw | 24 of 30 (open), control 18 of 20 | sign-off `mutants` |
 
 The floorplan, route, scan shift, four-state, flag, count-wrap and merge
 count checks and the two-step equivalence check pass on it, and so does the
 early sign-off run on its placed design. Open for the derivative: six
-mutants survive (four are the four-lane block's, two sit in SRAM wrappers'
-read registers), sign-off's `record` has no row for it yet, the global route
-overflows by 129 tracks in the gaps between the shared macros (the router
+mutants of the all-modules draw survive, each read as unobservable at the
+ports and registers (four are the four-lane block's, two sit in SRAM
+wrappers' read registers), the global route overflows by 129 tracks in the gaps between the shared macros (the router
 closes it), and the REPLACED flag's load term without `cfg_enable` changes
 STATUS in one cycle that the testbench cannot reach (a proof shows it,
 `make dual-flag-proof`). Closure and release 1.4 come next.
