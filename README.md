@@ -173,8 +173,8 @@ checks, the proof on the REPLACED flag, its flow at full size through
 detailed routing and the closure stage, its floorplan check with its planted
 faults, its early sign-off run, its route check and its two-step equivalence.
 Both logs close with each step's time and a count of passed and failed steps
-(50 steps; a dry run of commit cd4efcd in a clean clone with an empty HOME took
-28 minutes, 28 on the four-lane side and 14 on the derivative's).
+(50 steps; a dry run of commit 066e63d in a clean clone with an empty HOME took
+26 minutes, 26 on the four-lane side and 13 on the derivative's).
 
 `make signoff` rebuilds whatever changed, builds the hand-off views of both
 releases and the derivative's layout, runs the whole sign-off command on
