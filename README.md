@@ -77,7 +77,8 @@ found by query, held routing, splice), its sign-off configuration with the
 frozen table and goals, the own checks on the ECO, release 1.3's views and
 integration notes. Release 1.2 and everything before it, as the table shows.
 
-Open: nothing stands in `signoff/pending`. The flag register has no scan
+Open: no item of release 1.2 or 1.3 stands in `signoff/pending` (its one
+row is the derivative's). The flag register has no scan
 input, so scan does not test it or its fan-in. The testbench cannot aim a
 CTRL write at the one cycle after ENABLE falls, so a fault that drops
 `cfg_enable` from the flag's load term passes it (the load already holds
@@ -144,8 +145,8 @@ count checks and the two-step equivalence check pass on it, and so does the
 early sign-off run on its placed design. Open for the derivative: six
 mutants of the all-modules draw survive, each read as unobservable at the
 ports and registers (four are the four-lane block's, two sit in SRAM
-wrappers' read registers), the global route overflows by 129 tracks in the gaps between the shared macros (the router
-closes it), and the REPLACED flag's load term without `cfg_enable` changes
+wrappers' read registers), the global route overflows by 129 tracks in the
+gaps between the shared macros (the router closes it), and the REPLACED flag's load term without `cfg_enable` changes
 STATUS in one cycle that the testbench cannot reach (a proof shows it,
 `make dual-flag-proof`). Closure and release 1.4 come next.
 
