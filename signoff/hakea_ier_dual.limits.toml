@@ -86,9 +86,16 @@ max = 16
 figure = "bench_hop_latency_max"
 max = 8192
 
-# Outline shape, 1.4:1; the die area joins at the derivative's outline freeze
+# Outline fixed after the first full pass: a 1.4:1 die of 2,310 x 1,650 um,
+# which puts the measured cells and macros at 62% of the core at the start of
+# placement
 [[goal]]
 figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.395
 max = 1.405
+
+[[goal]]
+figure = "die_area_um2"
+min = 3800000
+max = 3825000
