@@ -1547,7 +1547,7 @@ either one fails at once.
 Size
 ~~~~
 
-The first synthesis of the derivative (run S3, ``make dual-synth``) gave 61,232 cells and 9,510 registers against
+The first synthesis of the derivative (run D0, ``make dual-synth``) gave 61,232 cells and 9,510 registers against
 the estimate of 59,000 (22,000 a lane and 15,000 shared), 3.8% over. The
 lanes came in under their estimate and the shared logic over it, because the
 survey's per-lane multipliers and histograms belong to the survey unit. Cells

@@ -6,7 +6,7 @@ sign-off run. They were made in this repository's build folder with
 ``make dual-synth``, ``make dual-gds`` and ``signoff run
 signoff/hakea_ier_dual.toml``, at eight threads.
 
-First synthesis (S3)
+First synthesis (D0)
 --------------------
 
 The derivative's RTL (``make dual-sources``: release 1.2's RTL, ECO 1's

@@ -47,7 +47,7 @@ M3,648209b + eco/rtl.patch,,,ECO frozen check,,,,,,,,eco1.rst
 M4,648209b + eco/rtl.patch (flow 4fa579a),114770,17178,ECO sign-off,0.127,0.000,0.105,,0,61.4,2.20,eco1.rst
 F13,648209b + eco/rtl.patch (flow a05804f),114770,17178,sign-off of both levels,0.127,0.000,0.105,,0,61.4,2.20,eco1.rst
 F14,648209b + eco/rtl.patch (flow a05804f),114770,17178,release sign-off of ECO 1,0.127,0.000,0.105,,0,61.4,2.20,eco1.rst
-S3,648209b + eco/rtl.patch + dual/rtl.patch (LANES=2),61232,9510,synthesis of hakea_ier_dual,,,,,,,,dual.rst
-D1,as S3,61232,9510,macro trial of hakea_ier_dual at 2330 x 1665 um,0.152,0.000,0.071,,0,61.0,,dual.rst
-D2,as S3,61223,9510,first full sign-off run of hakea_ier_dual at 2310 x 1650 um,0.164,0.000,0.114,129,0,62.1,1.19,dual.rst
-D3,as S3 (commit cb6473f),61223,9510,recorded sign-off run of hakea_ier_dual from a clean clone,0.164,0.000,0.114,129,0,62.1,1.19,dual.rst
+D0,648209b + eco/rtl.patch + dual/rtl.patch (LANES=2),61232,9510,synthesis of hakea_ier_dual,,,,,,,,dual.rst
+D1,as D0,61232,9510,macro trial of hakea_ier_dual at 2330 x 1665 um,0.152,0.000,0.071,,0,61.0,,dual.rst
+D2,as D0,61223,9510,first full sign-off run of hakea_ier_dual at 2310 x 1650 um,0.164,0.000,0.114,129,0,62.1,1.19,dual.rst
+D3,as D0 (commit cb6473f),61223,9510,recorded sign-off run of hakea_ier_dual from a clean clone,0.164,0.000,0.114,129,0,62.1,1.19,dual.rst
