@@ -1662,11 +1662,11 @@ rows.
      - 191.34
      - delay buffer under transform store 0, N (pins south); open to the west
    * - shared band
-     - 284.6
-     - twiddle table, power store and quality table at the top, 10 um below
-       lane 1's delay buffer, pins south, from the openings' east edge
-       eastwards; sequencer, survey, quality, registers and the crossing
-       around them
+     - 279.5
+     - twiddle table, power store and quality table at the bottom, 10 um
+       above lane 0's delay buffer, FS (pins north), from the openings' east
+       edge eastwards with gaps of 30 and 40 um; survey and quality logic
+       north of them, sequencer, registers and the crossing around them
    * - lane 1's delay row
      - 191.34
      - delay buffer, FS (pins north); open to the west
@@ -1697,6 +1697,16 @@ the opening to the survey and the power store in the shared band. The
 outputs of both lanes leave the south edge under the east strip, lane 1's
 coming down the strip past three rows (about 1.2 mm). The hop set leaves the
 north edge over the east strip.
+
+The shared macros face north, towards the field between them and lane 1's
+delay buffer and the open ground east of that buffer, and the survey and
+quality logic lies there, on one side of their row. In the first full pass
+they stood at the top of the band facing south. The placer still put most of
+the survey and quality registers north-east of them, where the room is, and
+365 nets then crossed the row through its two 20 um gaps and the east strip,
+which left 129 tracks of overflow on global routes (runs D2 and D4). With
+the row at the bottom of the band, 173 nets cross it (run D8), the ones
+between lane 0's side of the row and the logic north of it.
 
 Density by region
 ~~~~~~~~~~~~~~~~~
@@ -1757,11 +1767,16 @@ Channels
 
 The nets that cross between a lane band and the shared band go through the
 opening (824 um, about 1,700 tracks a layer on Metal2 and Metal4) or the east
-strip (612 um beside the rows). The three shared macros (1,290 um with their
-gaps) reach 505 um into the strip, so beside them, at the top of the shared
-band, the strip is 105 um wide (about 220 tracks a layer). The crossing's
-registers and the ADC pins sit below the quality table, where the band is
-open to the core's east edge. The sequencer's bus to a lane holds 127 nets, a lane's bin
+strip (612 um beside the rows). The three shared macros (1,320 um with their
+gaps) reach 535 um into the strip, so beside them, at the bottom of the shared
+band, the strip is 75 um wide (about 150 tracks a layer). The crossing's
+registers and the ADC pins sit above the quality table, where the band is
+open to the core's east edge. The gaps between the shared macros carry the
+nets that cross their row, 44 between the twiddle table and the power store
+and 74 between the power store and the quality table (run D8). At about
+2.4 free vertical tracks an um on Metal2 and Metal4 after the route
+adjustments, and a quarter in hand, they need 23 and 39 um, so the gaps are
+30 and 40 um, and a placement blockage keeps cells out of them. The sequencer's bus to a lane holds 127 nets, a lane's bin
 power 32, and the samples into a delay buffer 24 with their controls, so the
 opening takes under 200 nets a lane and the strip about 100, with lane 1's
 33 outputs. Two transform stores 10 um apart leave no channel, and none is
@@ -1829,7 +1844,7 @@ Clock tree
 
 The tree keeps the four-lane plan. A root buffer at the pin drives a spine of
 ``sg13g2_buf_16`` stages about every 1 mm, down the west channel to the
-shared band and east along it, below the shared macros, to the strip east of
+shared band and east along it, above the shared macros, to the strip east of
 them: 850 um down and 2,160 um east, three stages. A west branch leaves the
 spine over the middle of transform store 1, where both delay rows are open,
 and an east branch at its end, east of the quality table; each feeds a node
@@ -1887,6 +1902,13 @@ straps of 4 um at a 75.6 um pitch, Metal1 rails, and Metal5 stripes over
 every macro. The block's supply pins are its TopMetal2 straps, and the IR
 check feeds them at their west and east ends, where the controller's grid
 joins them.
+
+One detail differs from the four-lane grid. The via stacks from the rails to
+the TopMetal1 straps have two columns of cuts, not ten. A stack of ten is
+as wide as the strap on Metal2 to Metal5 at every row, which closes the
+vertical Metal2 and Metal4 tracks under each strap, and half of the last
+single-track overflows on global routes lay on those columns (runs D7 to
+D10). Two cuts carry a crossing's few microamperes many times over.
 
 The 18 scan chains keep their ports and clocks: 16 on ``clk_core`` of 576
 flops each, 204 flops on ``clk_adc`` and 90 on ``pclk`` (runs D1 and D2).

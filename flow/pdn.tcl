@@ -24,7 +24,12 @@ define_pdn_grid -name core -voltage_domains Core -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch -offset $strap_offset
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# A level may narrow the via stacks from the rails to the TopMetal1 straps.
+set rail_via_options {}
+if {[info exists rail_via_columns]} {
+    lappend rail_via_options -max_columns $rail_via_columns
+}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} {*}$rail_via_options
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAM grid

@@ -523,14 +523,15 @@ def dual_rows(result, settings, macros, boxes, cells, core, complete):
 
     # Orientation
     # Lane 0's stores face north and its delay buffer south, lane 1's the other way round.
+    # The shared macros face north, away from lane 0's delay buffer.
     facing = {(0, "tstore1"): "FS", (0, "tstore0"): "FS", (0, "delay"): "N",
               (1, "tstore1"): "N", (1, "tstore0"): "N", (1, "delay"): "FS"}
     for (lane, role), box in sorted(macros.items(), key=str):
-        wanted = facing.get((lane, role), "N")
+        wanted = facing.get((lane, role), "FS")
         if box.orientation != wanted:
             result.fail("macro_orientation", f"{box.name} is {box.orientation}, the floorplan has {wanted}")
-    result.note("macro_orientation", "lane 0's stores and lane 1's delay buffer at FS, lane 1's stores, "
-                                     "lane 0's delay buffer and the shared macros at N")
+    result.note("macro_orientation", "lane 0's stores, lane 1's delay buffer and the shared macros at FS, "
+                                     "lane 1's stores and lane 0's delay buffer at N")
 
     if not complete:
         result.fail("macro_rows", "the rows and the shared macros are incomplete")
@@ -568,11 +569,14 @@ def dual_rows(result, settings, macros, boxes, cells, core, complete):
     if delays[1].y0 < delays[0].y1 - GRID:
         result.fail("macro_rows", "lane 1's delay buffer is not north of lane 0's")
 
-    # Shared macros
+    # Shared macros, in a row at the bottom of the shared band
     for box in shared:
         if box.y0 < delays[0].y1 - GRID or box.y1 > delays[1].y0 + GRID:
             result.fail("macro_rows", f"{box.name} is not between the delay rows "
                                       f"({delays[0].y1:.2f} to {delays[1].y0:.2f} um)")
+        elif abs(box.y0 - delays[0].y1 - spacing) > SLACK:
+            result.fail("macro_rows", f"{box.name} stands {box.y0 - delays[0].y1:.2f} um above lane 0's delay "
+                                      f"buffer, not {spacing:g} um")
     result.note("macro_rows", f"stores at y {stores[0][0].y0:.2f} and {stores[1][0].y0:.2f} um, delay buffers at "
                               f"{delays[0].y0:.2f} and {delays[1].y0:.2f} um, shared macros from "
                               f"{min(box.y0 for box in shared):.2f} to {max(box.y1 for box in shared):.2f} um")

@@ -76,17 +76,29 @@ foreach {lane stores delay} {0 MX R0 1 R0 MX} {
 }
 
 # Shared band
-# The twiddle table, the power store and the quality table stand at the top of the band,
-# macro_spacing below lane 1's delay buffer, from its west edge eastwards, pins south.
-# West of them the band stays open to both delay rows' openings.
+# The twiddle table, the power store and the quality table stand at the bottom of the
+# band, macro_spacing above lane 0's delay buffer, from its west edge eastwards, pins
+# north. Their logic then lies between them and lane 1's delay buffer and in the open
+# field east of it, on one side of the row. West of them the band stays open to both
+# delay rows' openings.
 set shared_x [dict get $column_x delay]
-foreach role {twiddle power table} {
+set shared_boxes {}
+foreach role {twiddle power table} gap [concat $shared_gaps 0] {
     set inst [dict get $shared_macros $role]
     lassign [macro_size $inst] width height
-    place_sram $inst $shared_x [expr {$shared_y1 - $macro_spacing - $height}] R0
-    set shared_x [expr {$shared_x + $width + $shared_spacing}]
+    place_sram $inst $shared_x [expr {$shared_y0 + $macro_spacing}] MX
+    set box [$inst getBBox]
+    lappend shared_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+    set shared_x [expr {$shared_x + $width + $gap}]
 }
-set shared_x1 [expr {$shared_x - $shared_spacing}]
+set shared_x1 [lindex $shared_boxes end 2]
+
+# The gaps between the shared macros are routing channels, so no cell goes into them.
+foreach west [lrange $shared_boxes 0 end-1] east [lrange $shared_boxes 1 end] {
+    set y1 [expr {max([lindex $west 3], [lindex $east 3])}]
+    odb::dbBlockage_create $block [expr {round([lindex $west 2] * $dbu)}] [expr {round($shared_y0 * $dbu)}] \
+        [expr {round([lindex $east 0] * $dbu)}] [expr {round($y1 * $dbu)}]
+}
 if {$core_x1 - $shared_x1 < $min_channel} {
     error "the shared macros end [format %.1f [expr {$core_x1 - $shared_x1}]] um from the core's east edge"
 }
@@ -95,3 +107,4 @@ if {$shared_y1 - $shared_y0 < [lindex [macro_size [dict get $shared_macros power
 }
 puts [format "rows at %s, shared band %.2f to %.2f um, opening west of %.2f um, east strip from %.2f um" \
     $row_y $shared_y0 $shared_y1 [dict get $column_x delay] $row_x1]
+

@@ -18,12 +18,20 @@ set core_area {40 40 2270 1610}
 # of the core edge, which leaves the clock spine's channel beside lane 1's row. The
 # delay buffers stand under transform store 0, so west of them the delay rows are open,
 # and the broadcasts and the clock branch pass between the bands there. The shared
-# macros stand at the top of the shared band east of that opening, pins south.
+# macros stand at the bottom of the shared band east of that opening (FS, pins north),
+# facing the field between them and lane 1's delay buffer and east of it, where the
+# survey and quality logic lies. With the macros at the top of the band and their pins
+# south, that logic was split across their row, and 365 nets crossed it through the
+# two 20 um gaps and the east strip (run D4).
 set lane_band 250.0
 set edge_gap 10.0
 set row_inset 40.0
 set macro_spacing 10.0
-set shared_spacing 20.0
+# The gaps between the twiddle table and the power store, and between the power store
+# and the quality table, carry the nets between lane 0's side of the row and the logic
+# north of it (44 and 74 of them with 20 um gaps in run D8). At about 2.4 free vertical
+# tracks an um on Metal2 and Metal4, with a quarter in hand, they need 23 and 39 um.
+set shared_gaps {30.0 40.0}
 set macro_halo 10
 set min_channel 40
 set macro_script flow/dual/macros.tcl
@@ -60,6 +68,12 @@ set strap_offset 13.6
 set macro_stripe_width 2.0
 set macro_stripe_pitch 24.0
 set macro_stripe_offset 6.0
+# The via stacks from the rails up to the TopMetal1 straps are as wide as a strap on
+# Metal2 to Metal5 at every row, which closes the vertical Metal2 and Metal4 tracks under
+# each strap. Half of global routing's last single-track overflows lay on those
+# columns (runs D7 to D10). Two columns of cuts carry a crossing's few microamperes
+# many times over.
+set rail_via_columns 2
 
 # Spare cells
 # A group of spare cells stands at every node of a grid of spare_pitch from

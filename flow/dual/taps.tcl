@@ -1,7 +1,7 @@
 # Clock taps of the dual-lane floorplan, found from the placed macros
 # Every band has a row of taps: over the middle of transform store 1, where the two
 # stores meet, over the middle of transform store 0, and twice in the east strip. The
-# spine runs along the shared band below the shared macros, the west branch leaves it
+# spine runs along the shared band above the shared macros, the west branch leaves it
 # over transform store 1, where the delay rows are open, and the east branch east of the
 # shared macros. A register belongs to its
 # nearest tap, which the scan chains and the clock tree share as its branch.
@@ -55,11 +55,11 @@ set corridor_x [lindex $tap_columns 0]
 set shared_x1 [tcl::mathfunc::max {*}[lmap box $shared_boxes {lindex $box 2}]]
 set strip_x [expr {(max($row_x1, $shared_x1) + $core_x1) / 2}]
 
-set shared_y0 [tcl::mathfunc::min {*}[lmap box $shared_boxes {lindex $box 1}]]
+set shared_y1 [tcl::mathfunc::max {*}[lmap box $shared_boxes {lindex $box 3}]]
 set band_y [dict create]
 dict set band_y 0 [expr {([lindex [row_box 0 tstore1] 3] + [lindex [row_box 0 delay] 1]) / 2}]
 dict set band_y 1 [expr {([lindex [row_box 1 delay] 3] + [lindex [row_box 1 tstore1] 1]) / 2}]
-set spine_y [expr {([lindex [row_box 0 delay] 3] + $shared_y0) / 2}]
+set spine_y [expr {($shared_y1 + [lindex [row_box 1 delay] 1]) / 2}]
 dict set band_y shared $spine_y
 
 # Taps: name, x, y, band

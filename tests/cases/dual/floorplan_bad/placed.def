@@ -19,10 +19,10 @@ COMPONENTS 30 ;
     - u_lane\[1\].u_lane.u_delay.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 855040 963900 ) N ;
     - u_lane\[1\].u_lane.u_tstore1.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 60160 1405320 ) N ;
     - u_lane\[1\].u_lane.u_tstore0.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 855040 1405320 ) N ;
-    - u_seq.u_twiddle.u_macro RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 875040 834960 ) N ;
-    - u_survey.u_power.u_power.u_macro RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 1311360 762300 ) N ;
+    - u_seq.u_twiddle.u_macro RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 875040 714420 ) FS ;
+    - u_survey.u_power.u_power.u_macro RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 1311360 714420 ) FS ;
     # quality table 25 um short of the core's east edge
-    - u_quality.u_table.u_macro RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 1848480 834960 ) N ;
+    - u_quality.u_table.u_macro RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 1848480 714420 ) FS ;
     - chain0_flop0 sg13g2_sdfrbpq_1 + PLACED ( 100320 300510 ) N ;
     - chain1_flop0 sg13g2_sdfrbpq_1 + PLACED ( 130320 300510 ) N ;
     - chain2_flop0 sg13g2_sdfrbpq_1 + PLACED ( 160320 300510 ) N ;
