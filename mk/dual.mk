@@ -100,8 +100,21 @@ dual-clock-report dual-signoff-slack: dual-%: $(DUAL_DESIGN)
 dual-hold-share dual-utilization: dual-%: $(DUAL_DESIGN)
 	$(dual_make) $*
 
+# Hand-off views
+# The four-lane view rules run in the derivative's build folder, so the views land in
+# build/dual/views and are compared with the derivative's routed block.
+.PHONY: dual-views-check dual-views-fault
+
+dual-views dual-views-check: dual-%: $(DUAL_DESIGN)
+	$(dual_make) $(patsubst views,base-views,$*) SIGNOFF_DEF=$(DUAL_SIGNOFF_DEF)
+
+# Each comparison fails once on a planted fault of the derivative's own views.
+dual-views-fault: $(DUAL_DESIGN)
+	$(dual_make) views-abstract-fault views-spef-fault views-slack-fault SIGNOFF_DEF=$(DUAL_SIGNOFF_DEF)
+
 dual_signoff_checks ?= dual-xcheck dual-reenable-flags dual-count-wrap dual-merge-count dual-scan-shift \
-	dual-clock-report dual-hold-share dual-utilization dual-equiv dual-check-floorplan dual-check-route
+	dual-clock-report dual-hold-share dual-utilization dual-equiv dual-check-floorplan dual-check-route \
+	dual-views-check dual-views-fault
 
 # The whole sign-off of the derivative and its own checks
 .PHONY: dual-signoff

@@ -146,7 +146,7 @@ signoff_checks ?= xcheck reenable-flags count-wrap merge-count scan-shift clock-
 	check-floorplan check-route views-check
 SIGNOFF_FLAGS ?=
 
-signoff: views dual-gds
+signoff: views dual-views
 	-$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) > $(BUILD)/signoff.log 2>&1; tail -40 $(BUILD)/signoff.log
 	-$(SIGNOFF) run signoff/$(TOP)_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_eco1 \
 		> $(BUILD)/signoff_eco1.log 2>&1; tail -40 $(BUILD)/signoff_eco1.log

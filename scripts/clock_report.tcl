@@ -357,7 +357,7 @@ foreach corner $corners {
 # Skew schedule report
 set report_file [file join $out_dir skew_schedule.rpt]
 set report [open $report_file w]
-puts $report "Skew schedule of hakea_ier, written by scripts/clock_report.tcl"
+puts $report "Skew schedule of $design, written by scripts/clock_report.tcl"
 puts $report "database $def_file"
 foreach corner $corners {
     if {[dict exists $setting $corner]} {
