@@ -549,3 +549,76 @@ the review's fixes went into the first full pass (run D2).
      - The specification gives the density of every region from the placed
        design.
      - ``scripts/unit_area.py`` on run D2's placement
+
+Review of the derivative's first full pass
+------------------------------------------
+
+The first full pass of ``hakea_ier_dual`` (runs D2 and D3) and its outline
+were accepted, and the outline joined the derivative's locked limits as a
+goal on ``die_area_um2`` (3,800,000 to 3,825,000 um\ :sup:`2`). The review
+read the landed records, the plan section, the sign-off configuration, the
+pending list, the README and the layout picture, and ran no flow. Its four
+findings went into closure (``runs/dual_closure.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R22
+     - The all-modules mutant draw caught 24 of 30 against 26, and the record
+       gave only a reading of the RTL for each survivor, not sign-off's own
+       verdict.
+     - high
+     - Sign-off's verdict on all six is an undecided proof, also at patience
+       20 (its proofs stop at fixed CPU limits). Side-by-side runs of the RTL
+       and each mutated netlist, the twelve runs, six random stress runs of
+       600,000 cycles and directed runs, showed no output change for any of
+       them; own proofs cover 15 and 18. The draw stays at 24 of 30, a plain
+       miss in ``signoff/pending``. The same work found control mutants 106
+       and 108 observable and the bench now catches them (20 of 20).
+     - sign-off ``mutants`` on the derivative; ``runs/dual_closure.rst``
+   * - R23
+     - Global routing left 87 gcells and 129 tracks of overflow in the 20 um
+       gaps between the twiddle table, the power store and the quality
+       table, and detailed routing was started with it.
+     - medium
+     - The shared macros stand at the bottom of the band facing north, so
+       their logic lies on one side of their row (365 nets across it before,
+       173 after). The gaps are 30 and 40 um from those counts and blocked
+       for cells, and the rail-to-strap via stacks have two columns of cuts.
+     - run D11: the routing stage's global routes end with no overflow;
+       congestion by region before and after in ``runs/dual_closure.rst``
+   * - R24
+     - Dropping ``cfg_enable`` from the REPLACED flag's load term changes
+       STATUS.REPLACED in the cycle that ENABLE falls while a set is offered
+       and not taken, and the derivative's bench did not try to reach it.
+     - low
+     - The ``handshake`` run lands ENABLE-falling CTRL writes one edge
+       before, at and one edge after an offer load, each timed by moving
+       ``pclk``'s phase, and reads STATUS after each.
+     - the derivative's ``+test=handshake`` run, which fails with the fault
+       planted ("REPLACED expected 0") and passes on the RTL
+   * - R25
+     - The runs table named two runs S3, the lane study's three-lane
+       synthesis and the derivative's first synthesis, and the derivative's
+       record gave no worst setup or hold path.
+     - low
+     - The derivative's first synthesis is run D0, and the closure record
+       gives the worst paths of every mode and corner.
+     - ``runs/runs.csv``, ``runs/dual_closure.rst``
+   * - C1
+     - A TWIDDLE write cut by ``rst_core_n`` 79 ns or more after it starts
+       still writes its entry while it ends with PSLVERR, and the interface
+       gave no outcome for a write in flight at a reset.
+     - low
+     - The interface states that such a write leaves its entry as it was or
+       written, and that after the reset only a later TWIDDLE write changes
+       the table. The RTL is unchanged, and the four-lane block behaves the
+       same.
+     - the derivative's ``+test=reset_core`` run, which cuts a TWIDDLE write
+       at ten successive core edges, twice each, and reads the entry back

@@ -279,9 +279,11 @@ Rules of access:
   ``hop_ready`` is low, so that the offered set is replaced without being
   taken. A set taken in the same cycle as the load (``hop_valid`` and
   ``hop_ready`` both high) does not set it, and neither does a set withdrawn
-  because ENABLE falls. The bit stays set until ENABLE rises, which clears it
-  together with DWELLS, or until ``rst_core_n`` is asserted. ``presetn`` alone
-  leaves it. Release 1.2 reads 0 in this bit.
+  because ENABLE falls. No set is loaded in a cycle in which CTRL.ENABLE is
+  0, so a set offered when ENABLE falls is withdrawn unchanged, whichever
+  cycle the write lands in. The bit stays set until ENABLE rises, which
+  clears it together with DWELLS, or until ``rst_core_n`` is asserted.
+  ``presetn`` alone leaves it. Release 1.2 reads 0 in this bit.
 - Writes to read-only registers end with PSLVERR.
 
 Where requests meet
@@ -330,6 +332,10 @@ its own domain. The effect of each reset alone is in the specification
 - ``rst_core_n`` low: ``dm_valid``, ``hop_valid`` and ``hop_sync`` are low;
   APB accesses end with PSLVERR. After release, registers hold their reset
   values, and QTABLE accesses wait until the clear ends (256 core cycles).
+  The TWIDDLE table keeps its contents through the reset. A TWIDDLE write
+  that is in flight when ``rst_core_n`` is asserted ends with PSLVERR and
+  leaves its entry either as it was or written, depending on how far it had
+  gone. After the reset only a later TWIDDLE write changes the table.
 - ``rst_adc_n`` low: samples are ignored and the core counts none, so
   ``dm_valid`` stays low until samples are counted again. After it rises,
   samples presented on the first four rising ``clk_adc`` edges are ignored
