@@ -503,6 +503,187 @@ are written again from the ECO's layout, with the same pins and pin
 capacitances (``hop_ready`` stays at 0.2226 pF), and their arcs differ in
 table values and in the numbering of one added table template.
 
+Dual-lane derivative (release 1.4)
+----------------------------------
+
+``hakea_ier_dual`` is the two-lane product, a hard block of its own for a
+two-receiver gateway: a die of 2,310 x 1,650 um with nine SRAMs. Its ports
+and registers differ from the four-lane block's as the interface document
+gives them (section "Dual-lane derivative"): two lanes of ADC input and
+demodulator output, two hop-set channels, and ``CTRL.LANE_EN`` bits 9:8 with
+bits 11:10 reading 0. It carries release 1.3's STATUS.REPLACED flag as
+ordinary logic, and that register is a scan flop. Figures in this section
+come from run D12 (``runs/dual_closure.rst``), whose final DEF the release
+run rebuilt byte for byte (see the README).
+
+Pins
+~~~~
+
+Positions are in um from the die's lower left corner. Signal pins are on
+Metal3 on the west and east edges and on Metal2 on the north and south
+edges, packed from the low end of each range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - range reserved
+     - pins placed
+     - ports
+   * - clock and reset
+     - west
+     - y 1,557 to 1,607
+     - y 1,557.8 to 1,558.6
+     - ``clk_core``, ``rst_core_n``
+   * - APB
+     - west
+     - y 700 to 950
+     - y 700.1 to 926.9
+     - ``pclk``, ``presetn``, ``apb_*``
+   * - test
+     - west
+     - y 450 to 690
+     - y 450.7 to 689.2
+     - ``test_mode``, ``scan_en``, ``scan_in[17:0]``, ``scan_out[17:0]``
+   * - ADC
+     - east
+     - y 700 to 950
+     - y 700.1 to 742.1
+     - ``clk_adc``, ``rst_adc_n``, ``adc_valid``, ``adc_i[23:0]``,
+       ``adc_q[23:0]``
+   * - sequencer
+     - north
+     - x 1,700 to 2,230
+     - x 1,700.6 to 1,739.0
+     - ``hop_*``, ``dwell_strobe``
+   * - demodulators, lane 0
+     - south
+     - x 1,690 to 1,960
+     - x 1,690.1 to 1,720.8
+     - ``dm_valid[0]``, ``dm_i[15:0]``, ``dm_q[15:0]``
+   * - demodulators, lane 1
+     - south
+     - x 1,990 to 2,260
+     - x 1,990.6 to 2,021.3
+     - ``dm_valid[1]``, ``dm_i[31:16]``, ``dm_q[31:16]``
+
+As at four lanes, the block uses Metal1 to Metal5 for signals and TopMetal1
+for its grid, and the abstract obstructs those layers over the whole die
+outside the pins.
+
+Clocks and skew schedule
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock pins are where the four-lane block has them: ``clk_core`` near the
+northwest corner, ``pclk`` with APB on the west edge and ``clk_adc`` with the
+ADC bus on the east edge. The top balances its ``clk_core`` tree to the mean
+arrival at the block's unscheduled registers, from which the timing models'
+port budgets count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mean arrival, slow
+     - mean arrival, fast
+     - largest arrival, slow (with 5% derate)
+     - skew among unscheduled flops, slow / fast
+   * - ``clk_core``
+     - 1.841 ns
+     - 0.831 ns
+     - 2.066 ns
+     - 0.259 / 0.190 ns
+   * - ``clk_adc``
+     - 0.681 ns
+     - 0.300 ns
+     - 0.739 ns
+     - 0.029 / 0.019 ns
+   * - ``pclk``
+     - 0.661 ns
+     - 0.277 ns
+     - 0.699 ns
+     - 0.019 / 0.009 ns
+
+The nine SRAM clock pins run ahead of the mean ``clk_core`` arrival by the
+plan's 0.80 ns at the slow corner. ``skew_schedule.rpt`` in the views lists
+each with its worst setup and hold path at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM clock pin
+     - offset, slow
+     - offset, fast
+   * - ``u_lane[0].u_lane.u_delay.u_macro/A_CLK``
+     - -0.808 ns
+     - -0.310 ns
+   * - ``u_lane[0].u_lane.u_tstore0.u_macro/A_CLK``
+     - -0.811 ns
+     - -0.312 ns
+   * - ``u_lane[0].u_lane.u_tstore1.u_macro/A_CLK``
+     - -0.797 ns
+     - -0.302 ns
+   * - ``u_lane[1].u_lane.u_delay.u_macro/A_CLK``
+     - -0.877 ns
+     - -0.358 ns
+   * - ``u_lane[1].u_lane.u_tstore0.u_macro/A_CLK``
+     - -0.880 ns
+     - -0.361 ns
+   * - ``u_lane[1].u_lane.u_tstore1.u_macro/A_CLK``
+     - -0.864 ns
+     - -0.349 ns
+   * - ``u_quality.u_table.u_macro/A_CLK``
+     - -0.764 ns
+     - -0.313 ns
+   * - ``u_seq.u_twiddle.u_macro/A_CLK``
+     - -0.778 ns
+     - -0.324 ns
+   * - ``u_survey.u_power.u_power.u_macro/A_CLK``
+     - -0.837 ns
+     - -0.371 ns
+
+Power
+~~~~~
+
+The supply pins are the block's 21 ``VDD`` and 21 ``VSS`` TopMetal2 straps,
+4 um wide at a 75.6 um pitch, running east-west over the whole core and
+ending on its west and east edges at x 42.32 and 2,267.92 um. The
+controller's own TopMetal2 straps join them end to end on both sides, and
+sign-off is fed at those 84 ends (``[power]`` of its configuration, written
+by ``scripts/supply_feeds.py``). The static drop fed there is 0.325% on
+``VDD`` (3.90 mV) and 0.320% on ``VSS`` (3.83 mV), worst in the shared band
+above the twiddle table, so the block takes 0.33% of the 3% rail budget and
+leaves the controller about 2.7% up to its edges. Power on the workload is
+51.3 mW at the typical corner (sign-off ``power``).
+
+Views
+~~~~~
+
+``make dual-views`` builds the derivative's views into
+``build/dual/views/``, with the same kinds and names as the four-lane views
+above (``hakea_ier_dual.gds``, ``.lef``, ``_slow.lib``, ``_typ.lib``,
+``_fast.lib``, ``.v``, ``_slow.spef``, ``_typ.spef``, ``_fast.spef``, the six
+stand-alone SDCs and ``skew_schedule.rpt``). The SPEF of the slow corner is
+extracted at maximum RC, the fast one at minimum RC and the typical one at
+typical RC. ``make dual-views-check`` compares them with the routed block as
+at four lanes, and ``make dual-views-fault`` plants the three faults in the
+derivative's own views and sees each comparison fail. In run D12 the models
+came within 3.5 ps of flat timing at every port, every loaded net of the
+three SPEFs was annotated, and the stand-alone SDCs gave every mode's worst
+slacks within 79 ps of sign-off's (the slow ``func`` setup, read lower with
+the flow's own extraction, as at four lanes).
+
+What sign-off leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same as at four lanes (next section): the kit's extra DRC rules and
+density, the inside of the SRAMs, and hold at the top across the block's
+boundary, which the top must time with the views. The ``rtl`` check rests
+416 of 30,789 compare points, all in the complex multipliers, on 20,000
+random cycles where its proof is incomplete (run D12), and the project's
+two-step equivalence check proves the routed netlist equal to the RTL.
+
 Start-up
 --------
 

@@ -173,10 +173,14 @@ copy). The others were read as unobservable at the ports and registers:
      - lane 0's coarse histogram count enable for bucket 17 inverted
      - the bucket matters only if lane 0's median reaches bucket 18, which
        needs 256 bins of power of 2^18 or more; a block's bin power sums to
-       about 3.1 million at most, against 67 million
+       about 3.1 million at most, against 67 million (wrong: full-scale noise
+       puts every bin near 2^18, and the closure bench catches it,
+       ``runs/dual_closure.rst``)
    * - 108 (control)
      - twiddle table request held
-     - as at four lanes: the extra requests repeat the last access
+     - as at four lanes: the extra requests repeat the last access (wrong:
+       a TWIDDLE write cut by ``rst_core_n`` is replayed at the next ENABLE,
+       and the closure bench catches it, ``runs/dual_closure.rst``)
 
 These readings come from reading the RTL and from the runs passing under each
 mutant; none was proved. The all-modules draw stays at 24 of 30 against the

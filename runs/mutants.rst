@@ -91,7 +91,13 @@ The two control survivors are new draws of logic that the gates did not touch.
   access, and APB reaches the table only while ENABLE is 0, so a write
   rewrites the word just written and a read returns the same word. Within a
   fetch the extra request in a stream slot reads the next entry early, which
-  the read after the slot reads again.
+  the read after the slot reads again. This reading missed one case, found
+  on the dual-lane derivative's closure: a TWIDDLE write that ``rst_core_n``
+  cuts after the core has latched it and before the memory write is
+  replayed at the next ENABLE, so the entry changes with no write. The
+  derivative's ``reset_core`` run now cuts such writes and catches the
+  mutant there (``runs/dual_closure.rst``). The four-lane bench is locked
+  at release 1.2 and does not run that case.
 * Number 109 (``ier_seq.sv`` line 276) holds bit 0 of ``DWELLS.MERGED`` at 0.
   This one is observable. The bench accepts a merged count one below the
   count of strobes that found a request waiting, because the last strobe of a

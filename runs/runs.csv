@@ -51,3 +51,12 @@ D0,648209b + eco/rtl.patch + dual/rtl.patch (LANES=2),61232,9510,synthesis of ha
 D1,as D0,61232,9510,macro trial of hakea_ier_dual at 2330 x 1665 um,0.152,0.000,0.071,,0,61.0,,dual.rst
 D2,as D0,61223,9510,first full sign-off run of hakea_ier_dual at 2310 x 1650 um,0.164,0.000,0.114,129,0,62.1,1.19,dual.rst
 D3,as D0 (commit cb6473f),61223,9510,recorded sign-off run of hakea_ier_dual from a clean clone,0.164,0.000,0.114,129,0,62.1,1.19,dual.rst
+D4,as D0,61223,9510,global route of D3's floorplan built again,,,,129,,,,dual_closure.rst
+D5,as D0,61223,9510,"global route, gaps of 40 and 60 um (dropped)",,,,460,,,,dual_closure.rst
+D6,as D0,61223,9510,"global route, region for the survey and quality registers (dropped)",,,,921,,,,dual_closure.rst
+D7,as D0,61223,9510,"global route, shared macros at the bottom of the band facing north",0.506,0.000,0.096,8,,,,dual_closure.rst
+D8,as D0,61223,9510,"global route, D7 with placement density 0.62 (dropped)",0.414,0.000,0.097,8,,,,dual_closure.rst
+D9,as D0,61223,9510,"global route, D7 with gaps of 30 and 40 um",0.183,0.000,0.110,6,,,,dual_closure.rst
+D10,as D0,61223,9510,"global route, D9 with the placer aiming at 90% of capacity (dropped)",0.233,0.000,0.093,8,,,,dual_closure.rst
+D11,as D0,61223,9510,"global route, D9 with two-column rail vias",0.192,0.000,0.110,0,,,,dual_closure.rst
+D12,as D0,61223,9510,closure and sign-off run of hakea_ier_dual,0.236,0.000,0.091,0,0,62.2,1.19,dual_closure.rst
