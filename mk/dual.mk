@@ -77,6 +77,11 @@ dual-function: $(DUAL_DESIGN)
 dual-flag-proof:
 	dual/formal/run.sh $(BUILD)
 
+# Proofs that mutant survivors 15 and 18 change nothing that is used, each with a planted fault
+.PHONY: dual-mutant-proofs
+dual-mutant-proofs:
+	dual/formal/mutant_proofs.sh $(BUILD)
+
 # The derivative's layout checks and measurements
 # They are the four-lane targets, run again in the derivative's build folder. Its keys
 # in the pending list start with dual_.
