@@ -1714,9 +1714,10 @@ Density by region
 The lane bands alone would hold their lanes at about 67% and the shared band
 its logic at about 88%, so the placer spreads both into the delay rows'
 openings and the east strip, and the store rows' east parts take what lies
-beside them. The first full pass (run D2) placed the standard cells by region
-as follows (``scripts/unit_area.py``; a region's free area leaves out its
-macros).
+beside them. The closure run (D12) placed the standard cells by region as
+follows (``scripts/unit_area.py``; a region's free area leaves out its
+macros). The first full pass (D2) came within 2 points of these in every
+region but lane 1's store row, which held 16.8%.
 
 .. list-table::
    :header-rows: 1
@@ -1728,39 +1729,39 @@ macros).
      - density
    * - lane 0's store row
      - 41.6 to 243.0
-     - 0.051
+     - 0.054
      - 0.149
-     - 34.5%
+     - 36.3%
    * - lane 0's band
      - 243.0 to 493.1
-     - 0.274
+     - 0.270
      - 0.558
-     - 49.2%
+     - 48.5%
    * - lane 0's delay row
      - 493.1 to 684.4
-     - 0.153
+     - 0.159
      - 0.277
-     - 55.5%
+     - 57.4%
    * - shared band
      - 684.4 to 963.9
-     - 0.197
+     - 0.196
      - 0.444
-     - 44.3%
+     - 44.1%
    * - lane 1's delay row
      - 963.9 to 1,155.2
      - 0.143
      - 0.277
-     - 51.6%
+     - 51.8%
    * - lane 1's band
      - 1,155.2 to 1,405.3
-     - 0.289
+     - 0.292
      - 0.558
-     - 51.9%
+     - 52.4%
    * - lane 1's store row
      - 1,405.3 to 1,606.5
-     - 0.025
+     - 0.018
      - 0.148
-     - 16.8%
+     - 12.5%
 
 Channels
 ~~~~~~~~
