@@ -29,7 +29,6 @@ edge to edge with it::
 
     violation type: Metal Spacing
         srcs: inst:u_lane\[1\].u_lane.u_delay.u_macro inst:u_seq.u_twiddle.u_macro
-    [WARNING DRT-9910] 2714 violations are left after 3 rounds; this layout does not close.
 
 The shared macros now stand ``macro_spacing`` (10 um) below the delay buffer,
 and the trial routed with no violation. Sign-off's ``macros``, ``drc``,

@@ -112,10 +112,10 @@ each Metal1 rail up to the straps were ten cuts wide (``via1_2_4000_440_1_10``
 and the like), so their Metal2 to Metal5 landing pads are as wide as the
 strap at every row and close the vertical tracks under it. D11 builds them
 with two columns of cuts (``rail_via_columns``). A crossing carries a few
-microamperes, against about 0.1 mA a cut. The last global route of D11's
-routing stage reports no overflow (no GRT-9010 line, and GRT-1279 notes
-that the two markers left in ``6_congestion.rpt`` come from the clock
-tree stage's earlier routes, which are allowed to run over).
+microamperes, against about 0.1 mA a cut. No global route of D11's routing
+stage reports overflow. The two markers left in ``6_congestion.rpt`` come
+from the clock tree stage's earlier routes, which are allowed to run over,
+as the router's log says (excerpt in ``tools/logs/grt_d11.log``).
 
 Two changes were tried and dropped because they did not help: a placement
 density of 0.62 (D8) and the placer's route target at 90% (D10).
@@ -278,13 +278,8 @@ global routes had given the worst path. The
 closure stage on the routed database repaired them with 338 buffers and 41
 resized cells, put 89 hold buffers on the one fast-corner endpoint that fell
 under its margin, routed again and extracted, and its first round ended with
-no pin over the limits::
-
-    [INFO RSZ-0094] Found 5 endpoints with setup violations.
-            0 |  0 |  0 |   0 | ... |   -0.137 |  -0.3 | 5 | u_lane\[1\].u_lane.u_fft.u_cmul_b.as\[31\]$_DFF_P_/D
-        final |  0 | 41 | 338 | ... |    0.180 |   0.0 | 0 | u_lane\[1\].u_lane.u_fft.u_cmul_a.bs\[31\]$_DFF_P_/D
-    [INFO RSZ-0032] Inserted 89 hold buffers.
-    closure round 1: 0 nets over the limits
+no pin over the limits (excerpt of the stage's log in
+``tools/logs/eco_d12.log``).
 
 Sign-off passed 28 checks. ``mutants`` stayed open on the old bench, and
 ``record`` failed only because the wire length (4.09 mm against 4.25 mm
@@ -427,3 +422,55 @@ with the routed block (1 minute):
 The stand-alone SDCs read the slow ``func`` setup lower than sign-off does,
 because the flow's own extraction reads about 3% more capacitance, as at
 four lanes.
+
+Release 1.4 (F15 and F16)
+-------------------------
+
+F15 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of
+commit c18e1a0 with an empty ``build/`` (136 minutes). It rebuilt the
+four-lane block, ECO 1 and the derivative, their views, and ran the whole
+sign-off command on each and then the 37 own checks of the three levels.
+The four-lane and ECO 1 final DEFs match release 1.3's checksums, and the
+derivative's final DEF is D12's byte for byte
+(``784d9a6a...``), so every layout figure above stands for the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - checks
+   * - ``hakea_ier``
+     - SIGNOFF PASS
+     - 29 passed, the recorded figures unchanged
+   * - ``hakea_ier_eco1``
+     - SIGNOFF PASS
+     - 30 passed, the recorded figures unchanged
+   * - ``hakea_ier_dual``
+     - SIGNOFF OPEN
+     - 28 passed; ``mutants`` open on its pending row (24 of 30, control
+       20 of 20); 16 figures recorded in ``runs/signoff.csv``
+   * - own checks
+     - 37 passed, 0 failed
+     - 12 on each four-lane level, 13 on the derivative with its views'
+       comparisons and their planted faults
+
+``make signoff`` then ends with an error, as it must while a level is not
+SIGNOFF PASS::
+
+    SIGNOFF OPEN hakea_ier_dual (not signed off): 28 passed; open: mutants; ...
+    37 passed, 0 failed
+    sign-off of hakea_ier_dual is not passed
+
+F16 is ``signoff run signoff/hakea_ier_dual.toml --release`` on the same
+database, started once F15's derivative run had recorded its figures (18
+minutes). The release bars allow nothing open, so it ended as it came::
+
+    OPEN  mutants      1 of 2 items passed
+            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL hakea_ier_dual (not signed off): 29 passed; failed: mutants; ...
+
+Its record comparison passed on all 18 items against F15's figures. Release
+1.4 goes out with the derivative not signed off on that one check, and
+release 1.3 stays the four-lane release.

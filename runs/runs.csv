@@ -60,3 +60,5 @@ D9,as D0,61223,9510,"global route, D7 with gaps of 30 and 40 um",0.183,0.000,0.1
 D10,as D0,61223,9510,"global route, D9 with the placer aiming at 90% of capacity (dropped)",0.233,0.000,0.093,8,,,,dual_closure.rst
 D11,as D0,61223,9510,"global route, D9 with two-column rail vias",0.192,0.000,0.110,0,,,,dual_closure.rst
 D12,as D0,61223,9510,closure and sign-off run of hakea_ier_dual,0.236,0.000,0.091,0,0,62.2,1.19,dual_closure.rst
+F15,as D0 and release 1.3 (commit c18e1a0),61223,9510,"make signoff of all three levels from a fresh clone, recorded (hakea_ier_dual row)",0.236,0.000,0.091,0,0,62.2,1.19,dual_closure.rst
+F16,as F15,61223,9510,release sign-off of hakea_ier_dual,0.236,0.000,0.091,0,0,62.2,1.19,dual_closure.rst

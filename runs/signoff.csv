@@ -16,20 +16,20 @@ hakea_ier,timed_endpoints,72590
 hakea_ier,wire_length_um,9.40851e+06
 hakea_ier_dual,bench_hop_latency_max,4112
 hakea_ier_dual,bench_out_interval_max,16
-hakea_ier_dual,cell_area_um2,1.19077e+06
+hakea_ier_dual,cell_area_um2,1.19223e+06
 hakea_ier_dual,core_area_um2,3.48915e+06
 hakea_ier_dual,die_area_um2,3.8115e+06
 hakea_ier_dual,die_aspect,1.4
 hakea_ier_dual,excepted_endpoints,1608
 hakea_ier_dual,exceptions,10
-hakea_ier_dual,hold_slack_ns,0.114492
+hakea_ier_dual,hold_slack_ns,0.091312
 hakea_ier_dual,max_delays_ns,27.8125
 hakea_ier_dual,period_ns,7.8125
-hakea_ier_dual,power_mw,51.7918
-hakea_ier_dual,setup_slack_ns,0.164187
+hakea_ier_dual,power_mw,51.2891
+hakea_ier_dual,setup_slack_ns,0.236474
 hakea_ier_dual,synth_cells,61223
-hakea_ier_dual,timed_endpoints,40566
-hakea_ier_dual,wire_length_um,4.25084e+06
+hakea_ier_dual,timed_endpoints,40576
+hakea_ier_dual,wire_length_um,4.08996e+06
 hakea_ier_eco1,bench_hop_latency_max,4116
 hakea_ier_eco1,bench_out_interval_max,16
 hakea_ier_eco1,cell_area_um2,2.20204e+06

@@ -13,8 +13,8 @@ scheduled skew.
 
 <img src="doc/layout.png" alt="routed layout" width="480">
 
-A dual-lane derivative, `hakea_ier_dual`, is on its way to its first release
-(section below).
+A dual-lane derivative, `hakea_ier_dual`, is released as 1.4 (section below).
+It is not signed off on one check, the mutant score.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review of the plan is
@@ -32,7 +32,9 @@ resized, and Metal5, Via4 and the grid layers are unchanged
 in `eco/` that `make` applies to copies, so `make` still rebuilds release
 1.2's database exactly (the same DEF, byte for byte, as run F11's).
 
-Figures below come from commit a05804f. One `make signoff` in a fresh
+Release 1.4 is the dual-lane derivative (its own section below), and
+release 1.3 stays the four-lane release. The four-lane figures below come
+from commit a05804f. One `make signoff` in a fresh
 clone (run F13) rebuilt release 1.2 and signed it off with
 `signoff/hakea_ier.toml`, applied ECO 1 and signed it off with
 `signoff/hakea_ier_eco1.toml`, and ran the project's own checks on both;
@@ -40,11 +42,13 @@ the ECO's release run on the same database (F14) followed. F13 gave SIGNOFF
 PASS for `hakea_ier` (29 checks) and for `hakea_ier_eco1` (30 checks), and
 all 24 own checks passed, 12 on each level (86 minutes). F14 gave SIGNOFF PASS with 31 checks, its record comparison (17 of 17)
 included.
-Later commits change only documents and records.
-The layout picture shows release 1.3.
+The release 1.4 run (F15, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone, 136 minutes) rebuilt both four-lane levels from
+commit c18e1a0 with the same final DEFs, byte for byte, and signed them off
+again with the same figures. The layout picture shows release 1.3.
 
 | release | commit | runs | verdict | power | largest `clk_core` arrival | setup / hold slack |
 |---|---|---|---|---|---|---|
+| 1.4 (`hakea_ier_dual`) | c18e1a0 | F15, F16 | SIGNOFF OPEN (mutants), release run FAIL on that check | 51.3 mW | 2.066 ns | +0.236 / +0.091 ns |
 | 1.3 (ECO 1) | a05804f | F13, F14 | SIGNOFF PASS | 94.1 mW | 2.602 ns | +0.127 / +0.105 ns |
 | 1.2 | bb0da20 | F11, F12 | SIGNOFF PASS | 94.1 mW | 2.602 ns | +0.127 / +0.105 ns |
 | 1.1 | 343049f | F6, F7 | SIGNOFF PASS | 128.3 mW | 2.982 ns | +0.110 / +0.107 ns |
@@ -78,12 +82,16 @@ frozen table and goals, the own checks on the ECO, release 1.3's views and
 integration notes. Release 1.2 and everything before it, as the table shows.
 
 Open: no item of release 1.2 or 1.3 stands in `signoff/pending` (its one
-row is the derivative's). The flag register has no scan
-input, so scan does not test it or its fan-in. The testbench cannot aim a
-CTRL write at the one cycle after ENABLE falls, so a fault that drops
-`cfg_enable` from the flag's load term passes it (the load already holds
-only while ENABLE is high in the design, and equivalence proves the layout
-equal to the patched RTL). The default mutant draw put no mutant in the new
+row is the derivative's). The derivative's closure found that a TWIDDLE
+write cut by `rst_core_n` can still write its entry while it ends with
+PSLVERR; the interface now says so for both levels, and the four-lane
+bench, locked at release 1.2, does not run that case (so the four-lane
+control mutant 108 stays a survivor there). The flag register has no scan
+input, so scan does not test it or its fan-in. The locked four-lane testbench
+cannot aim a CTRL write at the one cycle after ENABLE falls, so a fault that
+drops `cfg_enable` from the flag's load term passes it there (the
+derivative's bench now lands such writes and fails the fault; equivalence
+proves the ECO's layout equal to the patched RTL). The default mutant draw put no mutant in the new
 logic. What sign-off leaves out (the kit's extra DRC rules, density, the
 inside of the SRAMs, and about 830 of 55,707 compare points of its `rtl`
 check, the complex multipliers' products, which rest on random cycles) is
@@ -99,56 +107,84 @@ arrival from 2.982 to 2.602 ns with new clock gates, gate copies by region
 and sized clusters ([runs/clock_tree_1_2.rst](runs/clock_tree_1_2.rst)), and
 placed the 138 spare groups that ECO 1 uses.
 
-## Dual-lane derivative
+## Dual-lane derivative (release 1.4)
 
 `hakea_ier_dual` is the same receiver with two lanes for the two-receiver
 gateway, a product and sign-off level of its own with release 1.3's function
 (STATUS.REPLACED as ordinary RTL, its register a scan flop). It has nine
 SRAMs, the power store on a 512x32, and its own outline of
-2,310 x 1,650 um, derived from the placer's input of its macro trial and
-frozen after its first full pass. `make dual-sources` builds its sources from
-release 1.2's RTL and testbench with ECO 1's patches and its own (`dual/`),
-and its flow runs the same stage scripts with `flow/dual/settings.tcl`. The
-four-lane final DEF and ECO 1's keep release 1.3's checksums
-(`make release-defs`). Release 1.3 stays the latest release.
+2,310 x 1,650 um. `make dual-sources` builds its sources from release 1.2's
+RTL and testbench with ECO 1's patches and its own (`dual/`), and its flow
+runs the same stage scripts with `flow/dual/settings.tcl`. The four-lane
+final DEF and ECO 1's keep release 1.3's checksums (`make release-defs`).
 
 <img src="doc/layout_dual.png" alt="routed layout of the derivative" width="400">
 
-Its first full pass (run D2, [runs/dual.rst](runs/dual.rst)) was repeated
-from a clean clone of commit cb6473f with
-`make dual-signoff THREADS=8 SIGNOFF_FLAGS=--record` (run D3, 28 minutes),
-which gave the same final DEF byte for byte and the figures below. Sign-off
-passed 28 checks, left `mutants` open (listed in `signoff/pending`) and
-failed `record` only on the pending row that named it before the figures
-were recorded; that row is gone and the figures are in `runs/signoff.csv`.
-All eleven of the project's own checks on the derivative passed. It is not
-signed off while the mutant score stands below its bar.
+Release 1.4 is the derivative closed and handed off
+([runs/dual_closure.rst](runs/dual_closure.rst)). Closure moved the three
+shared macros to the bottom of the shared band, facing north, so that the
+survey and quality logic lies on one side of their row, sized the gaps
+between them from the nets that cross it, and gave the derivative's grid
+two-column via stacks from the rails to the straps: global routing now ends
+with no overflow, where the first full pass left 129 tracks. The bench
+gained checks for two control mutants and for the REPLACED flag's load
+term, and the interface now gives the outcome of a TWIDDLE write cut by the
+core reset. The derivative's views build with `make dual-views`, and the
+integration notes have a section on it.
 
-| target | limit | measured on run D3 (commit cb6473f) | source |
+Figures below come from commit c18e1a0. One `make signoff` in a fresh clone
+with an empty `build/` and `SIGNOFF_FLAGS=--record` (run F15, 136 minutes)
+rebuilt all three levels: SIGNOFF PASS for `hakea_ier` (29 checks) and
+`hakea_ier_eco1` (30 checks), both with release 1.3's final DEFs byte for
+byte, SIGNOFF OPEN for `hakea_ier_dual` (28 checks passed, `mutants` open
+on its pending row), and all 37 own checks of the three levels passed. The
+derivative's release run on the same database
+(`signoff run signoff/hakea_ier_dual.toml --release`, run F16, 18 minutes)
+ended SIGNOFF FAIL with 29 checks passed, its record comparison included,
+and `mutants` failed, since the release bars allow nothing open. Later
+commits change only documents, records, and the project's own mutant
+proofs with their CI step.
+
+| target | limit | measured on release 1.4 (F15, commit c18e1a0) | source |
 |---|---|---|---|
-| setup, slow corner, 5% OCV | slack 0 or more | +0.164 ns `func`, +5.850 ns `shift`, TNS 0 | sign-off `slack` |
-| hold, slow and fast corners | slack 0 or more | +0.114 ns (fast), +0.369 ns (slow), both modes | sign-off `slack` |
-| insertion delay | 3.0 ns or less | 2.080 ns `clk_core` slow (0.981 ns fast), 0.921 ns `clk_adc` | `make dual-clock-report` |
-| skew among unscheduled flops | 0.6 ns or less | 0.261 ns slow, 0.186 ns fast | `make dual-clock-report` |
-| SRAM clock offsets, slow corner | -0.80 ns within 0.15 ns | -0.887 to -0.758 ns, 9 macros; fast corner -0.391 to -0.291 ns | `make dual-clock-report` |
-| hold buffers | under 2% of cell area | 1.023% | `make dual-hold-share` |
-| utilization at the start of placement | 62% | 62.14% | `make dual-utilization` |
-| static IR drop, fed at the strap ends | 3% per rail | 0.191% | sign-off `ir` |
-| die shape | width over height 1.395 to 1.405 | 1.400 (2,310 x 1,650 um) | sign-off `goals` |
+| setup, 5% OCV, every corner | slack 0 or more | `func` +0.236 / +1.739 / +2.264 ns (slow / typical / fast), `shift` +5.956 / +6.713 / +7.132 ns, TNS 0 | sign-off `slack` |
+| hold, every corner | slack 0 or more | +0.354 / +0.203 / +0.091 ns (slow / typical / fast), both modes | sign-off `slack` |
+| insertion delay | 3.0 ns or less | 2.066 ns `clk_core` slow (0.975 ns fast), 0.739 ns `clk_adc`, 0.699 ns `pclk` | `make dual-clock-report` |
+| skew among unscheduled flops | 0.6 ns or less | 0.259 ns slow, 0.190 ns fast | `make dual-clock-report` |
+| SRAM clock offsets, slow corner | -0.80 ns within 0.15 ns | -0.880 to -0.764 ns, 9 macros; fast corner -0.371 to -0.302 ns | `make dual-clock-report` |
+| hold buffers | under 2% of cell area | 1.052% | `make dual-hold-share` |
+| utilization at the start of placement | 62% within 2 points | 62.15% | `make dual-utilization` |
+| static IR drop, fed at the strap ends | 3% per rail | 0.325% VDD, 0.320% VSS | sign-off `ir` |
+| power on the workload, typical corner | 110 mW or less | 51.3 mW | sign-off `power`, `goals` |
+| die | 1.395 to 1.405 wide over high, 3,800,000 to 3,825,000 um2 | 1.400, 3,811,500 um2 (2,310 x 1,650 um) | sign-off `goals` |
+| global route overflow | none before detailed routing | 0 (129 tracks in D3) | routing stage log |
 | DRC, LVS, antennas, router | clean | 0 violations | sign-off `drc`, `lvs`, `antenna`, `routing` |
 | throughput and hop latency | 16 cycles, 8,192 cycles | 16, 4,112 | sign-off `bench`, `goals` |
-| cells | about 59,000 (setting 118,000) | 61,232 synthesized (3.8% over), 72,967 placed | sign-off `size` |
-| mutants | 85% of the draw | 24 of 30 (open), control 18 of 20 | sign-off `mutants` |
+| cells | about 59,000 (setting 118,000) | 61,223 synthesized (3.8% over), 72,923 in the final layout (fillers and diodes aside) | sign-off `size` |
+| mutants | 26 of 30, 14 of 20 | 24 of 30 (open), control 20 of 20 | sign-off `mutants` |
 
-The floorplan, route, scan shift, four-state, flag, count-wrap and merge
-count checks and the two-step equivalence check pass on it, and so does the
-early sign-off run on its placed design. Open for the derivative: six
-mutants of the all-modules draw survive, each read as unobservable at the
-ports and registers (four are the four-lane block's, two sit in SRAM
-wrappers' read registers), the global route overflows by 129 tracks in the
-gaps between the shared macros (the router closes it), and the REPLACED flag's load term without `cfg_enable` changes
-STATUS in one cycle that the testbench cannot reach (a proof shows it,
-`make dual-flag-proof`). Closure and release 1.4 come next.
+The derivative is not signed off on one check. Its all-modules mutant
+draw catches 24 of 30 against 26, the one row in `signoff/pending`. The six
+survivors changed no output in the twelve runs, in side-by-side random
+stress runs of the RTL against each mutated netlist or in directed runs;
+sign-off's own proofs of all six end undecided at their fixed CPU limits
+(also with `patience = 20`), and the project's proofs
+(`make dual-mutant-proofs`) cover two of them, 15 and 18. What limits the
+figure is that no input the runs could find shows any of the six, and four
+of them (7, 17, 20, 27) rest on reading the RTL and on runs, not on proofs;
+the draw and the RTL stay as they are.
+
+Closed for the derivative: routing without overflow (R23), closure at every
+mode and corner, the REPLACED window run (R24, the planted fault now fails
+the bench), the run names (R25: its first synthesis is run D0), the views
+and their comparisons with planted faults, and the integration notes. All
+own checks pass on it: clock report, hold share, utilization, scan shift
+(18 chains), floorplan and route checks, the two-step equivalence,
+four-state, flag, count-wrap and merge count checks, and the views' three
+comparisons. Open: the mutant score above; the four-lane block's
+locked bench does not run the cut TWIDDLE write that catches mutant 108
+there too; the kit's extra DRC rules and density are not run, as at four
+lanes.
 
 ## Building and testing
 
@@ -170,31 +206,35 @@ compares the four-lane final DEF and ECO 1's with release 1.3's checksums and
 searches the tree outside `tools/` for tool names, each with its planted
 fault. Beside it, at six threads, it runs the derivative's testbench with
 coverage and mutants, its four-state, flag, count-wrap and merge count
-checks, the proof on the REPLACED flag, its flow at full size through
+checks, the proof on the REPLACED flag and the proofs on mutant survivors
+15 and 18, its flow at full size through
 detailed routing and the closure stage, its floorplan check with its planted
 faults, its early sign-off run, its route check and its two-step equivalence.
 Both logs close with each step's time and a count of passed and failed steps
-(50 steps; a dry run of commit 066e63d in a clean clone with an empty HOME took
-26 minutes, 26 on the four-lane side and 13 on the derivative's).
+(51 steps; a dry run of commit e92dcc4 in a clean clone with an empty HOME
+passed all of them in 32 minutes, 32 on the four-lane side and 19 on the
+derivative's, while the release 1.4 run shared the machine).
 
-`make signoff` rebuilds whatever changed, builds the hand-off views of both
-releases and the derivative's layout, runs the whole sign-off command on
+`make signoff` rebuilds whatever changed, builds the hand-off views of all
+three levels, runs the whole sign-off command on
 release 1.2, on ECO 1 and on the derivative, and then the project's own
-checks on all three (release 1.3's two levels took 86 minutes on eight
-threads from an empty `build/`; the derivative's sign-off run adds about 25). `make eco1` alone takes the ECO from
+checks on all three (136 minutes on eight threads from an empty `build/`, run F15). `make eco1` alone takes the ECO from
 release 1.2's final DEF to its GDS and synthesizes the patched RTL.
 `make power-estimate POWER_STAGE=6_grt` gives the typical-corner power of a
 layout stage on the workload's own activity (about 9 minutes).
 `SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv`, and
-a release run is `signoff run signoff/hakea_ier_eco1.toml --release` on the
-same database.
+a release run is `signoff run signoff/hakea_ier_eco1.toml --release` (or
+`signoff/hakea_ier_dual.toml`) on the same database.
 
 ## Hand-off views
 
 `make views` builds release 1.3's views into `build/eco1/views` and release
-1.2's into `build/views` from a clean checkout, and `make eco1-views-check`
-and `make views-check` compare them with the routed blocks. The integration
-notes describe them and say which changed.
+1.2's into `build/views` from a clean checkout, and `make dual-views` the
+derivative's (release 1.4) into `build/dual/views`, with the same file
+names under `hakea_ier_dual`. `make eco1-views-check`, `make views-check`
+and `make dual-views-check` compare them with the routed blocks, and
+`make dual-views-fault` sees each comparison fail on a planted fault. The
+integration notes describe them and say which changed.
 
 | view | files | make target |
 |---|---|---|
@@ -223,6 +263,6 @@ with NumPy and pytest. `build/` holds every product.
 | `flow/` | floorplan, macros, pins, power grid, scan, placement, clock tree, routing, closure, views and ECO 1; `flow/dual/` the derivative's settings, macros and taps |
 | `signoff/` | sign-off configurations of release 1.2, ECO 1 and the derivative, locked limits and open items |
 | `eco/` | ECO 1's RTL and testbench patches |
-| `dual/` | the derivative's RTL, testbench and monitor patches, its new SRAM wrapper, and the proofs on the REPLACED flag |
+| `dual/` | the derivative's RTL, testbench and monitor patches, its new SRAM wrapper, and the proofs on the REPLACED flag and on mutant survivors 15 and 18 |
 | `scripts/` | floorplan, route, clock, hold-buffer and utilization checks, GDS merge |
 | `runs/` | table of runs and a record of each run that decided something |
