@@ -11,7 +11,7 @@ FULL_DRC_LEVELS := $(TOP)_eco1 $(DUAL_TOP)
 
 full-drc: $(addprefix full-drc-,$(FULL_DRC_LEVELS))
 
-full-drc-$(TOP)_eco1: eco1
+full-drc-$(TOP)_eco1: eco1 $(ECO1_DESIGN)
 full-drc-$(DUAL_TOP): dual-gds
 
 $(addprefix full-drc-,$(FULL_DRC_LEVELS)): full-drc-%:

@@ -101,7 +101,7 @@ ci_targets ?= model-test xcheck xcheck-fault reenable-flags reenable-flags-fault
 	eco1-function eco1-xcheck eco1-reenable-flags eco1-count-wrap eco1-merge-count eco1-layout eco1-check-route eco1-equiv \
 	release-defs release-defs-fault tool-names tool-names-fault
 ci_dual_targets ?= dual-function dual-xcheck dual-reenable-flags dual-count-wrap dual-merge-count dual-synth dual-place \
-	dual-check-floorplan dual-check-floorplan-bad dual-early dual-route dual-check-route dual-equiv dual-flag-proof \
+	dual-check-floorplan dual-check-floorplan-bad dual-early dual-route dual-check-route dual-release-def dual-release-def-fault dual-equiv dual-flag-proof \
 	dual-mutant-proofs
 CI_THREADS ?= 8
 CI_DUAL_THREADS ?= 6
