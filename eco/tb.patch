@@ -1,6 +1,43 @@
 --- a/tb/hakea_ier_tb.sv
 +++ b/tb/hakea_ier_tb.sv
-@@ -160,6 +160,7 @@
+@@ -32,6 +32,8 @@
+   logic clk_adc = 1'b0;
+   logic pclk = 1'b0;
+   longint cycle = 0;
++  realtime cycle_time = 0.0;
++  realtime second_cycle_time = 0.0;
+ 
+   // The cycle count moves before the rising edge, so every process woken by that edge
+   // sees the number of the edge. clk_adc rises a quarter period after every 16th edge.
+@@ -40,6 +42,8 @@
+     /* verilator lint_off ZERODLY */
+     forever begin
+       cycle = cycle + 1;
++      cycle_time = $realtime;
++      if (cycle == 2) second_cycle_time = cycle_time;
+       clk_core = 1'b1;
+       #(period_ns / 4.0);
+       if (cycle % 16 == 0) clk_adc = 1'b1;
+@@ -51,13 +55,17 @@
+     /* verilator lint_on ZERODLY */
+   end
+ 
++  // pclk_shift lengthens one low phase, which moves pclk's phase against clk_core
++  realtime pclk_shift = 0.0;
++
+   initial begin
+     #5.3;
+     forever begin
+       pclk = 1'b1;
+       #(PCLK_PERIOD / 2.0);
+       pclk = 1'b0;
+-      #(PCLK_PERIOD / 2.0);
++      #(PCLK_PERIOD / 2.0 + pclk_shift);
++      pclk_shift = 0.0;
+     end
+   end
+ 
+@@ -160,6 +168,7 @@
    longint ready_due = -1;
    int ready_mode = 0;
    logic ready_manual = 1'b0;
@@ -8,7 +45,7 @@
  
    // Test case
    string case_name = "";
-@@ -325,7 +326,7 @@
+@@ -325,7 +334,7 @@
      case (ready_mode)
        0: hop_ready = 1'b1;
        1: hop_ready = (ready_due >= 0 && cycle >= ready_due);
@@ -17,7 +54,7 @@
      endcase
    end
  
-@@ -360,6 +361,8 @@
+@@ -360,6 +369,8 @@
    longint carried_due = 0;
    int replaced_count = 0;
    int taken_count = 0;
@@ -26,7 +63,7 @@
    longint hop_latency_max = -1;
    logic hop_valid_before = 1'b0;
    logic hop_ready_before = 1'b0;
-@@ -389,6 +392,7 @@
+@@ -389,6 +400,7 @@
      carried_sets = 0;
      replaced_count = 0;
      taken_count = 0;
@@ -34,7 +71,7 @@
      hop_latency_max = -1;
    endtask
  
-@@ -479,6 +483,129 @@
+@@ -479,6 +491,129 @@
      end
    end
  
@@ -164,7 +201,7 @@
    // hop_sync
    int hopsync_sample;
    longint hopsync_delay;
-@@ -505,6 +632,7 @@
+@@ -505,6 +640,7 @@
            end
          end
          hopsync_count++;
@@ -172,7 +209,7 @@
        end
      end
      hop_sync_before = hop_sync;
-@@ -550,6 +678,7 @@
+@@ -550,6 +686,7 @@
        end
      end
  
@@ -180,7 +217,7 @@
      last_set = hop_ch;
      hopset_count++;
    endfunction
-@@ -565,9 +694,19 @@
+@@ -565,9 +702,19 @@
  
        if (hop_valid === 1'b1) begin
          new_offer = hop_valid_before !== 1'b1 || hop_ready_before === 1'b1 || hop_ch !== hop_ch_before;
@@ -202,7 +239,7 @@
      end
      hop_valid_before = hop_valid;
      hop_ready_before = hop_ready;
-@@ -655,6 +794,51 @@
+@@ -655,6 +802,51 @@
        fail($sformatf("read 0x%03h ended %s, expected PSLVERR", address, status_text(status)));
    endtask
  
@@ -254,7 +291,7 @@
    task automatic wait_core(int count);
      repeat (count) @(posedge clk_core);
    endtask
-@@ -701,6 +885,8 @@
+@@ -701,6 +893,8 @@
  
    task automatic enable_core();
      apb_write(ADDR_CTRL, {20'd0, lane_en, 8'd1});
@@ -263,7 +300,7 @@
      hop_quiet = 1'b0;
      wait_core(48);
    endtask
-@@ -766,7 +952,7 @@
+@@ -766,7 +960,7 @@
          fail($sformatf("DWELLS.MERGED is %0d, expected %0d or %0d", data[31:16], merged_max - 1, merged_max));
      end
  
@@ -272,7 +309,56 @@
      if (status != APB_OK) begin
        fail($sformatf("STATUS read ended %s", status_text(status)));
      end else if (status_word[STATUS_NOSET] !== noset_expected) begin
-@@ -954,6 +1140,20 @@
+@@ -885,11 +1079,47 @@
+     wait_core(256);
+   endtask
+ 
+-  // rst_core_n alone, with a read in flight
++  // A TWIDDLE write from old_word to new_word that starts just after a core edge and that
++  // rst_core_n cuts 'cut' later. With enable_between, ENABLE is 1 for 64 cycles after the
++  // reset, before the entry is read back. No other table access comes between.
++  task automatic cut_twiddle_write(input logic [11:0] address, input logic [31:0] old_word,
++                                   input logic [31:0] new_word, input realtime cut,
++                                   input bit enable_between, output logic [31:0] word);
++    realtime released;
++    apb_status_t status;
++
++    apb_write(address, old_word);
++    align_pclk(edge_time(cycle + 64) + 2.0);
++    fork
++      apb_write(address, new_word, APB_SLVERR);
++      begin
++        #(cut + 1.0);
++        rst_core_n = 1'b0;
++      end
++    join
++    wait_core(40);
++    #3.3;
++    rst_core_n = 1'b1;
++    released = $realtime;
++    while ($realtime < released + 8 * PCLK_PERIOD) @(posedge pclk);
++
++    if (enable_between) begin
++      apb_write(ADDR_CTRL, RESET_CTRL | 32'h0000_0001);
++      wait_core(64);
++      apb_write(ADDR_CTRL, RESET_CTRL);
++    end
++    apb_read(address, word, status);
++    if (status != APB_OK) fail($sformatf("TWIDDLE read after the cut write ended %s", status_text(status)));
++  endtask
++
++  // rst_core_n alone, with a read in flight, then TWIDDLE writes that it cuts
+   task automatic run_reset_core();
+     logic [31:0] data;
+     apb_status_t status;
+     realtime released;
++    logic [31:0] word_held;
++    logic [31:0] word_enabled;
++    realtime cut;
+ 
+     start_case("passthrough");
+     if (errors != 0) return;
+@@ -954,6 +1184,36 @@
      // Samples keep coming, and a core in reset state counts none
      wait (stream_next >= stream_stop || stream_next >= DELAY + 1400);
      wait_core(512);
@@ -290,10 +376,26 @@
 +      fail($sformatf("first STATUS read after rst_core_n ended %s", status_text(status)));
 +    while ($realtime < released + 8 * PCLK_PERIOD) @(posedge pclk);
 +    expect_read(ADDR_STATUS, RESET_STATUS);
++
++    // A TWIDDLE write cut by rst_core_n at successive core edges, each cut made twice. The
++    // cut write leaves the old word or the new one, and the second time ENABLE is 1 for a
++    // while before the read. Nothing writes the table while ENABLE is 1, so both reads agree.
++    for (int k = 0; k < 10; k++) begin
++      cut = 40.0 + k * (edge_time(cycle + 1) - edge_time(cycle));
++      cut_twiddle_write(ADDR_TWIDDLE + 12'(4 * 5), case_twiddle[5], ~case_twiddle[5], cut, 1'b0, word_held);
++      cut_twiddle_write(ADDR_TWIDDLE + 12'(4 * 5), case_twiddle[5], ~case_twiddle[5], cut, 1'b1, word_enabled);
++      if (word_held !== case_twiddle[5] && word_held !== ~case_twiddle[5])
++        fail($sformatf("TWIDDLE[5] reads 0x%08h after a write cut by rst_core_n", word_held));
++      else if (word_enabled !== word_held)
++        fail($sformatf("TWIDDLE[5] reads 0x%08h after the write cut %0.3f ns after its start, and 0x%08h after the same cut and ENABLE at 1",
++                       word_held, cut, word_enabled));
++      note($sformatf("write cut %0.3f ns after its start leaves TWIDDLE[5] at 0x%08h", cut, word_held));
++    end
++    apb_write(ADDR_TWIDDLE + 12'(4 * 5), case_twiddle[5]);
    endtask
  
    // rst_adc_n alone, with the same samples on every lane
-@@ -972,6 +1172,10 @@
+@@ -972,6 +1232,10 @@
      copy_lane = -1;
      for (int lane = LANES - 1; lane >= 0; lane--) if (lane_en[lane]) copy_lane = lane;
      lane_en = 4'hF;
@@ -304,7 +406,7 @@
      assert_at = DELAY + 640;
      after = 600;
      set_watchdog(assert_at + after + 200);
-@@ -979,6 +1183,10 @@
+@@ -979,6 +1243,10 @@
      arm_checks(n_out);
      dm_equal_lanes = 1'b1;
      hopset_values = 1'b0;
@@ -315,7 +417,7 @@
      enable_core();
      fork
        stream_samples(0, assert_at + 100 + after, 1'b1);
-@@ -1023,6 +1231,8 @@
+@@ -1023,6 +1291,8 @@
      note($sformatf("reset at sample %0d, released at %0d, %0d outputs after, exact up to output %0d",
                     presented, released_at, dm_count[copy_lane] - released_count, dm_exact_limit));
  
@@ -324,7 +426,7 @@
      // Release with the stream paused. The release passes two synchronizer stages, and the
      // catch of the core reset, cleared with them, holds the FIFO write side for two more
      // edges, so the samples captured on the first four clk_adc edges after the release are
-@@ -1039,6 +1249,11 @@
+@@ -1039,6 +1309,11 @@
      @(posedge clk_adc);
      #20.0;
      rst_adc_n = 1'b1;
@@ -336,7 +438,7 @@
      wait (stream_next >= stream_stop);
      @(posedge clk_adc);
      stream_on = 1'b0;
-@@ -1046,6 +1261,7 @@
+@@ -1046,6 +1321,7 @@
      if (dm_count[copy_lane] - released_count != resumed - 4)
        fail($sformatf("%0d samples counted of %0d presented from the clk_adc edge before the release, expected %0d",
                       dm_count[copy_lane] - released_count, resumed, resumed - 4));
@@ -344,7 +446,7 @@
    endtask
  
    // presetn alone, with a write in flight
-@@ -1092,6 +1308,9 @@
+@@ -1092,6 +1368,9 @@
  
      wait (stream_next >= stream_stop);
      finish_case();
@@ -354,7 +456,7 @@
    endtask
  
    // Register map and access rules
-@@ -1204,12 +1423,71 @@
+@@ -1204,12 +1483,197 @@
      expect_read(ADDR_CTRL, 32'h0000_0300, MASK_CTRL);
    endtask
  
@@ -408,6 +510,129 @@
 +      fail($sformatf("hop_ready at the edge of cycle %0d took the set, but no new set was loaded with it", due));
 +  endtask
 +
++  // Time of the clk_core edge that the monitors count as edge n. The generator's delays are
++  // rounded to the time precision, so the period is measured rather than taken from period_ns.
++  function automatic realtime edge_time(longint n);
++    return cycle_time + real'(n - cycle) * (cycle_time - second_cycle_time) / real'(cycle - 2);
++  endfunction
++
++  // CTRL written with ENABLE 0 while a set is offered and not taken. Returns the time of the
++  // pclk falling edge that starts the write and the first edge at which hop_valid is seen low.
++  task automatic withdraw(output realtime started, output longint fallen);
++    if (hop_valid !== 1'b1 || hop_ready !== 1'b0) fail("no set is waiting with hop_ready low when ENABLE falls");
++    withdraw_allowed = 1'b1;
++    fork
++      disable_core();
++      begin
++        wait (apb_psel === 1'b1);
++        started = $realtime;
++        @(posedge clk_core);
++        while (hop_valid === 1'b1) @(posedge clk_core);
++        fallen = cycle;
++      end
++    join
++    wait_core(8);
++    withdraw_allowed = 1'b0;
++    hop_quiet = 1'b1;
++  endtask
++
++  // One long pclk low phase moves a falling edge of pclk to the given time, and the caller
++  // resumes just before it, so that an APB transfer called then starts at that edge.
++  task automatic align_pclk(input realtime start);
++    realtime next_fall;
++
++    while ($realtime < start - 4 * PCLK_PERIOD) @(posedge clk_core);
++    @(posedge pclk);
++    #1.0;
++    next_fall = $realtime - 1.0 + PCLK_PERIOD / 2.0;
++    pclk_shift = start - next_fall - PCLK_PERIOD;
++    pclk_shift = pclk_shift - PCLK_PERIOD * $floor(pclk_shift / PCLK_PERIOD);
++    #(start - 1.0 - $realtime);
++  endtask
++
++  // The same write started at a given time, so that it lands in clk_core at the edge that
++  // the start sets
++  task automatic withdraw_at(input realtime start, output longint fallen);
++    realtime started;
++
++    if ($realtime > start - 4 * PCLK_PERIOD) begin
++      fail($sformatf("CTRL write planned at %0.3f ns, too close to plan", start));
++      withdraw(started, fallen);
++      return;
++    end
++    align_pclk(start);
++    withdraw(started, fallen);
++    if (started < start - 0.01 || started > start + 0.01)
++      fail($sformatf("CTRL write started at %0.3f ns, planned at %0.3f ns", started, start));
++  endtask
++
++  // One session from a core reset to the load of dwell 1's set, with hop_ready low, in which
++  // ENABLE falls so that hop_valid is first seen low at the edge 'offset' after the one that
++  // shows the load. The load is due load_offset cycles after the edge of dwell 1's last survey
++  // sample, as session A measured it, and the write starts lead before the edge at which it
++  // is to show.
++  task automatic withdraw_session(longint load_offset, realtime lead, int offset);
++    int last;
++    longint due;
++    longint fallen;
++    int replaced_before;
++    bit replaced;
++    logic [31:0] data;
++    apb_status_t status;
++
++    // The reset clears the quality table, so every session offers the same sets. The lane slot
++    // phase restarts with it and moves the load edge, so the reset is released 40 edges later on
++    // a multiple of 16, as at the start of the run.
++    while ((cycle + 40) % 16 != 0) @(posedge clk_core);
++    rst_core_n = 1'b0;
++    dm_allowed = 1'b0;
++    wait_core(40);
++    #3.3;
++    rst_core_n = 1'b1;
++    hop_quiet = 1'b1;
++    wait_pclk(9);
++    program_case();
++    arm_checks(n_out);
++    hopset_values = 1'b0;
++    hopset_timing = 1'b0;
++    hopsync_check = 1'b0;
++    ready_mode = 2;
++    ready_manual = 1'b0;
++    ready_pulse = -1;
++    enable_core();
++
++    last = BLOCK * (dwell_block[1] + 2) - 1;
++    fallen = -1;
++    due = -1;
++    replaced_before = replaced_count;
++    fork
++      stream_samples(0, last + 321, 1'b1);
++      begin
++        wait (stream_next > last);
++        due = edge_cycle[last] + load_offset + 1;
++        if (hop_valid !== 1'b1 || hop_ch !== case_hopsets[0][8*LANES-1:0])
++          fail("dwell 0's set is not offered before the load of dwell 1's");
++        else
++          withdraw_at(edge_time(due + offset) + lead, fallen);
++      end
++    join
++
++    replaced = replaced_count != replaced_before;
++    if (fallen != due + offset)
++      fail($sformatf("hop_valid fell at edge %0d, planned %0d, %0d from the load of dwell 1's set", fallen, due + offset, offset));
++    else if (replaced != (offset > 0))
++      fail($sformatf("ENABLE fell %0d edges from the load of dwell 1's set, and the set was %s", offset,
++                     replaced ? "replaced" : "withdrawn unchanged"));
++
++    apb_read(ADDR_STATUS, data, status);
++    if (status != APB_OK)
++      fail($sformatf("STATUS read ended %s", status_text(status)));
++    else if (data[STATUS_REPLACED] !== replaced || data[STATUS_HOP_VALID] !== 1'b0 || data[STATUS_RUNNING] !== 1'b0)
++      fail($sformatf("STATUS is 0x%08h after ENABLE fell %0d edges from the load, REPLACED expected %b", data, offset, replaced));
++    note($sformatf("ENABLE fell at edge %0d, %0d from the load of dwell 1's set; replaced %b, STATUS 0x%08h",
++                   fallen, offset, replaced, data));
++  endtask
++
 +  task automatic allow_channels(int first, int last, bit allow);
 +    for (int c = first; c <= last; c++) apb_write(ADDR_QTABLE + 12'(4 * c), allow ? RECORD_ALLOW : 32'h0000_0000);
 +  endtask
@@ -425,10 +650,13 @@
      apb_status_t status;
 +    realtime released;
 +    int replaced_before;
++    realtime started;
++    longint fallen;
++    realtime withdraw_lead;
  
      start_case("handshake");
      if (errors != 0) return;
-@@ -1217,47 +1495,172 @@
+@@ -1217,47 +1681,175 @@
        fail($sformatf("case handshake has HOP_READY policy %0d, expected 1", ready_policy));
        return;
      end
@@ -524,16 +752,14 @@
 +        else expect_status(32'h0000_0019, 32'hFFFF_FFFF);
 +      end
 +    join
-+
+ 
+-    // ENABLE falling withdraws it
 +    // ENABLE falls in dwell 3's median search with dwell 2's set offered
 +    survey_edge = edge_cycle[BLOCK * (dwell_block[3] + 2) - 1];
 +    while (cycle < survey_edge + SEARCH_DISABLE) @(posedge clk_core);
-+    withdraw_allowed = 1'b1;
-+    disable_core();
-+    wait_core(8);
-+    withdraw_allowed = 1'b0;
++    withdraw(started, fallen);
++    withdraw_lead = started - edge_time(fallen);
 +    if (hop_valid !== 1'b0) fail("hop_valid still high after ENABLE fell");
-+    hop_quiet = 1'b1;
 +    expect_status(32'h0000_0010, 32'hFFFF_FFFF);
 +
 +    // Session C: ENABLE rises before dwell 3's scan ends, and its set is a new offer. The rise
@@ -556,8 +782,7 @@
 +    while (cycle < edge_cycle[BLOCK * 2 - 1] + HOP_LATENCY_BUDGET + 64) @(posedge clk_core);
 +    if (hop_valid !== 1'b1 || hop_ch !== last_set) fail("the offered set did not hold through a scan that found no set");
 +    expect_status(32'h0000_000D, 32'hFFFF_FFFF);
- 
--    // ENABLE falling withdraws it
++
 +    // ENABLE falls with that set offered and REPLACED at 0
      withdraw_allowed = 1'b1;
      disable_core();
@@ -617,6 +842,12 @@
      wait (stream_next >= stream_stop);
      wait_core(256);
 +    expect_read(ADDR_STATUS, 32'h0000_0000);
++
++    // Session E: ENABLE falls one edge before the load of dwell 1's set over dwell 0's, at that
++    // edge, and one edge after it. Only a fall after the load edge leaves a replaced set and
++    // sets REPLACED. The write's landing in clk_core is planned from session B's withdrawal.
++    set_watchdog(3 * (BLOCK * (dwell_block[1] + 2) + 1024));
++    for (int offset = -1; offset <= 1; offset++) withdraw_session(load_offset[1], withdraw_lead, offset);
    endtask
  
    // Main

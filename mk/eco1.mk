@@ -157,7 +157,31 @@ eco1-check-route: $(ECO1_DEF)
 eco1-xcheck eco1-reenable-flags eco1-count-wrap eco1-merge-count: eco1-%: $(ECO1_DESIGN)
 	$(eco1_make) $* $(ECO1_VERIFY_VARS)
 
-eco1_signoff_checks ?= eco1-xcheck eco1-reenable-flags eco1-count-wrap eco1-merge-count eco1-scan-shift \
+# The handshake run must pass on the ECO's sources and fail on a copy whose REPLACED flag
+# loads with ENABLE at 0
+ECO1_FLAG_FAULT := $(ECO1_DIR)/flag_fault
+ECO1_FLAG_BENCH = $(addprefix $(ECO1_SRC)/,$(BENCH_FILES)) +test=handshake
+
+.PHONY: eco1-flag-fault
+eco1-flag-fault: $(ECO1_DESIGN)
+	@rm -rf $(ECO1_FLAG_FAULT) && mkdir -p $(ECO1_FLAG_FAULT)
+	@cp -r $(ECO1_SRC)/rtl $(ECO1_FLAG_FAULT)/
+	@sed -i 's/^\(  assign offer_load = .*\) & cfg_enable;$$/\1;/' $(ECO1_FLAG_FAULT)/rtl/ier_quality.sv
+	@if cmp -s $(ECO1_SRC)/rtl/ier_quality.sv $(ECO1_FLAG_FAULT)/rtl/ier_quality.sv; then \
+		echo "the cfg_enable fault was not planted"; exit 1; fi
+	@$(call FOURSTATE_RUN,hakea_ier_tb,$(addprefix $(ECO1_SRC)/,$(DESIGN_FILES)) $(ECO1_FLAG_BENCH)) \
+		> $(ECO1_FLAG_FAULT)/clean.log 2>&1; \
+	grep -q "^BENCH PASS" $(ECO1_FLAG_FAULT)/clean.log \
+		|| { grep -v warning $(ECO1_FLAG_FAULT)/clean.log | tail -20; echo "the handshake run fails on the ECO's sources"; exit 1; }
+	@$(call FOURSTATE_RUN,hakea_ier_tb,$(addprefix $(ECO1_FLAG_FAULT)/,$(DESIGN_FILES)) $(ECO1_FLAG_BENCH)) \
+		> $(ECO1_FLAG_FAULT)/fault.log 2>&1; \
+	if grep -q "^BENCH PASS" $(ECO1_FLAG_FAULT)/fault.log; then \
+		echo "the handshake run passed the cfg_enable fault"; exit 1; fi; \
+	grep "^ERROR.*REPLACED expected" $(ECO1_FLAG_FAULT)/fault.log \
+		|| { grep -v warning $(ECO1_FLAG_FAULT)/fault.log | tail -20; echo "the run failed, but not on STATUS.REPLACED"; exit 1; }
+	@echo "the handshake run rejects the cfg_enable fault"
+
+eco1_signoff_checks ?= eco1-xcheck eco1-flag-fault eco1-reenable-flags eco1-count-wrap eco1-merge-count eco1-scan-shift \
 	eco1-clock-report eco1-hold-share utilization eco1-equiv eco1-check-floorplan eco1-check-route eco1-views-check
 
 # Bench, coverage and mutants on the patched RTL

@@ -98,7 +98,7 @@ function:
 # CI runs the four-lane block with ECO 1 and the derivative side by side, each at a
 # pinned thread count, and prints both logs with every step's time.
 ci_targets ?= model-test xcheck xcheck-fault reenable-flags reenable-flags-fault count-wrap count-wrap-fault merge-count merge-count-fault function synth place check-floorplan check-floorplan-bad early route eco check-route check-route-bad views-bad scan-shift scan-shift-fault equiv equiv-fault \
-	eco1-function eco1-xcheck eco1-reenable-flags eco1-count-wrap eco1-merge-count eco1-layout eco1-check-route eco1-equiv \
+	eco1-function eco1-flag-fault eco1-xcheck eco1-reenable-flags eco1-count-wrap eco1-merge-count eco1-layout eco1-check-route eco1-equiv \
 	release-defs release-defs-fault tool-names tool-names-fault
 ci_dual_targets ?= dual-function dual-xcheck dual-reenable-flags dual-count-wrap dual-merge-count dual-synth dual-place \
 	dual-check-floorplan dual-check-floorplan-bad dual-early dual-route dual-check-route dual-release-def dual-release-def-fault dual-equiv dual-flag-proof \
