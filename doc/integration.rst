@@ -677,9 +677,11 @@ the flow's own extraction, as at four lanes).
 What sign-off leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The same as at four lanes (next section): the kit's extra DRC rules and
-density, the inside of the SRAMs, and hold at the top across the block's
-boundary, which the top must time with the views. The ``rtl`` check rests
+The same as at four lanes (next section): density, the inside of the SRAMs,
+and hold at the top across the block's boundary, which the top must time
+with the views. The kit's extra DRC rules are left out of its runs as at
+four lanes, and ran once on release 1.4's GDS with ``make full-drc`` (run
+F17, 32 minutes): no marker under any of the 862 rules. The ``rtl`` check rests
 416 of 30,789 compare points, all in the complex multipliers, on 20,000
 random cycles where its proof is incomplete (run D12), and the project's
 two-step equivalence check proves the routed netlist equal to the RTL.
@@ -706,8 +708,13 @@ grid, routing, antennas, power and static IR drop, DRC and LVS.
 
 It did not check:
 
-- the kit's extra DRC rules, which are left out at release because they take
-  over an hour on one core at this die size (``[decks] extra_rules = false``),
+- the kit's extra DRC rules, which are left out of every sign-off run
+  (``[decks] extra_rules = false``, as sign-off's release run does over
+  10,000 cells). ``make full-drc`` runs them with a copy of the
+  configuration, and on release 1.3's GDS (run F18, 91 minutes on four
+  threads) they found no marker under any of the 862 rules, so the block's
+  shapes, taps and cells need no waiver there. The SRAMs' insides are not
+  part of that run either,
 - density, because the block is not filled; the top's fill must cover it,
 - the inside of the SRAMs, which DRC and LVS take as black boxes,
 - the complex multipliers exhaustively: the ``rtl`` check compares 832 of

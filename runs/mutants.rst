@@ -97,7 +97,10 @@ The two control survivors are new draws of logic that the gates did not touch.
   replayed at the next ENABLE, so the entry changes with no write. The
   derivative's ``reset_core`` run now cuts such writes and catches the
   mutant there (``runs/dual_closure.rst``). The four-lane bench is locked
-  at release 1.2 and does not run that case.
+  at release 1.2 and does not run that case, so 108 survives on
+  ``hakea_ier``. ECO 1's bench patch carries the same session since release
+  1.5, and on ``hakea_ier_eco1`` the mutant is caught (run B2,
+  ``runs/release_1_5.rst``).
 * Number 109 (``ier_seq.sv`` line 276) holds bit 0 of ``DWELLS.MERGED`` at 0.
   This one is observable. The bench accepts a merged count one below the
   count of strobes that found a request waiting, because the last strobe of a
