@@ -67,5 +67,5 @@ F18,648209b + eco/rtl.patch (flow 6d0a480),114770,17178,"full DRC deck, extra ru
 B1,648209b + eco/rtl.patch (bench 6d0a480),,,"bench and mutants of hakea_ier_eco1, former bench patch",,,,,,,,release_1_5.rst
 B2,648209b + eco/rtl.patch (bench 7c20e96),,,"bench, coverage and mutants of hakea_ier_eco1, new bench patch",,,,,,,,release_1_5.rst
 B3,as D0 (bench 7c20e96),,,"bench and mutants of hakea_ier_dual, rebased bench patch",,,,,,,,release_1_5.rst
-F19,648209b + eco/rtl.patch and as D0 (commit 7c20e96),114860,17177,"make signoff of all three levels from a fresh clone, recorded",0.127,0.000,0.105,,0,61.4,2.20,release_1_5.rst
+F19,648209b (commit 7c20e96),114860,17177,"make signoff of all three levels from a fresh clone, recorded (hakea_ier row)",0.127,0.000,0.105,,0,61.4,2.20,release_1_5.rst
 F20,as D0 (commit 7c20e96),61223,9510,release sign-off of hakea_ier_dual,0.236,0.000,0.091,0,0,62.2,1.19,release_1_5.rst
