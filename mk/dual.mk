@@ -77,7 +77,8 @@ dual-function: $(DUAL_DESIGN)
 dual-flag-proof:
 	dual/formal/run.sh $(BUILD)
 
-# Proofs that mutant survivors 15 and 18 change nothing that is used, each with a planted fault
+# Proofs that mutant survivors 15, 17, 18, 20 and 27 change no output, with proofs of what they
+# take from the units around them, each with a planted fault
 .PHONY: dual-mutant-proofs
 dual-mutant-proofs:
 	dual/formal/mutant_proofs.sh $(BUILD)
