@@ -622,3 +622,57 @@ findings went into closure (``runs/dual_closure.rst``).
        same.
      - the derivative's ``+test=reset_core`` run, which cuts a TWIDDLE write
        at ten successive core edges, twice each, and reads the entry back
+
+Review of release 1.4
+---------------------
+
+Release 1.4 (runs D4 to D12, F15 and F16) was accepted as released. The
+review read the closure record, the pending list, the configuration, the
+README, the integration section and the layout picture, and ran no flow.
+Its three findings went into release 1.5 (``runs/release_1_5.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R26
+     - Sign-off's proofs of all six survivors of the derivative's draw end
+       undecided at fixed CPU limits that ``patience`` does not raise, and
+       own proofs covered only 18 and part of 15, so the record could not
+       say whether the miss was a weak bench or the command's limit.
+     - medium
+     - Own proofs compare each unit with its mutated copy from reset,
+       inputs free, every output in every cycle, and prove what they take
+       from the units around them. Survivors 15, 17, 18, 20 and 27 are
+       proved, each with a planted fault that fails. Survivor 7's induction
+       still fails after a core reset or lane enable, so it rests on reading
+       and runs, and the pending row stays a plain miss.
+     - ``make dual-mutant-proofs`` with its planted faults, in CI
+   * - R27
+     - Sign-off's ``drc`` ran the kit's main rules only on both released
+       layouts (``extra_rules = false``, as its release run does over
+       10,000 cells), so a marker of the extra rules would first be seen at
+       chip integration.
+     - medium
+     - ``make full-drc`` runs ``drc`` with the extra rules on a generated
+       copy of each level's configuration. Both released layouts are clean
+       under all 862 rules (590 without the extra ones), so no layout changed.
+     - runs F17 (``hakea_ier_dual``, 32 minutes) and F18
+       (``hakea_ier_eco1``, 91 minutes), outside CI
+   * - R28
+     - The four-lane release bench, release 1.2's locked bench with ECO 1's
+       patch, ran neither the REPLACED window nor a TWIDDLE write cut by the
+       core reset, so the planted ``cfg_enable`` fault passed it and control
+       mutant 108 survived there.
+     - low
+     - ECO 1's bench patch carries both sessions, each REPLACED window
+       session releasing the core reset on a multiple of 16 edges, and the
+       derivative's patch is rebased on it. ``hakea_ier`` keeps its locked
+       bench and its listed survivor.
+     - ``make eco1-flag-fault`` (in CI); sign-off ``mutants`` on
+       ``hakea_ier_eco1``: control 18 -> 19 of 20, 108 caught

@@ -2,8 +2,8 @@ Release 1.5: the full DRC deck, the survivors' proofs and the four-lane release 
 =====================================================================================
 
 Release 1.5 changes no layout and no RTL. It runs the kit's extra DRC rules
-on both released layouts, proves that the derivative's six surviving mutants
-change no output, and gives the four-lane release bench the two sessions
+on both released layouts, proves that five of the derivative's six surviving
+mutants change no output, and gives the four-lane release bench the two sessions
 that the derivative's bench gained in release 1.4. The four-lane and ECO 1
 final DEFs keep release 1.3's checksums and the derivative's keeps release
 1.4's; CI now checks all three.
@@ -108,6 +108,94 @@ counts are exact. Only ``handshake`` (277,003 to 418,697 cycles) and
 survives, as recorded in ``runs/mutants.rst``. The derivative's bench on the
 rebased patch (run B3) kept 24 of 30 and 20 of 20. ``hakea_ier`` keeps its
 locked bench and its listed survivor 108.
+
+The derivative's surviving mutants
+---------------------------------
+
+Sign-off's ``mutants`` check on the derivative catches 24 of 30 against a
+bar of 26, and its own proofs of the six survivors stop undecided at fixed
+CPU limits. ``make dual-mutant-proofs`` (in CI) now proves five of them with
+SymbiYosys. Each proof compares a unit with its mutated copy from reset,
+inputs free, and asserts every output of the unit equal in every cycle,
+valid or not. Registers without a reset start equal in both copies, each
+SRAM gives free read data tied between the copies under a proved port rule
+(same enable, same address when enabled, same data when writing), and the
+clock gates become clock enables. Metastability is not modelled, and the
+ADC and APB clocks are edges that fall on core clock edges.
+
+What a unit takes from its surroundings is proved on the unit that drives
+it, and the script checks the few conditions that it takes from the bench
+(``test_mode`` held at 0 with no force, ``clk_adc`` rising on every 16th core
+edge, the core and APB periods). Every proof has a planted change that
+reaches an output and must fail on a named assertion; a time-out or an
+undecided run leaves no result and fails the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - unit compared
+     - taken from the surroundings, and where it is proved
+     - planted fault
+     - time
+   * - 15, power store wrapper's read register loaded every cycle (the
+       part that rested on reading)
+     - the survey with both lanes' mask units: ``upd_*``, ``mask_bits``,
+       ``dm_valid``, ``dm_i``, ``dm_q``, one mask word followed as a free
+       constant
+     - functional mode only
+     - read register loads at the macro's read edge (fails on
+       ``read_line``)
+     - 49 s
+   * - 17, fine histogram counted outside FINE
+     - the survey, every output
+     - a second block starts before one ends after a reset
+       (``seq_survey``)
+     - histogram clock not held on from the second block's start
+       (``held_search``)
+     - 59 s
+   * - 20, ``code_second`` loaded on the wrong condition
+     - the survey, every output
+     - bins at least two cycles apart and the second-block flag held before
+       each, from no period starting while a job runs (``seq_survey``, 22
+       s), which takes samples at least 15 cycles apart (``intake_ticks``,
+       9 s)
+     - the sum takes the flag one cycle late (``second_held_in_line``)
+     - 85 s
+   * - 27, inverse twiddle valid held
+     - the sequencer, every output but the twiddle fields of an idle
+       inverse tap (``seq_twiddles``), then lane 0 with the sequencer:
+       ``lane_pwr``, ``dm_valid``, ``dm_i``, ``dm_q`` (``lane_twiddles``)
+     - LANE_EN changes only after ENABLE has been low for four cycles
+       (``regs_lanes``), the first reset lasts two cycles
+     - ``enable_rise`` follows ENABLE (``same_outputs``), mask bank takes
+       an inverted bit (``held_bank``), LANE_EN check skipped
+       (``lane_en_held``)
+     - 42 s and 176 s
+   * - 18, ``first_sample`` dropped from ``period_start`` (release 1.4)
+     - the sequencer's triggers
+     - none
+     - two faults (``same_survey``, ``same_excision``)
+     - 55 s
+   * - 7, delay buffer wrapper's ``read_q`` not reset
+     - lane 0 with the sequencer, as for 27
+     - not proved
+     - none
+     - none
+
+The proofs take 3 minutes 24 seconds on four threads from a clean build
+folder (the sum of the times above is larger, since three run side by
+side). Survivor 7 is not proved. Its proof on lane 0 and the sequencer was
+strengthened with invariants about 14 times, and the induction still fails
+on the capture pass in the few cycles after a core reset or a lane enable,
+with no difference reaching an output; at 2 to 7 minutes a try it was not
+finished. Reading the RTL, the cut read's word can reach the delayed read,
+the captured word and the gather registers, but the engine takes the
+captured word only at capture taps whose reads have finished, the gather
+registers are flushed before the first butterfly load, and stream writes
+take only fresh reads. That reading and the runs of release 1.4 are all
+that covers 7, so the pending row stays a plain miss with the best figure
+and names the five proved survivors.
 
 Release runs
 ------------
