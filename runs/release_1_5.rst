@@ -110,7 +110,7 @@ rebased patch (run B3) kept 24 of 30 and 20 of 20. ``hakea_ier`` keeps its
 locked bench and its listed survivor 108.
 
 The derivative's surviving mutants
----------------------------------
+----------------------------------
 
 Sign-off's ``mutants`` check on the derivative catches 24 of 30 against a
 bar of 26, and its own proofs of the six survivors stop undecided at fixed
@@ -184,8 +184,8 @@ undecided run leaves no result and fails the target.
      - none
 
 The proofs take 3 minutes 24 seconds on four threads from a clean build
-folder (the sum of the times above is larger, since three run side by
-side). Survivor 7 is not proved. Its proof on lane 0 and the sequencer was
+folder, and about 7 minutes with a CI run sharing the machine (the sum of
+the times above is larger, since three run side by side). Survivor 7 is not proved. Its proof on lane 0 and the sequencer was
 strengthened with invariants about 14 times, and the induction still fails
 on the capture pass in the few cycles after a core reset or a lane enable,
 with no difference reaching an output; at 2 to 7 minutes a try it was not
