@@ -14,7 +14,10 @@ scheduled skew.
 <img src="doc/layout.png" alt="routed layout" width="480">
 
 A dual-lane derivative, `hakea_ier_dual`, is released as 1.4 (section below).
-It is not signed off on one check, the mutant score.
+It is not signed off on one check, the mutant score. Release 1.5 changes no
+layout: it runs the kit's full DRC deck on both released layouts, proves
+five of the derivative's six surviving mutants, and gives the four-lane
+release bench two more sessions.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review of the plan is
@@ -22,6 +25,39 @@ in [doc/interface.rst](doc/interface.rst), the review of the plan is
 integration are [doc/integration.rst](doc/integration.rst).
 
 ## Status
+
+Release 1.5 ([runs/release_1_5.rst](runs/release_1_5.rst)) keeps every
+layout and the RTL as released: the four-lane and ECO 1 final DEFs have
+release 1.3's checksums and the derivative's has release 1.4's, and CI
+checks all three. The kit's extra DRC rules, which sign-off leaves out over
+10,000 cells, ran once on each released GDS with `make full-drc` (862
+rules against the usual 590): no marker on release 1.4's derivative (run
+F17, 32 minutes on four threads) or on release 1.3 (run F18, 91 minutes).
+ECO 1's bench patch now carries the derivative's REPLACED window and the
+TWIDDLE writes cut by the core reset, so on `hakea_ier_eco1` the planted
+`cfg_enable` fault fails the bench (`make eco1-flag-fault`, in CI) and
+control mutant 108 is caught (control 18 to 19 of 20, all modules 26 of 30
+before and after). The derivative's own proofs (`make dual-mutant-proofs`,
+in CI, 3.4 minutes) now show that five of its six surviving mutants, 15,
+17, 18, 20 and 27, change no output, each with a planted fault that fails
+it. Survivor 7 is not proved, so its mutant score stays a plain miss in
+`signoff/pending`.
+
+Figures for release 1.5 come from commit 7c20e96. One `make signoff` in a
+fresh clone with an empty `build/` and `SIGNOFF_FLAGS=--record` (run F19,
+134 minutes) gave SIGNOFF PASS for `hakea_ier` (29 checks) and
+`hakea_ier_eco1` (30 checks) and SIGNOFF OPEN for `hakea_ier_dual` (28
+checks passed, `mutants` open on its pending row), with the three released
+DEFs byte for byte and all 38 own checks passed. The derivative's release
+run on the same database (F20, 18 minutes) ended SIGNOFF FAIL on `mutants`
+alone, with 29 checks passed, its record comparison included. Later commits
+add the proofs, the records and the pending row's new reason, and change no
+input of the layouts or of the bench.
+
+Closed in release 1.5: the full DRC deck on both released layouts (review
+finding R27), the four-lane release bench (R28) and the proofs of survivors
+15, 17, 20 and 27 (R26). Open: the proof of survivor 7, and with it the
+derivative's mutant score; density, which waits for the top's fill.
 
 Release 1.3 is ECO 1 on release 1.2's base layers: STATUS bit 4, REPLACED,
 tells the radio sequencer's firmware that an offered hop set was replaced
@@ -48,6 +84,7 @@ again with the same figures. The layout picture shows release 1.3.
 
 | release | commit | runs | verdict | power | largest `clk_core` arrival | setup / hold slack |
 |---|---|---|---|---|---|---|
+| 1.5 (all three levels, no layout change) | 7c20e96 | F17, F18, F19, F20 | `hakea_ier` and `hakea_ier_eco1` SIGNOFF PASS; `hakea_ier_dual` SIGNOFF OPEN (mutants), release run FAIL on that check; full DRC deck clean on both released layouts | as 1.3 and 1.4 | as 1.3 and 1.4 | as 1.3 and 1.4 |
 | 1.4 (`hakea_ier_dual`) | c18e1a0 | F15, F16 | SIGNOFF OPEN (mutants), release run FAIL on that check | 51.3 mW | 2.066 ns | +0.236 / +0.091 ns |
 | 1.3 (ECO 1) | a05804f | F13, F14 | SIGNOFF PASS | 94.1 mW | 2.602 ns | +0.127 / +0.105 ns |
 | 1.2 | bb0da20 | F11, F12 | SIGNOFF PASS | 94.1 mW | 2.602 ns | +0.127 / +0.105 ns |
@@ -82,20 +119,17 @@ frozen table and goals, the own checks on the ECO, release 1.3's views and
 integration notes. Release 1.2 and everything before it, as the table shows.
 
 Open: no item of release 1.2 or 1.3 stands in `signoff/pending` (its one
-row is the derivative's). The derivative's closure found that a TWIDDLE
-write cut by `rst_core_n` can still write its entry while it ends with
-PSLVERR; the interface now says so for both levels, and the four-lane
-bench, locked at release 1.2, does not run that case (so the four-lane
-control mutant 108 stays a survivor there). The flag register has no scan
-input, so scan does not test it or its fan-in. The locked four-lane testbench
-cannot aim a CTRL write at the one cycle after ENABLE falls, so a fault that
-drops `cfg_enable` from the flag's load term passes it there (the
-derivative's bench now lands such writes and fails the fault; equivalence
-proves the ECO's layout equal to the patched RTL). The default mutant draw put no mutant in the new
-logic. What sign-off leaves out (the kit's extra DRC rules, density, the
-inside of the SRAMs, and about 830 of 55,707 compare points of its `rtl`
-check, the complex multipliers' products, which rest on random cycles) is
-listed in the integration notes; the project's own equivalence check proved
+row is the derivative's). A TWIDDLE write cut by `rst_core_n` can still
+write its entry while it ends with PSLVERR; the interface says so for both
+levels. Release 1.2's locked bench runs neither that case nor the REPLACED
+window, so on `hakea_ier` control mutant 108 stays a survivor; ECO 1's bench
+patch runs both since release 1.5. The flag register has no scan input, so
+scan does not test it or its fan-in. The default mutant draw put no mutant
+in the new logic. What sign-off leaves out (density, the
+inside of the SRAMs, and the compare points of its `rtl` check that rest on random cycles,
+the complex multipliers' products, 1,105 of 55,707 on the ECO in run F19) is
+listed in the integration notes, with the kit's extra DRC rules, which ran
+outside it; the project's own equivalence check proved
 the ECO's routed netlist equal to the patched RTL, through its synthesized
 netlist, with both steps EQUIVALENT. The survivors of the mutant draws are
 release 1.2's ([runs/mutants.rst](runs/mutants.rst)), and no run goes through
@@ -168,11 +202,13 @@ draw catches 24 of 30 against 26, the one row in `signoff/pending`. The six
 survivors changed no output in the twelve runs, in side-by-side random
 stress runs of the RTL against each mutated netlist or in directed runs;
 sign-off's own proofs of all six end undecided at their fixed CPU limits
-(also with `patience = 20`), and the project's proofs
-(`make dual-mutant-proofs`) cover two of them, 15 and 18. What limits the
-figure is that no input the runs could find shows any of the six, and four
-of them (7, 17, 20, 27) rest on reading the RTL and on runs, not on proofs;
-the draw and the RTL stay as they are.
+(also with `patience = 20`). Since release 1.5 the project's proofs
+(`make dual-mutant-proofs`) show that five of them, 15, 17, 18, 20 and 27,
+change no output. Survivor 7, the delay buffer wrapper's read register left
+without a reset, rests on reading the RTL and on runs: its induction still
+fails in the cycles after a core reset or a lane enable
+([runs/release_1_5.rst](runs/release_1_5.rst)). The draw and the RTL stay as
+they are.
 
 Closed for the derivative: routing without overflow (R23), closure at every
 mode and corner, the REPLACED window run (R24, the planted fault now fails
@@ -181,10 +217,9 @@ and their comparisons with planted faults, and the integration notes. All
 own checks pass on it: clock report, hold share, utilization, scan shift
 (18 chains), floorplan and route checks, the two-step equivalence,
 four-state, flag, count-wrap and merge count checks, and the views' three
-comparisons. Open: the mutant score above; the four-lane block's
-locked bench does not run the cut TWIDDLE write that catches mutant 108
-there too; the kit's extra DRC rules and density are not run, as at four
-lanes.
+comparisons. The kit's extra DRC rules found no marker on its GDS (run F17,
+release 1.5). Open: the mutant score above, with survivor 7 unproved; density
+is not run, as at four lanes.
 
 ## Building and testing
 
@@ -200,25 +235,33 @@ and route checks with their planted faults, the early sign-off run on the
 placed design, the scan shift simulation and the two-step equivalence check
 of the routed netlist. For ECO 1 it runs the patched testbench with coverage
 and mutants, the four-state, pass-all flag, count-wrap and merge count checks
-on the patched RTL, the ECO on the routed base, the route check and the
+on the patched RTL, the `handshake` run against the planted REPLACED flag
+fault, the ECO on the routed base, the route check and the
 two-step equivalence of the ECO's netlist against the patched RTL, and
 compares the four-lane final DEF and ECO 1's with release 1.3's checksums and
 searches the tree outside `tools/` for tool names, each with its planted
 fault. Beside it, at six threads, it runs the derivative's testbench with
 coverage and mutants, its four-state, flag, count-wrap and merge count
 checks, the proof on the REPLACED flag and the proofs on mutant survivors
-15 and 18, its flow at full size through
+15, 17, 18, 20 and 27, its flow at full size through
 detailed routing and the closure stage, its floorplan check with its planted
-faults, its early sign-off run, its route check and its two-step equivalence.
+faults, its early sign-off run, its route check, the comparison of its final
+DEF with release 1.4's checksum (with a planted moved cell) and its two-step
+equivalence.
 Both logs close with each step's time and a count of passed and failed steps
-(51 steps; a dry run of commit e92dcc4 in a clean clone with an empty HOME
-passed all of them in 32 minutes, 32 on the four-lane side and 19 on the
-derivative's, while the release 1.4 run shared the machine).
+(54 steps; a dry run of commit 68754ba in a clean clone with an empty HOME
+passed all of them in 24 minutes, 37 on the four-lane side and 17 on the
+derivative's; later commits change only documents, records and the pending
+row's reason).
 
 `make signoff` rebuilds whatever changed, builds the hand-off views of all
 three levels, runs the whole sign-off command on
 release 1.2, on ECO 1 and on the derivative, and then the project's own
-checks on all three (136 minutes on eight threads from an empty `build/`, run F15). `make eco1` alone takes the ECO from
+checks on all three (134 minutes on eight threads from an empty `build/`, run F19).
+`make full-drc` runs sign-off's `drc` with the kit's extra rules on ECO 1's
+and the derivative's GDS, each from a generated copy of the level's
+configuration (91 and 32 minutes on four threads, runs F18 and F17); it
+stays out of CI. `make eco1` alone takes the ECO from
 release 1.2's final DEF to its GDS and synthesizes the patched RTL.
 `make power-estimate POWER_STAGE=6_grt` gives the typical-corner power of a
 layout stage on the workload's own activity (about 9 minutes).
@@ -263,6 +306,6 @@ with NumPy and pytest. `build/` holds every product.
 | `flow/` | floorplan, macros, pins, power grid, scan, placement, clock tree, routing, closure, views and ECO 1; `flow/dual/` the derivative's settings, macros and taps |
 | `signoff/` | sign-off configurations of release 1.2, ECO 1 and the derivative, locked limits and open items |
 | `eco/` | ECO 1's RTL and testbench patches |
-| `dual/` | the derivative's RTL, testbench and monitor patches, its new SRAM wrapper, and the proofs on the REPLACED flag and on mutant survivors 15 and 18 |
+| `dual/` | the derivative's RTL, testbench and monitor patches, its new SRAM wrapper, and the proofs on the REPLACED flag and on mutant survivors 15, 17, 18, 20 and 27 |
 | `scripts/` | floorplan, route, clock, hold-buffer and utilization checks, GDS merge |
 | `runs/` | table of runs and a record of each run that decided something |
