@@ -9,21 +9,24 @@ DUAL_PATCHES := $(wildcard dual/rtl.patch dual/tb.patch dual/monitors.patch)
 
 .PHONY: dual-sources
 
-# Copies of the RTL and testbench with ECO 1's patches, then the derivative's
+# Copies of the RTL and testbench with ECO 1's patches and ECO 2's bench patch, then the
+# derivative's
 # The top is renamed with its file before the derivative's patches apply.
-$(DUAL_SRC)/.patched: $(RTL_FILES) $(wildcard tb/*.sv tests/monitors/*.sv) eco/rtl.patch eco/tb.patch $(DUAL_PATCHES) \
+$(DUAL_SRC)/.patched: $(RTL_FILES) $(wildcard tb/*.sv tests/monitors/*.sv) eco/rtl.patch eco/tb.patch \
+		$(wildcard eco/eco2_tb.patch) $(DUAL_PATCHES) \
 		$(DUAL_NEW_FILES)
 	@rm -rf $(DUAL_SRC) && mkdir -p $(DUAL_SRC)
 	cp -r rtl tb tests/monitors $(DUAL_SRC)/
 	patch -s -d $(DUAL_SRC) -p1 < eco/rtl.patch
 	patch -s -d $(DUAL_SRC) -p1 < eco/tb.patch
+	if [ -f eco/eco2_tb.patch ]; then patch -s -d $(DUAL_SRC) -p1 < eco/eco2_tb.patch; fi
 	mv $(DUAL_SRC)/rtl/$(TOP).sv $(DUAL_SRC)/rtl/$(DUAL_TOP).sv
 	for file in $(DUAL_NEW_FILES); do cp $$file $(DUAL_SRC)/$${file#dual/}; done
 	for file in $(DUAL_PATCHES); do patch -s -d $(DUAL_SRC) -p1 < $$file || exit 1; done
 	@touch $@
 
 # Design description of the derivative: the four-lane one with the renamed top, the
-# new wrappers after the others and the bench's new files before its top
+# new wrappers after the others, the bench's new files before its top and ECO 2's run
 $(DUAL_DESIGN): design.json mk/dual.mk $(DUAL_SRC)/.patched
 	$(PYTHON) -c "import json, os; d = json.load(open('design.json')); \
 		src = '$(DUAL_SRC)/'; top = '$(DUAL_TOP)'; \
@@ -35,6 +38,7 @@ $(DUAL_DESIGN): design.json mk/dual.mk $(DUAL_SRC)/.patched
 		bench = [f for f in new if f.startswith('tb/') and f not in d['bench']['files']]; \
 		bench_files = d['bench']['files'][:-1] + bench + d['bench']['files'][-1:]; \
 		d['top'] = top; d['files'] = [src + f for f in files]; \
+		d['bench']['plusargs'] = d['bench']['plusargs'] + '$(ECO2_RUNS)'.split(); \
 		d['bench']['files'] = [src + f for f in bench_files]; \
 		d['macros'] = d['macros'] + ['RM_IHPSG13_1P_512x32_c2_bm_bist']; \
 		d['flow']['config'] = 'flow/dual/settings.tcl'; \
