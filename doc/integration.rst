@@ -160,8 +160,8 @@ Resets
 ``rst_core_n``, ``rst_adc_n`` and ``presetn`` are active low, asserted
 asynchronously and released inside the block through a two-flop synchronizer
 of their own clock, so the top needs no reset sequencing. A reset of one domain
-alone is allowed at any time. While ``rst_core_n`` or ``presetn`` is asserted,
-every APB access to a core-side resource ends with PSLVERR, and ``hop_valid``
+alone is allowed at any time. APB accesses that meet a reset end as the
+interface document gives (sections "APB" and "Resets"), and ``hop_valid``
 and ``hop_sync`` stay low while the core is in reset. After ``rst_core_n`` the
 quality table is cleared by hardware for 256 core cycles, and APB accesses to
 it wait until the clear ends.
@@ -204,7 +204,9 @@ to the block's. The ADC bus is timed against the ``clk_adc`` pin.
    * - scan (``scan_in``, ``scan_out``)
      - the chain's clock
      - a quarter of the clock period (chains idle)
-     - 10 ns in and out, minimum 0
+     - 10 ns in and out, minimum 0. ``scan_out`` is valid from 30 ns after
+       the shift edge until the next one, so the tester strobes it in the
+       last quarter of the cycle.
    * - resets
      - all
      - at most one core period to every flop, no hold check
@@ -340,7 +342,7 @@ resets still during shift. Outside test both inputs must be tied low.
      - length (flops)
    * - 0 to 15
      - ``clk_core``
-     - 1,042 or 1,043
+     - 1,043 or 1,044
    * - 16
      - ``clk_adc``
      - 396

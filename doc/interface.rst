@@ -143,10 +143,10 @@ ADC bus
 The ADC launches ``adc_valid``, ``adc_i`` and ``adc_q`` on the rising edge of
 ``clk_adc``; they are valid from 3 ns to 28 ns after that edge at the pins,
 and the block captures them on the next rising edge. Every ``clk_adc`` cycle
-with ``adc_valid`` high carries one sample of every lane. A sample presented
+with ``adc_valid`` high carries one sample of every lane. A sample launched
 on edge a_j is counted in the core between 17 and 27 core cycles after a_j,
 so a ``dwell_strobe`` driven 14 core cycles after a_j has N_s = j when the
-samples before j were presented one ``clk_adc`` cycle apart.
+samples before j were launched one ``clk_adc`` cycle apart.
 
 Demodulator outputs
 ~~~~~~~~~~~~~~~~~~~
@@ -181,12 +181,16 @@ handshake, so an access has wait states: 6 ``pclk`` cycles for a register, about
 8 for a table entry, and more for QTABLE while a quality job or the clear runs.
 An access ends with ``apb_pslverr`` high, and changes nothing, where the
 table below says so, at an unmapped address, and from the assertion of either
-``presetn`` or ``rst_core_n`` until both are released. While ``presetn`` or
+``presetn`` or ``rst_core_n`` until both are released. An access that ends on
+one of the first three ``pclk`` edges after ``rst_core_n`` is asserted may end
+normally, because the core completed it before the reset. While ``presetn`` or
 its synchronized release holds the slave in reset, ``apb_pready`` is low and
 no access is accepted.
 
 Registers
 ---------
+
+Bits outside the listed fields read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -233,7 +237,8 @@ Registers
      - RO
      - 0
      - 15:0 STARTED (dwells started since enable, dwell 0 included);
-       31:16 MERGED (strobes merged since enable)
+       31:16 MERGED (strobes merged since enable). Both fields wrap at
+       65,536.
    * - 0x01C
      - SCAN
      - RO
@@ -261,8 +266,11 @@ Rules of access:
 
 - CTRL: a write while ENABLE is 1 that changes LANE_EN ends with PSLVERR and
   changes nothing. ENABLE rising restarts the sample count at 0, dwell 0 on
-  the CHAN channels, sets the pass-all flags and clears DWELLS. LANE_EN bits
-  of lanes that do not exist read 0.
+  the CHAN channels, sets the pass-all flags and clears DWELLS. While ENABLE
+  is 0 no sample is counted, so ``dm_valid`` and ``hop_sync`` stay low, and a
+  request still waiting when ENABLE falls is dropped. The LANE_EN bits and
+  CHAN fields of lanes that do not exist read 0, ignore writes and take no
+  part in the LANE_EN check.
 - THRESH, QUALITY, HOP and CHAN may be written at any time. THRESH and SHIFT
   are read when a mask pass or update starts, HOP_LEAD when a strobe is
   registered, CHAN when ENABLE rises.
@@ -277,13 +285,14 @@ Rules of access:
 - STATUS.REPLACED (release 1.3) is set at the end of a core cycle in which
   a new set is loaded onto ``hop_ch`` while ``hop_valid`` is high and
   ``hop_ready`` is low, so that the offered set is replaced without being
-  taken. A set taken in the same cycle as the load (``hop_valid`` and
-  ``hop_ready`` both high) does not set it, and neither does a set withdrawn
-  because ENABLE falls. No set is loaded in a cycle in which CTRL.ENABLE is
-  0, so a set offered when ENABLE falls is withdrawn unchanged, whichever
-  cycle the write lands in. The bit stays set until ENABLE rises, which
-  clears it together with DWELLS, or until ``rst_core_n`` is asserted.
-  ``presetn`` alone leaves it. Release 1.2 reads 0 in this bit.
+  taken. A load of a set equal to the offered one sets it too. A set taken
+  in the same cycle as the load (``hop_valid`` and ``hop_ready`` both high)
+  does not set it, and neither does a set withdrawn because ENABLE falls.
+  No set is loaded in a cycle in which CTRL.ENABLE is 0, so a set offered
+  when ENABLE falls is withdrawn unchanged, whichever cycle the write lands
+  in. The bit stays set until ENABLE rises, which clears it together with
+  DWELLS, or until ``rst_core_n`` is asserted. ``presetn`` alone leaves it.
+  Release 1.2 reads 0 in this bit.
 - Writes to read-only registers end with PSLVERR.
 
 Where requests meet
@@ -314,10 +323,11 @@ Where requests meet
      - the new set replaces the old one, and STATUS.REPLACED is set (release 1.3)
    * - dwell strobe
      - strobe while a request waits for its ``hop_sync``
-     - merged, counted in DWELLS.MERGED
+     - merged, counted in DWELLS.MERGED, and changes nothing else
    * - dwell strobe
      - strobe after ``hop_sync``, before its boundary
-     - a new request, at least two blocks after that boundary
+     - a new request, at least two blocks after that boundary. A strobe
+       registered in the cycle of ``hop_sync`` is a new request
    * - dwell strobe
      - strobe during a survey
      - no effect on the survey; the request follows the rule above
@@ -330,15 +340,18 @@ its own domain. The effect of each reset alone is in the specification
 (clocks, resets and modes). At the ports:
 
 - ``rst_core_n`` low: ``dm_valid``, ``hop_valid`` and ``hop_sync`` are low;
-  APB accesses end with PSLVERR. After release, registers hold their reset
-  values, and QTABLE accesses wait until the clear ends (256 core cycles).
+  APB accesses end with PSLVERR, apart from the case given under APB. After
+  release, registers hold their reset values, and QTABLE accesses wait until
+  the clear ends (256 core cycles). Samples launched on the first four rising
+  ``clk_adc`` edges after release may be ignored too, while the FIFO's write
+  side ends its clear.
   The TWIDDLE table keeps its contents through the reset. A TWIDDLE write
   that is in flight when ``rst_core_n`` is asserted ends with PSLVERR and
   leaves its entry either as it was or written, depending on how far it had
   gone. After the reset only a later TWIDDLE write changes the table.
 - ``rst_adc_n`` low: samples are ignored and the core counts none, so
   ``dm_valid`` stays low until samples are counted again. After it rises,
-  samples presented on the first four rising ``clk_adc`` edges are ignored
+  samples launched on the first four rising ``clk_adc`` edges are ignored
   too, while the release passes the synchronizer and the FIFO's clear ends.
 - ``presetn`` low: ``apb_pready`` and ``apb_pslverr`` are low.
 
@@ -373,12 +386,10 @@ its function from the start.
        with the lowest score
    * - CTRL reset value; LANE_EN
      - 0x0000_0F00; bits 11:8
-     - 0x0000_0300; bits 9:8. Bits 11:10 read 0, ignore writes and take
-       no part in the check of a LANE_EN change while ENABLE is 1
+     - 0x0000_0300; bits 9:8
    * - CHAN reset value; fields
      - 0x0302_0100; four channels
-     - 0x0000_0100; bits 15:0 hold lanes 0 and 1, bits 31:16 read 0 and
-       ignore writes
+     - 0x0000_0100; bits 15:0 hold lanes 0 and 1
    * - STATUS.NOSET
      - fewer than four allowed channels
      - fewer than two allowed channels

@@ -220,12 +220,13 @@ gone out). The new dwell starts at the smallest block B with
 512B >= N_s + HOP_LEAD and B >= D + 2. ``hop_sync`` is a one-cycle pulse in
 the cycle after sample 512B - HOP_LEAD is counted, so the radio retunes
 exactly HOP_LEAD samples ahead of the boundary. A strobe that arrives while a
-request waits for its ``hop_sync`` is merged with it and counted in
-``DWELLS.MERGED``. The rule B >= D + 2 counts from the dwell that the last
-``hop_sync`` announced even where its boundary has not been reached, so
-every dwell has at least two blocks. Once sample 512(D + 2) is counted the
-rule is met for good, so a strobe that comes after a pause of any length (more
-than 2^15 blocks, say) is scheduled from its own arrival.
+request waits for its ``hop_sync`` is merged with it, counted in
+``DWELLS.MERGED``, and changes nothing else. A strobe registered in the cycle
+of ``hop_sync`` is a new request. The rule B >= D + 2 counts from the dwell
+that the last ``hop_sync`` announced even where its boundary has not been
+reached, so every dwell has at least two blocks. Once sample 512(D + 2) is
+counted the rule is met for good, so a strobe that comes after a pause of any
+length (more than 2^15 blocks, say) is scheduled from its own arrival.
 
 The first two blocks of every dwell are surveyed. A lane's channel during a
 dwell is the one given by the hop set accepted last before that dwell's
@@ -258,7 +259,8 @@ enabled lane's channel, lanes in order 0 to LANES-1. With d = 256 m - SCORE
 and shift = ``QUALITY.SHIFT``, the new score is 256 m for a shift of 0 and
 SCORE + ((d + 2^(shift-1)) >>> shift) otherwise. SURVEYS counts up and ALLOW
 is kept. Two lanes on one channel are applied in turn, the second to the
-first's result.
+first's result. With no lane enabled, each dwell's scan still runs and offers
+a set, and no record is updated.
 
 The selector then scans all 256 records, starting at the channel after the
 one it offered in slot LANES-1 last time (0 after reset) and wrapping after
@@ -271,9 +273,10 @@ replaces one that was not taken, and from release 1.3 the replacement sets
 ``STATUS.REPLACED`` (ECO 1).
 
 Timing of the hop set: for a dwell that starts at block D the set is offered
-after sample 512(D+2) is counted, and within 4,200 core cycles of the
-``clk_adc`` edge that presents the dwell's last survey sample (sample
-512(D+2) - 1), against the limit of 8,192. At the nominal rate that is before
+after sample 512(D+2) is counted, and within 4,200 core cycles of the later
+of the ``clk_adc`` edge that launches the dwell's last survey sample (sample
+512(D+2) - 1) and one ``clk_adc`` cycle before the edge that launches the
+next sample, against the limit of 8,192. At the nominal rate that is before
 sample 512(D+2) + 263 is counted, so a ``hop_sync`` after sample
 512(D+2) + 384 always follows the offer.
 
@@ -297,11 +300,12 @@ Clocks, resets and modes
      - SoC clock generator, northwest corner
      - everything but the two below
    * - ``clk_adc``
-     - 125 ns
+     - 125 ns (8 MHz) within 500 ppm, at any phase to ``clk_core``. It may
+       pause or stop.
      - forwarded by the ADC, east edge
      - ADC capture and the FIFO write side
    * - ``pclk``
-     - 25 ns
+     - 25 ns (40 MHz) or longer. It may stop between accesses.
      - APB, west edge
      - APB slave and the bridge's ``pclk`` side
 
@@ -569,8 +573,8 @@ in one period run in this order: the survey of block p-1 if it is one of its
 dwell's first two blocks, then the excision. After a dwell's second survey
 block the median search, mask pass, quality update and selector run beside
 the excision, on their own memories. The workload run of the testbench
-measures 4,116 cycles from the ADC edge of the last survey sample to
-``hop_valid``.
+measures 4,116 cycles from the ``clk_adc`` edge that launches the last survey
+sample to ``hop_valid``.
 
 .. list-table::
    :header-rows: 1
@@ -1295,9 +1299,7 @@ passes its enable edge out, and the register file reads the flag as bit 4 of
 STATUS. The patched RTL also asserts that a take and a load in one cycle
 leave the flag clear. The testbench reaches that case from the ports by
 raising ``hop_ready`` in the cycle of a load, which shows as ``hop_valid``
-staying high after the take. A load of a set equal to the one held, with
-``hop_ready`` low, changes nothing at the ports, so the testbench then accepts
-either value of the flag until ENABLE rises or the core is reset.
+staying high after the take.
 
 Taps
 ~~~~
