@@ -195,11 +195,15 @@ diff -ru a/tb/hakea_ier_tb.sv b/tb/hakea_ier_tb.sv
    // Main
    initial begin
      rst_core_n = 1'b0;
-@@ -1883,6 +2070,7 @@
+@@ -1882,7 +2069,10 @@
+       "reset_adc": run_reset_adc();
        "reset_apb": run_reset_apb();
        "apb": run_apb();
-       "handshake": run_handshake();
-+      "hop_take_before_sync": run_hop_take_before_sync();
+-      "handshake": run_handshake();
++      "handshake": begin
++        run_handshake();
++        if (errors == 0) run_hop_take_before_sync();
++      end
        default: fail($sformatf("unknown run %s", test_name));
      endcase
  

@@ -26,7 +26,7 @@ $(DUAL_SRC)/.patched: $(RTL_FILES) $(wildcard tb/*.sv tests/monitors/*.sv) eco/r
 	@touch $@
 
 # Design description of the derivative: the four-lane one with the renamed top, the
-# new wrappers after the others, the bench's new files before its top and ECO 2's run
+# new wrappers after the others and the bench's new files before its top
 $(DUAL_DESIGN): design.json mk/dual.mk $(DUAL_SRC)/.patched
 	$(PYTHON) -c "import json, os; d = json.load(open('design.json')); \
 		src = '$(DUAL_SRC)/'; top = '$(DUAL_TOP)'; \
@@ -38,7 +38,6 @@ $(DUAL_DESIGN): design.json mk/dual.mk $(DUAL_SRC)/.patched
 		bench = [f for f in new if f.startswith('tb/') and f not in d['bench']['files']]; \
 		bench_files = d['bench']['files'][:-1] + bench + d['bench']['files'][-1:]; \
 		d['top'] = top; d['files'] = [src + f for f in files]; \
-		d['bench']['plusargs'] = d['bench']['plusargs'] + '$(ECO2_RUNS)'.split(); \
 		d['bench']['files'] = [src + f for f in bench_files]; \
 		d['macros'] = d['macros'] + ['RM_IHPSG13_1P_512x32_c2_bm_bist']; \
 		d['flow']['config'] = 'flow/dual/settings.tcl'; \

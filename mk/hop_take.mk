@@ -1,6 +1,7 @@
-# ECO 2's bench run on the mended sources of both levels and on copies without the mend
+# ECO 2's bench sessions, which the handshake run ends with, on the mended sources of both
+# levels and on copies without the mend
 
-HOP_TAKE_RUN := +test=hop_take_before_sync
+HOP_TAKE_RUN := +test=handshake
 
 # Without the mend the run must fail on the records of its first session, where the set is
 # taken in the cycle before hop_sync, and on nothing else. The other two sessions take the
@@ -9,8 +10,8 @@ HOP_TAKE_MISS := take in cycle h-1: QTABLE\[[0-9]*\] is
 
 # Log of the mended run ($(1)), log of the unmended run ($(2)), level ($(3))
 hop_take_verdict = grep -q "^BENCH PASS" $(1) \
-		|| { grep -v warning $(1) | tail -20; echo "the hop take run fails on $(3)'s mended sources"; exit 1; }; \
-	if grep -q "^BENCH PASS" $(2); then echo "the hop take run passed $(3)'s RTL without the mend"; exit 1; fi; \
+		|| { grep -v warning $(1) | tail -20; echo "the handshake run fails on $(3)'s mended sources"; exit 1; }; \
+	if grep -q "^BENCH PASS" $(2); then echo "the handshake run passed $(3)'s RTL without the mend"; exit 1; fi; \
 	grep -q "^ERROR.*$(HOP_TAKE_MISS)" $(2) \
 		|| { grep -v warning $(2) | tail -20; echo "the run failed without the mend, but not on the records"; exit 1; }; \
 	if grep "^ERROR" $(2) | grep -v "$(HOP_TAKE_MISS)"; then \
