@@ -121,7 +121,7 @@ dual-views dual-views-check: dual-%: $(DUAL_DESIGN)
 dual-views-fault: $(DUAL_DESIGN)
 	$(dual_make) views-abstract-fault views-spef-fault views-slack-fault SIGNOFF_DEF=$(DUAL_SIGNOFF_DEF)
 
-dual_signoff_checks ?= dual-xcheck dual-reenable-flags dual-count-wrap dual-merge-count dual-scan-shift \
+dual_signoff_checks ?= dual-xcheck dual-hop-take dual-reenable-flags dual-count-wrap dual-merge-count dual-scan-shift \
 	dual-clock-report dual-hold-share dual-utilization dual-equiv dual-check-floorplan dual-check-route \
 	dual-views-check dual-views-fault
 

@@ -5,13 +5,13 @@
 # so outside CI.
 
 FULL_DRC_DIR := $(BUILD)/full_drc
-FULL_DRC_LEVELS := $(TOP)_eco1 $(DUAL_TOP)
+FULL_DRC_LEVELS := $(TOP)_eco2 $(DUAL_TOP)
 
 .PHONY: full-drc $(addprefix full-drc-,$(FULL_DRC_LEVELS))
 
 full-drc: $(addprefix full-drc-,$(FULL_DRC_LEVELS))
 
-full-drc-$(TOP)_eco1: eco1 $(ECO1_DESIGN)
+full-drc-$(TOP)_eco2: eco2 $(ECO2_DESIGN)
 full-drc-$(DUAL_TOP): dual-gds
 
 $(addprefix full-drc-,$(FULL_DRC_LEVELS)): full-drc-%:

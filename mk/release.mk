@@ -1,14 +1,15 @@
 # Released layouts as make rebuilds them
-# The four-lane final DEF and ECO 1's must stay byte for byte those of release 1.3,
-# since the derivative shares the flow's scripts with them. The checksums are paths
-# below the build folder.
+# The four-lane final DEF and ECO 1's must stay byte for byte those of release 1.3, and
+# ECO 2's that of release 1.6, since the derivative shares the flow's scripts with them.
+# The checksum files hold sha256sum's output for paths below the build folder.
 
 RELEASE_DEFS := tests/cases/release_1_3.sha256
+ECO2_RELEASE_DEFS := tests/cases/release_1_6.sha256
 
 .PHONY: release-defs release-defs-fault
 
-release-defs: $(FINAL_DIR)/$(TOP).def $(BUILD)/eco1/final/$(TOP).def
-	cd $(BUILD) && sha256sum --check --strict $(abspath $(RELEASE_DEFS))
+release-defs: $(FINAL_DIR)/$(TOP).def $(BUILD)/eco1/final/$(TOP).def $(BUILD)/eco2/final/$(TOP).def
+	cd $(BUILD) && sha256sum --check --strict $(abspath $(RELEASE_DEFS)) $(abspath $(ECO2_RELEASE_DEFS))
 
 # The comparison must fail on a copy of the base DEF with one cell moved by one site
 release-defs-fault: $(FINAL_DIR)/$(TOP).def $(BUILD)/eco1/final/$(TOP).def
@@ -24,8 +25,8 @@ release-defs-fault: $(FINAL_DIR)/$(TOP).def $(BUILD)/eco1/final/$(TOP).def
 	@grep -q "^eco1/final/$(TOP).def: OK" $(BUILD)/release_defs_fault/check.log || { cat $(BUILD)/release_defs_fault/check.log; exit 1; }
 	@echo "the comparison rejects the base DEF with one cell moved by one site"
 
-# Release 1.4's derivative layout, checked the same way
-DUAL_RELEASE_DEFS := tests/cases/release_1_4.sha256
+# Release 1.6's derivative layout, checked the same way
+DUAL_RELEASE_DEFS := tests/cases/release_1_6_dual.sha256
 
 .PHONY: dual-release-def dual-release-def-fault
 

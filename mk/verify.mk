@@ -99,10 +99,11 @@ function:
 # pinned thread count, and prints both logs with every step's time.
 ci_targets ?= model-test xcheck xcheck-fault reenable-flags reenable-flags-fault count-wrap count-wrap-fault merge-count merge-count-fault function synth place check-floorplan check-floorplan-bad early route eco check-route check-route-bad views-bad scan-shift scan-shift-fault equiv equiv-fault \
 	eco1-function eco1-flag-fault eco1-xcheck eco1-reenable-flags eco1-count-wrap eco1-merge-count eco1-layout eco1-check-route eco1-equiv \
+	eco2-function eco2-hop-take eco2-layout eco2-check-route eco2-equiv \
 	release-defs release-defs-fault tool-names tool-names-fault
 ci_dual_targets ?= dual-function dual-xcheck dual-reenable-flags dual-count-wrap dual-merge-count dual-synth dual-place \
 	dual-check-floorplan dual-check-floorplan-bad dual-early dual-route dual-check-route dual-release-def dual-release-def-fault dual-equiv dual-flag-proof \
-	dual-mutant-proofs
+	dual-mutant-proofs dual-hop-take
 CI_THREADS ?= 8
 CI_DUAL_THREADS ?= 6
 
@@ -111,7 +112,7 @@ ci:
 	@THREADS=$(CI_THREADS) scripts/run_checks.sh $(ci_targets) > $(BUILD)/ci_four_lane.log 2>&1 & four_lane=$$!; \
 	THREADS=$(CI_DUAL_THREADS) scripts/run_checks.sh $(ci_dual_targets) > $(BUILD)/ci_dual.log 2>&1 & dual=$$!; \
 	wait $$four_lane; four_lane_status=$$?; wait $$dual; dual_status=$$?; \
-	echo "===== four-lane block and ECO 1"; cat $(BUILD)/ci_four_lane.log; \
+	echo "===== four-lane block, ECO 1 and ECO 2"; cat $(BUILD)/ci_four_lane.log; \
 	echo "===== dual-lane derivative"; cat $(BUILD)/ci_dual.log; \
 	grep -h "^=== .* \(passed in\|FAILED after\)" $(BUILD)/ci_four_lane.log $(BUILD)/ci_dual.log; \
 	[ $$four_lane_status -eq 0 ] && [ $$dual_status -eq 0 ]

@@ -30,8 +30,9 @@ $(VIEW_DIR)/$(TOP)_%.sdc: $(FINAL_DIR)/$(TOP).def $(FINAL_SPEFS) scripts/resolve
 	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEW_DIR=$(VIEW_DIR) \
 		$(call view_session,scripts/resolve_sdc.tcl,$(VIEW_WORK)/sdc_$*.log)
 
-# Release 1.2's views in build/views and release 1.3's, from the ECO, in build/eco1/views
-views: base-views eco1-views
+# Release 1.2's views in build/views, release 1.3's in build/eco1/views and release 1.6's,
+# from ECO 2, in build/eco2/views
+views: base-views eco1-views eco2-views
 
 base-views: $(patsubst %,$(VIEW_DIR)/$(TOP)_%.lib,$(VIEW_CORNERS)) $(VIEW_DIR)/$(TOP).lef $(VIEW_SDCS) \
 		$(FINAL_DIR)/$(TOP).gds $(CLOCK_DIR)/skew_schedule.rpt
@@ -150,9 +151,12 @@ signoff: views dual-views
 	-$(SIGNOFF) run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) > $(BUILD)/signoff.log 2>&1; tail -40 $(BUILD)/signoff.log
 	-$(SIGNOFF) run signoff/$(TOP)_eco1.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_eco1 \
 		> $(BUILD)/signoff_eco1.log 2>&1; tail -40 $(BUILD)/signoff_eco1.log
+	-$(SIGNOFF) run signoff/$(TOP)_eco2.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_eco2 \
+		> $(BUILD)/signoff_eco2.log 2>&1; tail -40 $(BUILD)/signoff_eco2.log
 	-$(SIGNOFF) run signoff/$(DUAL_TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DUAL_TOP) \
 		> $(BUILD)/signoff_dual.log 2>&1; tail -40 $(BUILD)/signoff_dual.log
-	scripts/run_checks.sh $(signoff_checks) $(eco1_signoff_checks) $(dual_signoff_checks)
+	scripts/run_checks.sh $(signoff_checks) $(eco1_signoff_checks) $(eco2_signoff_checks) $(dual_signoff_checks)
 	@grep -q "^SIGNOFF PASS" $(BUILD)/signoff.log || { echo "sign-off of $(TOP) is not passed"; exit 1; }
 	@grep -q "^SIGNOFF PASS" $(BUILD)/signoff_eco1.log || { echo "sign-off of $(TOP)_eco1 is not passed"; exit 1; }
+	@grep -q "^SIGNOFF PASS" $(BUILD)/signoff_eco2.log || { echo "sign-off of $(TOP)_eco2 is not passed"; exit 1; }
 	@grep -q "^SIGNOFF PASS" $(BUILD)/signoff_dual.log || { echo "sign-off of $(DUAL_TOP) is not passed"; exit 1; }
