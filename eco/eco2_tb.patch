@@ -1,7 +1,7 @@
 diff -ru a/tb/hakea_ier_tb.sv b/tb/hakea_ier_tb.sv
 --- a/tb/hakea_ier_tb.sv
 +++ b/tb/hakea_ier_tb.sv
-@@ -1852,6 +1852,193 @@
+@@ -1852,6 +1852,206 @@
      for (int offset = -1; offset <= 1; offset++) withdraw_session(load_offset[1], withdraw_lead, offset);
    endtask
  
@@ -64,7 +64,8 @@ diff -ru a/tb/hakea_ier_tb.sv b/tb/hakea_ier_tb.sv
 +    logic [31:0] got [256];
 +    apb_status_t status;
 +
-+    label = ahead == 0 ? "take in cycle h" : $sformatf("take in cycle h-%0d", ahead);
++    label = $sformatf("lead %0d, take in cycle h", hop_lead);
++    if (ahead != 0) label = $sformatf("%s-%0d", label, ahead);
 +    set_watchdog(n_in);
 +
 +    rst_core_n = 1'b0;
@@ -157,10 +158,30 @@ diff -ru a/tb/hakea_ier_tb.sv b/tb/hakea_ier_tb.sv
 +                   take_set[7:0], got[take_set[7:0]], home[7:0], got[home[7:0]]));
 +  endtask
 +
++  // The three sessions at one HOP_LEAD. Each strobe comes one and a half blocks ahead of the
++  // hop_sync of its dwell. At any lead up to 255 that is after the previous hop_sync and early
++  // enough for the dwell's block.
++  task automatic hop_take_at_lead(logic [31:0] lead);
++    hop_lead = lead;
++    for (int i = 1; i < n_dwells; i++) begin
++      case_hopsyncs[i - 1] = BLOCK * dwell_block[i] - hop_lead;
++      case_strobes[i - 1] = case_hopsyncs[i - 1] - BLOCK * 3 / 2;
++    end
++    note($sformatf("run settings: %0d samples, HOP_LEAD %0d, CHAN 0x%08h, SHIFT %0d, strobes at samples %0d and %0d, hop_sync after samples %0d and %0d, dwells at blocks 0, %0d and %0d",
++                   n_in, hop_lead, chan, shift, case_strobes[0], case_strobes[1], case_hopsyncs[0], case_hopsyncs[1],
++                   dwell_block[1], dwell_block[2]));
++
++    hop_take_session(1);
++    hop_take_session(2);
++    hop_take_session(0);
++  endtask
++
 +  // Dwell 0's set taken two cycles, one cycle and no cycle before the hop_sync of the dwell at
-+  // block 4, each in a session of its own. The strobes case gives the samples and the survey
-+  // counts of dwells at blocks 0, 2 and 4. The run requests those dwells itself, with CHAN,
-+  // HOP_LEAD and QUALITY at their reset values.
++  // block 4, each in a session of its own, at HOP_LEAD 64 and again at 0. At 0 that dwell
++  // starts in the cycle of its hop_sync, so a take in the cycle before reaches it by another
++  // path than at 64. The strobes case gives the samples and the survey counts of dwells at
++  // blocks 0, 2 and 4. The run requests those dwells itself, with CHAN and QUALITY at their
++  // reset values.
 +  task automatic run_hop_take_before_sync();
 +    load_case("strobes");
 +    if (errors != 0) return;
@@ -170,32 +191,24 @@ diff -ru a/tb/hakea_ier_tb.sv b/tb/hakea_ier_tb.sv
 +    if (need_file("dwells.hex")) $readmemh(case_path("dwells.hex"), case_dwells, 0, n_surveyed - 1);
 +    if (errors != 0) return;
 +
-+    hop_lead = RESET_HOP;
 +    chan = RESET_CHAN;
 +    shift = RESET_QUALITY;
 +    n_strobes = 2;
-+    case_strobes[0] = 100;
-+    case_strobes[1] = BLOCK * 2 + 176;
 +    n_hopsyncs = 2;
-+    case_hopsyncs[0] = BLOCK * 2 - hop_lead;
-+    case_hopsyncs[1] = BLOCK * 4 - hop_lead;
 +    n_dwells = 3;
 +    dwell_block[1] = 2;
 +    dwell_block[2] = 4;
 +    n_in = BLOCK * 6 + 448;
 +    n_out = n_in - DELAY;
-+    note($sformatf("run settings: %0d samples, HOP_LEAD %0d, CHAN 0x%08h, SHIFT %0d, strobes at samples %0d and %0d, dwells at blocks 0, %0d and %0d",
-+                   n_in, hop_lead, chan, shift, case_strobes[0], case_strobes[1], dwell_block[1], dwell_block[2]));
 +
-+    hop_take_session(1);
-+    hop_take_session(2);
-+    hop_take_session(0);
++    hop_take_at_lead(RESET_HOP);
++    hop_take_at_lead(32'd0);
 +  endtask
 +
    // Main
    initial begin
      rst_core_n = 1'b0;
-@@ -1882,7 +2069,10 @@
+@@ -1882,7 +2082,10 @@
        "reset_adc": run_reset_adc();
        "reset_apb": run_reset_apb();
        "apb": run_apb();
