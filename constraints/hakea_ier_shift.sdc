@@ -32,8 +32,9 @@ set_max_delay 20.0 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # Scan chains
-# The tester drives scan_in and strobes scan_out within the first quarter of the
-# 40 ns cycle, measured from the mean clock arrival of the chain's registers.
+# The tester drives scan_in within the first quarter of the 40 ns cycle. scan_out is
+# valid from 30 ns after the shift edge until the next one, so the tester strobes it in
+# the last quarter. Both count from the mean clock arrival of the chain's registers.
 foreach {clock first last} {clk_core 0 15 clk_adc 16 16 pclk 17 17} {
     set budget [at_mean_arrival $clock]
     for {set chain $first} {$chain <= $last} {incr chain} {
