@@ -676,3 +676,82 @@ Its three findings went into release 1.5 (``runs/release_1_5.rst``).
        bench and its listed survivor.
      - ``make eco1-flag-fault`` (in CI); sign-off ``mutants`` on
        ``hakea_ier_eco1``: control 18 -> 19 of 20, 108 caught
+
+Review of ECO 2
+---------------
+
+A dwell's channels were latched one cycle before a set taken in the cycle
+before ``hop_sync`` reached the sequencer, on releases 1.2 and 1.3 and on the
+derivative (R31). ECO 2's plan (specification, section "ECO 2: hop set taken
+before hop_sync") was then reviewed against the requirements, the RTL patch
+and the ECO's own report of cells and nets, with short simulations and
+static timing of the routed ECO. Its findings went into release 1.6
+(``runs/eco2.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R31
+     - Four lanes at reset values: a set offered by dwell 0's quality job is
+       taken in the cycle before the ``hop_sync`` of the dwell at block 4.
+       The take is registered, so it reaches the sequencer after the
+       channels were latched, and the dwell's update goes to channels 0 to
+       3 (QTABLE[0] SURVEYS 3) while QTABLE[4] stays cleared.
+     - high
+     - ECO 2: the announced channels load again in the cycle of
+       ``hop_sync``, and ``late_take`` reloads a dwell that started with its
+       sync. Metal-only on release 1.3; the derivative carries the same RTL.
+     - the handshake run's hop take sessions; ``make eco2-hop-take`` and
+       ``dual-hop-take`` (in CI) fail the RTL without the mend
+   * - R32
+     - HOP_LEAD 0: a copy with ``late_take`` stuck at 0 passes all twelve
+       runs, because the hop take sessions ran at HOP_LEAD 64 alone, where
+       ``announced`` is high in the cycle of ``hop_sync``.
+     - medium
+     - The sessions run at HOP_LEAD 64 and 0, and the make targets plant
+       ``late_take`` stuck at 0 and see the HOP_LEAD 0 session fail.
+     - ``make eco2-hop-take``, ``make dual-hop-take``
+   * - R33
+     - The plan put the dwell channels' 0.56 ns of slack on the OR's start
+       input; it is on the sync term's data path, and ``sync_q``'s D pin on
+       the sync trunk takes 0.19 ns of it, which the plan did not give.
+     - low
+     - The plan's timing paragraph gives the routed figures of both
+       channel groups before and after.
+     - run H5's static timing
+   * - R34
+     - The far copies of ``take`` route at about 1.5 times their half
+       perimeter, and ``eco2_take_copy`` reaches a 1.37 ns slew, above the
+       1.0 ns that the plan's reach argument counts to.
+     - low
+     - The plan states the routed slews and capacitances, which stay within
+       the kit's 2.5 ns and 0.3 pF limits.
+     - sign-off ``electrical``
+   * - R35
+     - The plan counted 13 groups for 17 cells (12), and described the held
+       area as grown by 100 um where it reaches 100 um.
+     - low
+     - Corrected.
+     - none needed
+   * - R36
+     - ``sync_q`` and ``late_take`` have no scan input and drive the load
+       enables of 64 registers, which scan then neither controls nor
+       observes; the plan did not say so.
+     - low
+     - The plan and the integration notes state it.
+     - none needed
+   * - R37
+     - The interface's table of meeting requests had no row for a take
+       meeting ``hop_sync``, and the plan's text placed ``sync_q`` beside
+       the channel registers (it stands 257 um from them) and the late load
+       one cycle after the start (it is two).
+     - low
+     - A row gives the outcome of a take in each cycle around
+       ``hop_sync``, and the text is corrected.
+     - none needed

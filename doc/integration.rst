@@ -505,6 +505,49 @@ are written again from the ECO's layout, with the same pins and pin
 capacitances (``hop_ready`` stays at 0.2226 pF), and their arcs differ in
 table values and in the numbering of one added table template.
 
+Release 1.6 (ECO 2)
+-------------------
+
+Release 1.6 is release 1.3 with one more change in the metal layers: a hop
+set taken in the cycle before ``hop_sync`` serves the dwell that
+``hop_sync`` announces, as the interface document gives. Every cell stands
+where release 1.2 placed it, with the same master, and Metal5, Via4 and the
+grid layers are unchanged. Only nets on Metal1 to Metal4 near the sequencer
+were routed again. The ports, pins, outline, supply pins and clock ports are
+those of release 1.2. The sign-off level is ``hakea_ier_eco2``.
+
+Two spare registers join the core clock: ``spare_5_10_dfrbpq`` (net
+``u_seq.late_take``, on ``clknet_leaf_48_clk_core_tap_shared_3_out``) and
+``spare_4_9_dfrbpq`` (net ``u_seq.sync_q``, on
+``clknet_leaf_18_clk_core_tap_1_3_out``). Neither has a scan input, so both
+are outside the 18 chains, whose lengths are unchanged, and scan does not test
+them or their fan-in (the take logic and the new terms of the channel
+registers' load enables). ``rst_core_n`` clears them through the core's
+synchronized reset, bypassed in test mode as for every other core register.
+
+ECO 2 used 17 spare cells of 13 groups (``build/eco2/find.txt``). These are
+left for the next fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - groups with the cell free
+   * - ``dfrbpq``
+     - 135 (all but ``spare_6_10``, ``spare_5_10`` and ``spare_4_9``)
+   * - ``o21ai``
+     - 136 (all but ``spare_6_10`` and ``spare_5_10``)
+   * - ``a21oi``, ``inv``
+     - 135 (all but ``spare_6_10``, ``spare_5_9`` and ``spare_5_10``)
+   * - ``mux2``
+     - 124 (all but ``spare_6_10``, ``spare_5_9``, and ``spare_4_8``,
+       ``spare_4_9``, ``spare_4_10``, ``spare_5_10``, ``spare_5_11``,
+       ``spare_6_8``, ``spare_6_9``, ``spare_6_11``, ``spare_7_8``,
+       ``spare_7_9``, ``spare_7_10``, ``spare_7_11``)
+
+``make views`` builds release 1.6's views into ``build/eco2/views/``, and
+``make eco2-views-check`` compares them with the ECO's routed block.
+
 Dual-lane derivative (release 1.4)
 ----------------------------------
 

@@ -168,7 +168,10 @@ dwells and the hop set).
 
 ``hop_valid`` and ``hop_ch`` follow a valid and ready handshake. A set is
 taken in a cycle with both high, and ``hop_valid`` falls in the next cycle
-unless a newer set is offered at once. ``hop_ch`` is stable while
+unless a newer set is offered at once. A set taken in the cycle before
+``hop_sync`` is accepted before it, so the dwell that ``hop_sync`` announces
+runs on it (release 1.6; releases 1.2 and 1.3 run that dwell on the set
+accepted before). ``hop_ch`` is stable while
 ``hop_valid`` is high, except that a newer set replaces one that was not
 taken, in a single cycle. When ``CTRL.ENABLE`` falls, an offered set is
 withdrawn and ``hop_valid`` falls.
@@ -321,6 +324,11 @@ Where requests meet
    * - hop set
      - new set before the old one is taken
      - the new set replaces the old one, and STATUS.REPLACED is set (release 1.3)
+   * - dwell channels
+     - a hop set taken near ``hop_sync``
+     - a set taken in the cycle before ``hop_sync`` or earlier serves the dwell
+       that it announces; one taken in the cycle of ``hop_sync`` or later
+       serves the next dwell (release 1.6)
    * - dwell strobe
      - strobe while a request waits for its ``hop_sync``
      - merged, counted in DWELLS.MERGED, and changes nothing else

@@ -230,8 +230,8 @@ length (more than 2^15 blocks, say) is scheduled from its own arrival.
 
 The first two blocks of every dwell are surveyed. A lane's channel during a
 dwell is the one given by the hop set accepted last before that dwell's
-``hop_sync``. Before the first acceptance after enable it is the channel of
-``CHAN``.
+``hop_sync``, a set taken in the cycle before ``hop_sync`` included. Before
+the first acceptance after enable it is the channel of ``CHAN``.
 
 The quality table holds one 32-bit record for each of the 256 channels:
 
@@ -1508,14 +1508,133 @@ placement, base layers and clock tree, and counts the nets routed again
 against twice the 21 nets that the patch connects or disconnects (8 new nets,
 8 nets that gain a pin, the old read data and four tie nets).
 
+ECO 2: hop set taken before hop_sync
+------------------------------------
+
+In releases 1.2 and 1.3 the sequencer latches the dwell's channels in the
+cycle of ``sync_now``, which is the cycle before ``hop_sync``, from
+``hop_taken ? hop_taken_set : taken_set``. The quality unit registers the
+take, so a set taken in that same cycle reaches the sequencer one cycle
+later, after the channels were latched, and the dwell is scored against the
+set accepted before. Release 1.6 makes the rule of the dwells section hold for
+that take too, as a change in the metal layers alone on release 1.3's routed
+database, made with the spare cells that release 1.2 placed. The RTL change is
+a patch after ECO 1's (``eco/eco2_rtl.patch``), and the bench's run is a patch
+after ECO 1's bench patch (``eco/eco2_tb.patch``).
+
+Function
+~~~~~~~~
+
+Two registers are added to the sequencer. ``sync_q`` is ``hop_sync`` again,
+nearer the channel registers, because ``hop_sync``'s own register stands by
+its port on the north edge, about 860 um from them. With ``take = sync_q & hop_taken``,
+the cycle of ``hop_sync`` in which the set taken one cycle before arrives:
+
+- ``announced_chan`` loads ``hop_taken ? hop_taken_set : taken_set`` again
+  when ``take`` is high, which is ``hop_taken_set`` there;
+- ``late_take`` is set in the next cycle where ``take`` is high and
+  ``announced`` is low, which is the case of a dwell that started with its
+  sync (HOP_LEAD 0), and ``dwell_chan`` then loads again through its
+  existing data expression, which selects ``announced_chan`` in that cycle.
+
+Both loads keep the data expressions that synthesis built, so the change
+widens two load enables, and one bit takes a select at its D pin (below).
+``dwell_chan`` is read once per dwell, by the survey job at the end of the
+dwell's first block, so a load two cycles after the start comes in time. A take in the cycle of ``hop_sync`` itself is not before
+it, and the dwell keeps the earlier set. ``rst_core_n`` clears both
+registers, and a rise of ENABLE clears ``sync_q`` as it clears ``hop_sync``.
+
+Cells and connections
+~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/eco2_find.py`` finds the load enables in the routed netlist by their
+structure: each channel register's next state is an ``o21ai`` that holds the
+register while its hold input is high, and a ``nand2`` that closes the loop.
+The hold inputs of the 32 ``announced_chan`` registers come from repeater
+copies of the sync term, shared with ``announced_block`` and ``hop_sync``;
+those of the 32 ``dwell_chan`` registers come from two copies of one OR
+(rise or start) ahead of inverter trees. The script stops if the structure is
+not the expected one. A net that loses or gains a pin is routed again, and
+Metal5 and Via4 must stay as they are, so no changed net may have a wire on
+Metal5 or above.
+
+- ``dwell_chan``: its paths have the least slack of the changed ones before
+  the ECO (0.559 ns, through the sync term), and the OR's start input arrives
+  late, so the late term joins the rise input of the OR copy whose rise
+  input is free of Metal5, through a ``mux2`` in the nearest group
+  (``spare_5_10``). That copy then serves the dwell channels alone: its three
+  other loads (a shared inverter and two gates of ``announced`` and
+  ``dwells_started``) move to the other copy, every dwell branch of the other
+  copy moves onto it, and the two hold pins under the shared inverter move to
+  a gated inverter nearby. One spare cell gates all 64 hold pins, off the
+  start and sync paths.
+- ``announced_chan``: the take term gates each repeater net that serves the
+  channel registers alone, through a ``mux2`` in front of its repeater where
+  the repeater's input has no Metal5 wire, else behind it. Bit 11's ``nand2``
+  hold pin lies on a net wired in Metal5, so that bit takes
+  ``hop_taken_set[11]`` through a ``mux2`` at its D pin while ``take`` is
+  high, and its hold pins stay as they are.
+- ``sync_q`` (``spare_4_9``) and ``late_take`` (``spare_5_10``), with the
+  ``a21oi``, ``inv`` and ``o21ai`` of ``spare_5_10`` forming ``take``, its
+  complement and ``late_take``'s next state.
+- ``take`` spreads over 1,000 um, beyond an ``inv_1``'s reach (nets and their
+  lengths, ECO 1), so three ``mux2`` gates with the select tied low pass it
+  on to the far gates.
+
+That is 17 spare cells in 12 groups, and 49 nets whose pins change
+(``build/eco2/find.txt`` lists each with its half perimeter against its
+driver's reach; the longest, 812 um, is a copy of ``take`` from a ``mux2_1``,
+whose reach is 910 um). Routed, the wire of the far copies runs about 1.5
+times the half perimeter, and the two copies in series see each other's
+slow edges: ``eco2_take_copy`` carries 0.217 pF with a 1.37 ns slew, above
+the 1.0 ns that the reach counts to, within the kit's 2.5 ns limit. The take
+term is timed from registers with over a nanosecond to spare (below).
+
+Clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+``late_take`` hangs on ``clknet_leaf_48_clk_core_tap_shared_3_out`` and
+``sync_q`` on ``clknet_leaf_18_clk_core_tap_1_3_out``, ungated cluster nets of
+the core clock within 150 um of their groups, with 7 and 5 loads before.
+Neither is scheduled. Their resets come from two buffers of the core's
+synchronized reset tree that drive only ``RESET_B`` pins. The spare flops
+have no scan input, so they stay outside the 18 chains, and scan neither
+controls nor observes them: the take logic and the new terms of the 64
+channel registers' load enables are not tested by scan.
+
+Timing
+~~~~~~
+
+On the routed parasitics at the slow corner (flow's own view, run H5), the
+block's worst setup slack stays release 1.3's, +0.059 ns, on a path that the
+ECO does not touch, and fast-corner hold stays +0.119 ns. The ECO takes its
+margin from the sequencer's channel paths. ``sync_q``'s D pin loads the head
+of the sync term's repeater trunk (0.023 to 0.059 pF), because the buffered
+copies below it are wired in Metal5, and the gated OR copy now drives 8
+repeaters, so the worst path into ``dwell_chan`` falls from +0.559 to
++0.367 ns. Into ``announced_chan`` it falls from +1.070 to +0.168 ns,
+through a gated hold net. Sign-off's figures on the routed ECO are in its
+record (``runs/eco2.rst``).
+
+Routing and layers
+~~~~~~~~~~~~~~~~~~
+
+As in ECO 1, no cell is added, removed, moved or resized, every changed net
+is routed again on Metal1 to Metal4 alone, and the routed wiring is spliced
+into the edited DEF. The held area reaches 100 um around the changed cells
+(ECO 1's, 60 um), since at 60 um the router took a far copy of ``take`` out of
+it. Sign-off's frozen check holds the same layers and items against
+release 1.3's final DEF, with the two spare flops as the clock tree's new
+sinks, and counts the nets routed again against twice the 49 changed nets.
+
 Dual-lane derivative
 --------------------
 
 ``hakea_ier_dual`` is the receiver with two lanes, for the two-receiver
 gateway. It is a product of its own, with its own top module, sign-off
-configuration and layout, and it carries release 1.3's function:
-STATUS.REPLACED is ordinary RTL here, and its register is a scan flop like
-every other. Everything in this specification holds for it, except what this
+configuration and layout, and it carries release 1.3's function and ECO 2's
+as ordinary RTL: the registers of STATUS.REPLACED, ``sync_q`` and
+``late_take`` are scan flops like every other. Everything in this specification holds for it, except what this
 section gives. What differs at the ports and registers is listed in the
 interface document (section "Dual-lane derivative").
 
@@ -1524,9 +1643,10 @@ Sources
 
 The four-lane RTL and testbench stay as release 1.2 has them, so that
 ``make`` still rebuilds release 1.2 and ECO 1 exactly. ``make dual-sources``
-copies them, applies ECO 1's patches, renames the top with its file, and
-applies the derivative's patches (``dual/rtl.patch``, ``dual/tb.patch``) and
-new files (``dual/rtl/``). The top is ``hakea_ier_dual`` with ``LANES`` 2 as
+copies them, applies ECO 1's patches and ECO 2's bench patch, renames the top
+with its file, and applies the derivative's patches (``dual/rtl.patch``, which
+carries ECO 2's RTL change as ordinary RTL, and ``dual/tb.patch``) and new
+files (``dual/rtl/``). The top is ``hakea_ier_dual`` with ``LANES`` 2 as
 its default, because the testbench cannot override a parameter and two views
 named ``hakea_ier`` would collide at integration.
 
