@@ -227,6 +227,8 @@ module ier_seq_twiddles (
       `HELD(held_taken_set, taken_set)
       `HELD(held_dwell_chan, dwell_chan)
       `HELD(held_announced_chan, announced_chan)
+      `HELD(held_sync_q, sync_q)
+      `HELD(held_late_take, late_take)
       `HELD(held_srv_chan, srv_chan)
       `HELD(held_fetch_exponent_a, fetch_exponent_a)
       `HELD(held_fetch_exponent_b, fetch_exponent_b)
