@@ -69,3 +69,11 @@ B2,648209b + eco/rtl.patch (bench 7c20e96),,,"bench, coverage and mutants of hak
 B3,as D0 (bench 7c20e96),,,"bench and mutants of hakea_ier_dual, rebased bench patch",,,,,,,,release_1_5.rst
 F19,648209b (commit 7c20e96),114860,17177,"make signoff of all three levels from a fresh clone, recorded (hakea_ier row)",0.127,0.000,0.105,,0,61.4,2.20,release_1_5.rst
 F20,as D0 (commit 7c20e96),61223,9510,release sign-off of hakea_ier_dual,0.236,0.000,0.091,0,0,62.2,1.19,release_1_5.rst
+H1,648209b + eco/rtl.patch + eco/eco2_rtl.patch,,,"ECO 2 route trial, every hold point gated behind its repeater",-0.928,,0.119,,0,,,eco2.rst
+H2,as H1,,,"ECO 2 route trial, gates in front of free repeaters",-0.504,,0.119,,0,,,eco2.rst
+H3,as H1,,,"ECO 2 route trial, take copies, bit 11 muxed at D, held area 100 um",-1.147,,0.119,,0,,,eco2.rst
+H4,as H1,,,"ECO 2 route trial, one gated OR copy through its start input",-0.290,,0.119,,0,,,eco2.rst
+H5,as H1,114949,17180,"ECO 2 route, gated OR copy through its rise input (released)",0.059,0.000,0.119,,0,,,eco2.rst
+H6,as H1 (bench 07a8859),114949,17180,sign-off of hakea_ier_eco2 before the release run,0.127,0.000,0.105,,0,61.4,2.20,eco2.rst
+D13,as D0 + ECO 2 in dual/rtl.patch,61517,9512,flow of hakea_ier_dual from synthesis,0.231,0.000,0.073,,0,,,eco2.rst
+D14,as D13,61517,9512,sign-off of hakea_ier_dual before the release run,0.327,0.000,0.056,,0,62.2,1.19,eco2.rst
