@@ -548,7 +548,7 @@ left for the next fix:
 ``make views`` builds release 1.6's views into ``build/eco2/views/``, and
 ``make eco2-views-check`` compares them with the ECO's routed block.
 
-Dual-lane derivative (release 1.4)
+Dual-lane derivative (release 1.6)
 ----------------------------------
 
 ``hakea_ier_dual`` is the two-lane product, a hard block of its own for a
@@ -556,10 +556,11 @@ two-receiver gateway: a die of 2,310 x 1,650 um with nine SRAMs. Its ports
 and registers differ from the four-lane block's as the interface document
 gives them (section "Dual-lane derivative"): two lanes of ADC input and
 demodulator output, two hop-set channels, and ``CTRL.LANE_EN`` bits 9:8 with
-bits 11:10 reading 0. It carries release 1.3's STATUS.REPLACED flag as
-ordinary logic, and that register is a scan flop. Figures in this section
-come from run D12 (``runs/dual_closure.rst``), whose final DEF the release
-run rebuilt byte for byte (see the README).
+bits 11:10 reading 0. It carries release 1.3's STATUS.REPLACED flag and
+ECO 2's channel loads as ordinary logic, and their registers are scan flops.
+Release 1.6 is a new run of its flow with that RTL (run D13). Figures in
+this section come from run F21 (``runs/release_1_6.rst``) unless they name
+another run.
 
 Pins
 ~~~~
@@ -624,7 +625,11 @@ The clock pins are where the four-lane block has them: ``clk_core`` near the
 northwest corner, ``pclk`` with APB on the west edge and ``clk_adc`` with the
 ADC bus on the east edge. The top balances its ``clk_core`` tree to the mean
 arrival at the block's unscheduled registers, from which the timing models'
-port budgets count.
+port budgets count. The tables below are release 1.4's (run D12). Release
+1.6's tree (run F21, ``make dual-clock-report``) has its largest ``clk_core``
+arrival at 2.156 ns slow and 1.014 ns fast, skew among unscheduled flops of
+0.255 / 0.204 ns, and its nine SRAM offsets from -0.838 to -0.730 ns slow
+and -0.353 to -0.271 ns fast; the release's ``skew_schedule.rpt`` lists each.
 
 .. list-table::
    :header-rows: 1
@@ -696,11 +701,11 @@ The supply pins are the block's 21 ``VDD`` and 21 ``VSS`` TopMetal2 straps,
 ending on its west and east edges at x 42.32 and 2,267.92 um. The
 controller's own TopMetal2 straps join them end to end on both sides, and
 sign-off is fed at those 84 ends (``[power]`` of its configuration, written
-by ``scripts/supply_feeds.py``). The static drop fed there is 0.325% on
-``VDD`` (3.90 mV) and 0.320% on ``VSS`` (3.83 mV), worst in the shared band
-above the twiddle table, so the block takes 0.33% of the 3% rail budget and
+by ``scripts/supply_feeds.py``). The static drop fed there is 0.283% on
+``VDD`` (3.39 mV) and 0.302% on ``VSS`` (3.62 mV), so the block takes 0.31%
+of the 3% rail budget and
 leaves the controller about 2.7% up to its edges. Power on the workload is
-51.3 mW at the typical corner (sign-off ``power``).
+51.2 mW at the typical corner (sign-off ``power``).
 
 Views
 ~~~~~
@@ -713,11 +718,9 @@ stand-alone SDCs and ``skew_schedule.rpt``). The SPEF of the slow corner is
 extracted at maximum RC, the fast one at minimum RC and the typical one at
 typical RC. ``make dual-views-check`` compares them with the routed block as
 at four lanes, and ``make dual-views-fault`` plants the three faults in the
-derivative's own views and sees each comparison fail. In run D12 the models
-came within 3.5 ps of flat timing at every port, every loaded net of the
-three SPEFs was annotated, and the stand-alone SDCs gave every mode's worst
-slacks within 79 ps of sign-off's (the slow ``func`` setup, read lower with
-the flow's own extraction, as at four lanes).
+derivative's own views and sees each comparison fail; all passed in run
+F21, the stand-alone SDCs giving every mode's worst slacks within 2% of the
+period of sign-off's.
 
 What sign-off leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -726,9 +729,10 @@ The same as at four lanes (next section): density, the inside of the SRAMs,
 and hold at the top across the block's boundary, which the top must time
 with the views. The kit's extra DRC rules are left out of its runs as at
 four lanes, and ran once on release 1.4's GDS with ``make full-drc`` (run
-F17, 32 minutes): no marker under any of the 862 rules. The ``rtl`` check rests
-416 of 30,789 compare points, all in the complex multipliers, on 20,000
-random cycles where its proof is incomplete (run D12), and the project's
+F17, 32 minutes): no marker under any of the 862 rules; they did not run on
+release 1.6's. The ``rtl`` check rests 417 of 30,795 compare points, all in
+the complex multipliers, on 20,000 random cycles where its proof is
+incomplete (run D14), and the project's
 two-step equivalence check proves the routed netlist equal to the RTL.
 
 Start-up

@@ -2034,7 +2034,8 @@ single-track overflows on global routes lay on those columns (runs D7 to
 D10). Two cuts carry a crossing's few microamperes many times over.
 
 The 18 scan chains keep their ports and clocks: 16 on ``clk_core`` of 576
-flops each, 204 flops on ``clk_adc`` and 90 on ``pclk`` (runs D1 and D2).
-The REPLACED flag is a scan flop in one of the ``clk_core`` chains.
+or 577 flops, 204 flops on ``clk_adc`` and 90 on ``pclk`` (9,512 flops in
+run D13; 576 each before ECO 2's two registers, runs D1 and D2). The REPLACED
+flag, ``sync_q`` and ``late_take`` are scan flops in the ``clk_core`` chains.
 Spare groups stand on the same 204 x 200 um grid, 69 groups on this
 outline (run D2).

@@ -77,3 +77,5 @@ H5,as H1,114949,17180,"ECO 2 route, gated OR copy through its rise input (releas
 H6,as H1 (bench 07a8859),114949,17180,sign-off of hakea_ier_eco2 before the release run,0.127,0.000,0.105,,0,61.4,2.20,eco2.rst
 D13,as D0 + ECO 2 in dual/rtl.patch,61517,9512,flow of hakea_ier_dual from synthesis,0.231,0.000,0.073,,0,,,eco2.rst
 D14,as D13,61517,9512,sign-off of hakea_ier_dual before the release run,0.327,0.000,0.056,,0,62.2,1.19,eco2.rst
+F21,648209b + eco/rtl.patch + eco/eco2_rtl.patch (commit 3696291),114949,17180,"make signoff of all four levels from a fresh clone, recorded (hakea_ier_eco2 row)",0.127,0.000,0.105,,0,61.4,2.20,release_1_6.rst
+F22,as D13 (commit 3696291),61517,9512,release sign-off of hakea_ier_dual,0.327,0.000,0.056,,0,62.2,1.19,release_1_6.rst
